@@ -34,7 +34,8 @@ class eider_model;
   localparam int COV_FULL = 11;
   localparam int COV_SHARED_HEAD = 12;
   localparam int COV_DROPPED_UNICAST = 13;
-  localparam int COV_POINTS = 14;
+  localparam int COV_FULL_REFUSED = 14;
+  localparam int COV_POINTS = 15;
 
   bit eco;
   int cycle;
@@ -162,6 +163,7 @@ class eider_model;
       COV_FULL: return "buffer_full";
       COV_SHARED_HEAD: return "shared_cycle_head";
       COV_DROPPED_UNICAST: return "partial_head_unicast_dropped";
+      COV_FULL_REFUSED: return "full_buffer_refused";
       default: return "?";
     endcase
   endfunction
@@ -611,6 +613,9 @@ class eider_model;
       plane0[s0 % 2][k0] = plane_0;
       win0 = pick(0, k0, cand0, mcast0, base0);
       if (occ_prev[plane_0][k0] >= BUFFER_CELLS) begin
+        if (win0 >= 0) begin
+          cov[COV_FULL_REFUSED]++;
+        end
         win0 = -1;
         cov[COV_FULL]++;
       end
@@ -647,6 +652,9 @@ class eider_model;
       end
       win1 = pick(1, k1, cand1, mcast1, base1);
       if (occ_prev[plane_1][k1] >= BUFFER_CELLS) begin
+        if (win1 >= 0) begin
+          cov[COV_FULL_REFUSED]++;
+        end
         win1 = -1;
         cov[COV_FULL]++;
       end

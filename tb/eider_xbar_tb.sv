@@ -842,6 +842,7 @@ module eider_xbar_tb;
   endtask
 
   task automatic run_unicast();
+    int waited;
     cycle_limit = 28000;
     links.mix(0, 0, 0);
 
@@ -854,13 +855,27 @@ module eider_xbar_tb;
     end
     drain(400);
 
-    note("hotspot on output 5, drained at half rate");
-    links.recv_every[5] = 16;
+    // Receiver 5 holds its credits until both planes of output 5 are full. Draining at half rate from the
+    // start leaves them two cells short, because the egress still holds the receiver's 8 credits and spends
+    // them at line rate.
+    note("hotspot on output 5, receiver 5 holding its credits");
+    links.recv_hold[5] = 1;
     for (int i = 0; i < 8; i++) begin
       repeat (6) begin
         links.send(i, links.frame(0, 8'd5));
       end
     end
+    waited = 0;
+    while ((model.occ[0][5] != BUFFER_CELLS || model.occ[1][5] != BUFFER_CELLS) && waited < 600) begin
+      @(tick);
+      waited++;
+    end
+
+    // the walk meets the full output in every slot while requests for it wait
+    cycles(64);
+    note("receiver 5 returns credits at half rate");
+    links.recv_every[5] = 16;
+    links.recv_hold[5] = 0;
     drain(2000);
     links.recv_every[5] = 1;
 
@@ -888,6 +903,7 @@ module eider_xbar_tb;
     drain(3000);
     check_counters();
     require(eider_model::COV_FULL, "buffer full");
+    require(eider_model::COV_FULL_REFUSED, "candidate refused at a full buffer");
 
     note("last unicast cell of a list leaving as the next joins");
     list_handover(0);
