@@ -58,8 +58,22 @@ latency-case: FORCE
 	  echo "latency did not reject the bad case"; exit 1; \
 	fi
 
+# The bad copy of the allocator lets both engines grant into a full buffer.
+# The unicast run fills output 5 while its receiver holds its credits, so the
+# bench must fail before those credits are released.
+bench-full-case: FORCE
+	@mkdir -p build/cases
+	@scripts/bench.sh build/cases/bench_full "+test=unicast +seed=3" tests/cases/bench_full_bad/allocator.sv \
+	  > build/cases/bench_full.log 2>&1; \
+	status=$$?; grep -m 3 -E '^(ERROR|BENCH)' build/cases/bench_full.log; \
+	first=$$(grep -n -m 1 '^ERROR' build/cases/bench_full.log | cut -d: -f1); \
+	release=$$(grep -n -m 1 'receiver 5 returns credits' build/cases/bench_full.log | cut -d: -f1); \
+	if [ $$status -eq 0 ] || [ -z "$$first" ] || [ -z "$$release" ] || [ $$first -gt $$release ]; then \
+	  echo "the unicast bench did not reject the bad case"; exit 1; \
+	fi
+
 .PHONY: reset-known reset-known-eco reset-known-netlist reset-known-placed reset-known-case
-.PHONY: latency latency-eco latency-case
+.PHONY: latency latency-eco latency-case bench-full-case
 
 # utilization and SLVT share
 # Every level is read from one stage, and each partition counts once for

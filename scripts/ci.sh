@@ -31,6 +31,9 @@ step ingress bash -c 'make place-ingress && make check-floorplan-ingress && make
 # the GDS merge must refuse a cell that has no layout
 step gds-merge-case make gds-merge-case
 
+# the unicast bench must fail an allocator that grants into a full buffer
+step bench-full-case make bench-full-case
+
 # early checks of the other levels on their netlists
 step crossbar-early bash -c 'make synth-crossbar && signoff run signoff/crossbar.toml --early build/crossbar/1_synth.v --out build/signoff/ci-crossbar-early'
 step top-early bash -c 'make synth-eider_xbar && signoff run signoff/eider_xbar.toml --early build/eider_xbar/1_synth.v --out build/signoff/ci-eider_xbar-early'
