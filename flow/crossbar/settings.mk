@@ -39,11 +39,13 @@ MACRO_CLOCK_LEAD = 40
 # routing
 # Share of each layer's tracks held back from global routing, more on M2 for
 # pin access. The buffers block M1 to M4 over two thirds of the height, so
-# the input buses and the selectors between the buffers share little
-# horizontal room. With 0.25 on M4 to M6, three passes left 7,641 overflows
-# in the central columns, and with 0.1 fifty passes left 17. With 0.05 on M4
-# and M6 a hundred passes did not clear them either.
-ROUTING_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.1 M5 0.1 M6 0.1
+# where the buffers of two columns stand side by side, the input buses cross
+# only in the band below them and on M6 above them. The last overflows sat at
+# those cuts, on the columns of the M2-M5 supply vias and on M6 over the
+# buffers. M6 holds no pins here and its straps are already blockages, so
+# nothing is held back on it: the placed crossbar then routes with no
+# overflow after ten passes, where 0.1 left 32 (runs/).
+ROUTING_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.1 M5 0.1 M6 0
 
 # scan
 # Chain index at the scan ports and the clock that shifts it.
