@@ -141,13 +141,25 @@ gds: $(LEVEL_DIR)/final.gds
 abstract: $(VIEW_DIR)/$(DESIGN).lef $(foreach c,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(c).lib)
 
 # partition views for the top
+# The top is placed and routed on the partitions' timing views and outlines,
+# which a placed partition can give (ABSTRACT_SOURCE=4_place). Only the top's
+# GDS needs the partitions routed and drawn.
 ifneq ($(PARTITIONS),)
 $(LEVEL_DIR)/2_floorplan.hash $(LEVEL_DIR)/4_place.hash: partition-views
 
 partition-views: FORCE
 	@for p in $(PARTITIONS); do \
 	  env $(foreach v,$(STAGE_VARIABLES),-u $v) \
-	    $(MAKE) --no-print-directory LEVEL=$$p LEVEL_DIR=$(dir $(LEVEL_DIR))$$p abstract gds || exit 1; \
+	    $(MAKE) --no-print-directory LEVEL=$$p LEVEL_DIR=$(dir $(LEVEL_DIR))$$p \
+	      ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) abstract || exit 1; \
+	done
+
+$(PARTITION_GDS): partition-gds ;
+
+partition-gds: FORCE
+	@for p in $(PARTITIONS); do \
+	  env $(foreach v,$(STAGE_VARIABLES),-u $v) \
+	    $(MAKE) --no-print-directory LEVEL=$$p LEVEL_DIR=$(dir $(LEVEL_DIR))$$p gds || exit 1; \
 	done
 endif
 
@@ -223,16 +235,24 @@ $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/7_final.odb flow/gds.py $(PARTITION_GDS)
 	  || { tail -n 20 $(LEVEL_DIR)/logs/final_gds.log; rm -f $@; exit 1; }
 	@grep -E '^(note|error)' $(LEVEL_DIR)/logs/final_gds.log | sort | uniq -c
 
+# The views are written again when their source stage changes, even to an
+# older database, so that views of a placed partition never pass for routed
+# ones or the other way round.
+$(VIEW_DIR)/source.hash: FORCE
+	$(call stamp,flow/abstract.tcl,$(ABSTRACT_SOURCE))
+
 # Each corner is written in a session of its own, because with both loaded the
 # fast view gets the slow clock-to-output.
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_SS.lib &: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SDC_FILE)
+VIEW_INPUTS = $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(VIEW_DIR)/source.hash flow/abstract.tcl $(SDC_FILE)
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_SS.lib &: $(VIEW_INPUTS)
 	$(call run,flow/abstract.tcl,abstract_SS,CORNER=SS)
 
-$(VIEW_DIR)/$(DESIGN)_FF.lib: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SDC_FILE)
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 	$(call run,flow/abstract.tcl,abstract_FF,CORNER=FF)
 
 # sign-off's power and drop analysis of the top reads the typical view
-$(VIEW_DIR)/$(DESIGN)_TT.lib: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SDC_FILE)
+$(VIEW_DIR)/$(DESIGN)_TT.lib: $(VIEW_INPUTS)
 	$(call run,flow/abstract.tcl,abstract_TT,CORNER=TT)
 
 check-floorplan: $(LEVEL_DIR)/4_place.odb
@@ -248,7 +268,8 @@ scan-flush: $(LEVEL_DIR)/4_place.odb
 	  $(LEVEL_DIR)/scan_flush \
 	  $(foreach p,$(PARTITIONS),$(dir $(LEVEL_DIR))$(p)/4_place.odb $(dir $(LEVEL_DIR))$(p)/reports/4_place_scan.rpt)
 
-.PHONY: floorplan pdn place cts grt route final gds abstract check-floorplan scan-flush partition-views
+.PHONY: floorplan pdn place cts grt route final gds abstract check-floorplan scan-flush partition-views \
+        partition-gds
 
 endif
 
