@@ -155,13 +155,12 @@ puts [format "allocator fence %.1f x %.1f um for %d cells, %.0f um2" \
 
 # spare cells
 # A metal-only change needs gates and flops already placed where the change
-# lands, so a mix of them joins the allocator fence. Their inputs are tied low
-# and their outputs left open.
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie [odb::dbInst_create $block $tie_master spare_tie]
-set tie_net [odb::dbNet_create $block spare_tie_lo]
-[$tie findITerm L] connect $tie_net
-$group addInst $tie
+# lands, so a mix of them is spread over the allocator fence on a grid of
+# about square cells, every kind evenly along it. Left to global placement,
+# they piled up at the fence's west edge. They are held FIRM, so that
+# placement and the tree stage keep them where they stand.
+set fence_x [expr {$centre - $fence_width / 2}]
+set fence_y [expr {$spine_bottom + $halo_y}]
 set spares {
   NAND2xp5_ASAP7_75t_R 24
   NOR2xp33_ASAP7_75t_R 24
@@ -171,18 +170,57 @@ set spares {
   BUFx2_ASAP7_75t_L 8
   DFFHQNx1_ASAP7_75t_L 16
 }
-set count 0
+set total [tcl::mathop::+ {*}[dict values $spares]]
+set order {}
 foreach {name number} $spares {
-  set master [$db findMaster $name]
   for {set i 0} {$i < $number} {incr i} {
-    set inst [odb::dbInst_create $block $master spare_$count]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
-        [$inst findITerm [$mterm getName]] connect $tie_net
-      }
-    }
-    $group addInst $inst
-    incr count
+    lappend order [list [expr {($i + 0.5) / $number}] $name]
   }
 }
-puts "spare cells $count in the allocator fence"
+set order [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}]
+set grid_rows [expr {max(1, round(sqrt($total * $fence_height / $fence_width)))}]
+set grid_columns [expr {int(ceil(double($total) / $grid_rows))}]
+
+# Each spare gets a tie cell of its own beside it. The ties are RVT because
+# placement gives every load of the LVT tie its own tie cell wherever global
+# placement puts it, which the fence would push outside.
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set tie_width [$tie_master getWidth]
+set rows [$block getRows]
+set count 0
+foreach name $order {
+  set master [$db findMaster $name]
+  set x [ord::microns_to_dbu [expr {$fence_x + ($count % $grid_columns + 0.5) * $fence_width / $grid_columns}]]
+  set y [ord::microns_to_dbu [expr {$fence_y + ($count / $grid_columns + 0.5) * $fence_height / $grid_rows}]]
+  set found ""
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set found $row
+    }
+  }
+  if {$found eq ""} {
+    error "no row under spare cell $count"
+  }
+  set origin [$found getOrigin]
+  set site [[$found getSite] getWidth]
+  set x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) / $site * $site}]
+  set y [lindex $origin 1]
+
+  set inst [odb::dbInst_create $block $master spare_$count]
+  set tie [odb::dbInst_create $block $tie_master spare_tie_$count]
+  set net [odb::dbNet_create $block spare_tie_$count]
+  [$tie findITerm L] connect $net
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+      [$inst findITerm [$mterm getName]] connect $net
+    }
+  }
+  foreach cell [list $tie $inst] left [list [expr {$x - $tie_width}] $x] {
+    $cell setOrient [$found getOrient]
+    $cell setLocation $left $y
+    $cell setPlacementStatus FIRM
+  }
+  incr count
+}
+puts [format "spare cells %d on a grid of %d by %d over the allocator fence" $count $grid_columns $grid_rows]
