@@ -126,6 +126,27 @@ while {$frontier ne ""} {
   set frontier $next
 }
 
+# The fence fills the spine's full height at the centre, so the spine's
+# selection registers, left outside it, were placed up to 115 um from the
+# crossbar's selection pins above it and drove them through a small inverter
+# at over 320 ps of slew. They join the fence with the cells that drive those
+# pins.
+foreach inst [$block getInsts] {
+  if {[string match spine_sel_* [$inst getName]]} {
+    dict set allocator $inst 1
+  }
+}
+foreach iterm [[$block findInst u_crossbar] getITerms] {
+  if {![string match sel_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set allocator [$driver getInst] 1
+    }
+  }
+}
+
 # Flops are counted at the size of the scan flops that replace them later in
 # this stage.
 set area 0
