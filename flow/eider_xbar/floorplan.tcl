@@ -230,7 +230,7 @@ foreach name $order {
 
   set inst [odb::dbInst_create $block $master spare_$count]
   set tie [odb::dbInst_create $block $tie_master spare_tie_$count]
-  set net [odb::dbNet_create $block spare_tie_$count]
+  set net [odb::dbNet_create $block spare_low_$count]
   [$tie findITerm L] connect $net
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
