@@ -217,7 +217,11 @@ Records
   ingress runs A to C and the crossbar's global route.
 * `2026-12-20-first-pass.rst`_: clock tree, routing, GDS and sign-off of the
   ingress partition.
+* `2026-12-20-top-placed-views.rst`_: the top through placement, clock tree
+  and global route on the partitions' placed and tree-stage views, and its
+  spare cells.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
 .. _2026-12-20-first-pass.rst: 2026-12-20-first-pass.rst
+.. _2026-12-20-top-placed-views.rst: 2026-12-20-top-placed-views.rst
