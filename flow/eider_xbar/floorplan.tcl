@@ -16,14 +16,20 @@ lassign $::env(MACRO_HALO) halo_x halo_y
 # 0.432 um across and 2.16 um up, where sites, rows and M4 and M5 tracks of both
 # levels coincide. The core stops two sites short of the side edges, so that no
 # rail reaches the die edge and becomes a supply pin.
+# Below the ingress row a strip of rows holds the buffers and hold cells of
+# the port paths, right under the pins that they serve. With the ingress row
+# on the core's edge these cells could only go to the channels, and their
+# wires ran along the 2.16 um under the partitions, which overflowed global
+# routing there by 10,555 tracks (runs/).
+set port_strip 6.48
 set width [expr {2 * $edge + 4 * $ingress_width + 3 * $channel}]
-set spine_bottom [expr {$gap + $ingress_height}]
+set spine_bottom [expr {$port_strip + $ingress_height}]
 set crossbar_y [expr {2.16 * round(($spine_bottom + $::env(SPINE_HEIGHT)) / 2.16)}]
 set spine_top $crossbar_y
 set height [expr {$crossbar_y + $crossbar_height + $gap}]
 set crossbar_x [expr {($width - $crossbar_width) / 2}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
-  -core_area [list 0.108 $gap [expr {$width - 0.108}] [expr {$height - $gap}]]
+  -core_area [list 0.108 1.08 [expr {$width - 0.108}] [expr {$height - $gap}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # partitions
@@ -40,7 +46,7 @@ if {$partitions ne {u_ingress0 u_ingress1 u_ingress2 u_ingress3}} {
 }
 foreach name $partitions n {0 1 2 3} {
   place_macro -macro_name $name -orientation R0 \
-    -location [list [expr {$edge + $n * ($ingress_width + $channel)}] $gap]
+    -location [list [expr {$edge + $n * ($ingress_width + $channel)}] $port_strip]
 }
 place_macro -macro_name u_crossbar -orientation R0 -location [list $crossbar_x $crossbar_y]
 
