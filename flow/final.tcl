@@ -3,7 +3,7 @@ set level_dir $::env(LEVEL_DIR)
 
 set_thread_count 4
 
-read_db $level_dir/6_1_repair.odb
+read_db $level_dir/6_route.odb
 source flow/libraries.tcl
 source flow/stage_report.tcl
 

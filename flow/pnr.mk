@@ -19,9 +19,6 @@ grt-%: FORCE
 route-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$* route
 
-repair-%: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$* repair
-
 final-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$* final
 
@@ -114,13 +111,11 @@ CTS_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARG
                 CLOCK_BALANCE
 GRT_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT
 ROUTE_VARIABLES = MAX_ROUTING_LAYER
-REPAIR_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE ROUTING_ADJUSTMENT
 FINAL_VARIABLES = SDC_FILE
 
 STAGE_VARIABLES = SDC_FILE ABSTRACT_SOURCE TARGET_UTILIZATION \
                   $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) $(PLACE_VARIABLES) \
-                  $(CTS_VARIABLES) $(GRT_VARIABLES) $(ROUTE_VARIABLES) $(REPAIR_VARIABLES) \
-                  $(FINAL_VARIABLES)
+                  $(CTS_VARIABLES) $(GRT_VARIABLES) $(ROUTE_VARIABLES) $(FINAL_VARIABLES)
 
 # The top's settings reach a partition's make through the environment, and the
 # partition views are built with them removed, so that each level's stamps see
@@ -141,7 +136,6 @@ place: $(LEVEL_DIR)/4_place.odb
 cts: $(LEVEL_DIR)/5_cts.odb
 grt: $(LEVEL_DIR)/5_grt.odb
 route: $(LEVEL_DIR)/6_route.odb
-repair: $(LEVEL_DIR)/6_1_repair.odb
 final: $(LEVEL_DIR)/7_final.odb
 gds: $(LEVEL_DIR)/final.gds
 abstract: $(VIEW_DIR)/$(DESIGN).lef $(foreach c,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(c).lib)
@@ -212,32 +206,11 @@ $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/5_grt.odb $(LEVEL_DIR)/6_route.hash
 	$(call run,flow/route.tcl,6_route)
 	@cat $(LEVEL_DIR)/reports/6_route.rpt
 
-$(LEVEL_DIR)/6_1_repair.hash: FORCE
-	$(call stamp,flow/repair_check.tcl flow/repair.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(REPAIR_VARIABLES),$v=$($v)))
-
-# Slew, capacitance, setup and hold misses left after detailed routing are
-# found with extracted parasitics and repaired on the routed database, in a
-# session of its own, and only the nets that the repair touched are routed
-# again. A clean routing is taken as it is.
-$(LEVEL_DIR)/6_1_repair.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_1_repair.hash
-	@rm -f $(LEVEL_DIR)/reports/6_1_repair*.rpt
-	$(call run,flow/repair_check.tcl,6_1_repair_check)
-	@cat $(LEVEL_DIR)/reports/6_1_repair_before.rpt
-	@if grep -q '^nothing to repair' $(LEVEL_DIR)/reports/6_1_repair_before.rpt; then \
-	  cp $(LEVEL_DIR)/6_route.odb $@; \
-	elif grep -q '^repair needed' $(LEVEL_DIR)/reports/6_1_repair_before.rpt; then \
-	  $(OPENROAD) flow/repair.tcl > $(LEVEL_DIR)/logs/6_1_repair.log 2>&1 \
-	    || { tail -n 30 $(LEVEL_DIR)/logs/6_1_repair.log; exit 1; }; \
-	  cat $(LEVEL_DIR)/reports/6_1_repair.rpt; \
-	else \
-	  echo "repair check gave no verdict"; exit 1; \
-	fi
-
 $(LEVEL_DIR)/7_final.hash: FORCE
 	$(call stamp,flow/final.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FINAL_VARIABLES),$v=$($v)))
 
 # The layout picture needs the GUI, which runs without a display.
-$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/6_1_repair.odb $(LEVEL_DIR)/7_final.hash
+$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/7_final.hash
 	$(call run,-gui flow/final.tcl,7_final,QT_QPA_PLATFORM=offscreen)
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/7_final.rpt
 
