@@ -102,6 +102,8 @@ PARTITION_VIEWS = $(PARTITION_LEFS) \
                   $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(dir $(LEVEL_DIR))$(p)/abstract/$(p)_$(c).lib))
 PARTITION_GDS = $(foreach p,$(PARTITIONS),$(dir $(LEVEL_DIR))$(p)/final.gds)
 ABSTRACT_SOURCE ?= 7_final
+# A level may wrap a stage script in one of its own.
+GRT_SCRIPT ?= flow/grt.tcl
 
 FLOORPLAN_VARIABLES = SDC_FILE DIE_AREA CORE_AREA MACRO_HALO PARTITIONS CHANNEL_WIDTH \
                       EDGE_MARGIN SPINE_HEIGHT ROW_GAP ALLOCATOR_DENSITY SCAN_CHAINS
@@ -192,10 +194,10 @@ $(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/5_cts.hash
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/5_cts.rpt
 
 $(LEVEL_DIR)/5_grt.hash: FORCE
-	$(call stamp,flow/grt.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(GRT_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/grt.tcl $(GRT_SCRIPT)) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(GRT_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/5_grt.odb: $(LEVEL_DIR)/5_cts.odb $(LEVEL_DIR)/5_grt.hash
-	$(call run,flow/grt.tcl,5_grt)
+	$(call run,$(GRT_SCRIPT),5_grt)
 	@grep -A 14 'GRT-0096' $(LEVEL_DIR)/logs/5_grt.log | tail -n 15
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/5_grt.rpt
 

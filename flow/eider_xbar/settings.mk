@@ -53,4 +53,5 @@ HOLD_MARGIN = 10
 CLOCK_BALANCE = aclk:clk
 
 # routing
+GRT_SCRIPT = flow/eider_xbar/grt.tcl
 ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
