@@ -14,9 +14,19 @@ configuration sits behind a 32-bit AXI4-Lite slave. The cycle-level behaviour
 at the ports and registers is specified in *eider-xbar ports and registers*,
 and cycle numbers in this document follow its definition.
 
-The RTL is not yet frozen. Sizes in this document are derived from the planned
-cell counts, and a later revision replaces them with the figures of the first
-synthesis. The die outline joins the sign-off limits at RTL freeze.
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass, at the commit that carries this
+section. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. The ECO
+revision (``eco/``) is the one planned change after the freeze.
+
+At the freeze, sizes in this document are derived from the planned cell
+counts; the measured counts are in the README. The die outlines join the
+sign-off configurations as goals on ``die_area_um2`` (ingress 108.864 x
+91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um), and line and
+branch coverage runs in the landing checks (``make coverage``).
 
 
 Levels and instances

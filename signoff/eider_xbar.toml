@@ -87,3 +87,8 @@ output_ns = [0.0, 0.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# die outline at RTL freeze, 483.84 x 166.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 80733.54
