@@ -1,15 +1,15 @@
 name,figure,value
 ingress,bench_port_gbps,57.606
-ingress,cell_area_um2,2999.28
+ingress,cell_area_um2,2973.42
 ingress,core_area_um2,9797.88
 ingress,die_area_um2,9934.93
 ingress,excepted_endpoints,1006
 ingress,exceptions,4
-ingress,hold_slack_ns,0.006045
+ingress,hold_slack_ns,0.006022
 ingress,max_delays_ns,0.85
 ingress,period_ns,1.111
-ingress,power_mw,22.8491
-ingress,setup_slack_ns,0.061027
+ingress,power_mw,22.8728
+ingress,setup_slack_ns,0.068154
 ingress,synth_cells,18663
 ingress,timed_endpoints,15981
-ingress,wire_length_um,110699
+ingress,wire_length_um,109849
