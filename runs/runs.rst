@@ -5,9 +5,12 @@ Every figure is at the slow corner (SS) with placement parasitics and ideal
 clocks, 5% derates and the uncertainty of the constraints, unless the column
 says otherwise. Hold is at the fast corner (FF) with ideal clocks, before any
 hold repair. WNS is the worst slack of all path groups, and the register
-column gives the worst path between registers of ``clk``. Run F1 is the
-routed and extracted partition as sign-off reads it, with propagated clocks,
-and its hold column is at FF after hold repair. Figures that rest on
+column gives the worst path between registers of ``clk``. Runs F1 and F2
+are the routed and extracted partitions as sign-off reads them, with
+propagated clocks, and their hold column is at FF after hold repair; their
+area is the flow's design area. Run T1 is the top after its clock tree and
+repair, with placement parasitics and propagated clocks, on the routed
+partitions' views. Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
 
@@ -208,6 +211,43 @@ estimates.
      - 5,838
      - 59.6%
 
+   * - F2
+     - f8963fc
+     - ``ingress``
+     - routed, GDS, SIGNOFF PASS
+     - 68.2
+     - 0
+     - -
+     - 6.0
+     - 0
+     - 0
+     - 5,812
+     - 59.3%
+   * - F2
+     - 7d3c17e
+     - ``crossbar``
+     - routed, GDS, sign-off open (slew, one hold)
+     - 25.4
+     - 0
+     - -
+     - -13.2
+     - 0
+     - 0
+     - 7,620
+     - 51.6%
+   * - T1
+     - e0a28fa
+     - ``eider_xbar``
+     - clock tree, on F2's views
+     - 12.1
+     - 0
+     - -
+     - 3.5
+     - -
+     - -
+     - 57,246
+     - 72.3%
+
 Records
 -------
 
@@ -221,7 +261,12 @@ Records
   and global route on the partitions' placed and tree-stage views, and its
   spare cells.
 
+* `2026-12-20-full-pass.rst`_: the crossbar's global-route cure, its
+  detailed route and sign-off, the repair stage after routing that was tried
+  and taken out, and the top's port strip and clock tree on routed views.
+
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
 .. _2026-12-20-first-pass.rst: 2026-12-20-first-pass.rst
 .. _2026-12-20-top-placed-views.rst: 2026-12-20-top-placed-views.rst
+.. _2026-12-20-full-pass.rst: 2026-12-20-full-pass.rst

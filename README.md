@@ -17,62 +17,70 @@ the allocator fence in the spine between them.
 
 ## Status
 
-The ingress partition is routed, and `signoff run signoff/ingress.toml`
-gives SIGNOFF PASS (run F1, built at commit de3ee01). The crossbar partition
-stops at global route, with 17 overflows under its register files, and the
-top at placement, so neither is signed off. The top's own scan chains are in
-the flow, but the top has not been placed with them in a recorded run. The placed figures below come from
-commit 7340f44 (run P4), and the function figures from the landing checks of
-the commit that carries this README.
+The RTL is frozen (doc/plan.rst, section RTL freeze). The first full pass
+has taken both partitions to GDS: the ingress partition gives SIGNOFF PASS,
+and the crossbar is routed clean but misses slew on long input-bus nets and
+hold on one scan input, which signoff/pending lists. The top is placed and
+its clock tree closes on the partitions' routed views; its global route is
+open (runs/2026-12-20-full-pass.rst), so the top has no GDS and no sign-off
+yet, and flat timing has not been run on final views. Figures below name
+their run; the function figures come from the landing checks of the commit
+that carries this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` period, placed, SS | 1.111 ns, WNS no worse than -55 ps | ingress +194.1, crossbar +138.7, top +235.3, ECO top +198.4 ps of slack | P4 |
-| `aclk` period, placed, SS | 2.222 ns | top +27.8 (ECO +18.9) ps | P4 |
+| `clk` period, routed partitions, SS, sign-off | 1.111 ns | ingress +68.2 ps (rst_n to rx_credit[1]; +74.8 ps on the input gnt_output[0]), crossbar +25.4 ps (sel_strobe to select_valid_q[2]) | F2 |
+| hold, routed partitions, SS / FF, sign-off | no violation | ingress +26.5 / +6.0 ps; crossbar +6.1 / -13.2 ps (scan_in[1] to one SI pin) | F2 |
+| `clk` and `aclk`, top after its clock tree, SS, placement parasitics | 1.111 and 2.222 ns | setup +12.1 ps, hold +23.5 ps at SS and +3.5 ps at FF | T1 |
 | allocator step, placed, SS (R12) | one cycle | base +267.9 ps, ECO +198.4 ps of slack | P4 |
 | throughput per port | at least 57.6 Gb/s | 57.606 Gb/s | bench, `+test=workload` |
-| grants against the reference model | every grant matches | 9 base and 10 ECO runs pass | bench |
+| grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
-| cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis at 7340f44 |
+| utilization, routed | - | ingress 59.3%, crossbar 51.6%, top 72.3% after its tree | F2, T1 |
+| cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis |
 | SLVT share | at most 32% | top 11.1%, partitions 0%, 1.5% overall (14.7% at synthesis) | P4, `make utilization` |
-| ingress, routed, SS and FF | setup and hold met | setup +61.0 ps, hold +25.5 ps at SS and +6.0 ps at FF, port skew 25.7 ps | F1 |
-| ingress, router and DRC | 0 violations | 0 and 0 | F1 |
-| hold at FF, placed | no violation | not met before the clock tree: crossbar -14.4 ps (memory inputs), top +0.6 ps | P4 |
-| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.78%, VSS 0.65%, fed at the top's vias over it (R14); crossbar and top not measured | F1 |
-| power, TT, workload | - | ingress 22.85 mW | F1 |
+| slew, routed partitions | 320 ps (kit) | ingress none over; crossbar 212 pins over at SS, worst 407.9 ps | F2 |
+| global route overflow | 0 | ingress 0, crossbar 0 (17 before, runs/) | F2 |
+| router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0 (deck's judged rules) | F2 |
+| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.77%, VSS 0.65%; crossbar VDD 1.27%, VSS 0.83%, each fed at the top's M7 vias over it (R14); top not measured | F2 |
+| power, TT, workload | - | ingress 22.87 mW, crossbar 141.8 mW | F2 |
+| port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 45.3 ps (limit 55.6 ps) | F2 |
+| die outline | goal at freeze | ingress 108.864 x 91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um | F2, T1 |
 | grant to first beat in the output buffer, uncontended (R9) | at most 10 cycles | 8 cycles from the grant register on every output and plane; 9 to 17 from the engine's decision, by walk position | `make latency` |
 | control outputs after reset | never unknown | none unknown in a four-state run | `make reset-known` |
 | line and branch coverage | 90% | 100% and 100%, base and ECO tops and both partitions | `make coverage` |
-| mutants | every mutant killed | 30 of 30 killed | landing checks |
+| mutants | every mutant killed | 30 of 30 killed, 20 of 20 control mutants | landing checks |
+
+Runs: P4 is placement at commit 7340f44 (runs/runs.rst); F2 is the
+partitions built from a clean build folder at commits f8963fc (ingress)
+and 7d3c17e (crossbar), with no change to their scripts since, and signed off with `signoff run` at
+commit e0a28fa (both recorded in runs/signoff.csv); T1 is the top's tree stage on F2's views at commit e0a28fa.
 
 Closed:
 
 * Specification, interface, integration notes and design review (doc/),
   with the review cases R18 to R21.
 * Reference model and self-checking testbench, base and ECO revision, with
-  the mutant run.
-* Synthesis, floorplan, power grid and placement of every level; scan swap
-  and chains in both partitions, with the project's flush check.
-* Clock tree, routing, fill, extraction, GDS and sign-off of the ingress
-  partition (SIGNOFF PASS).
-* Line and branch coverage of the benches (sign-off's coverage item at every
-  level, with a per-file table).
+  the mutant run; the unicast run fills an output for every seed.
+* Synthesis, floorplan, power grid, placement and scan of every level, with
+  the project's flush check.
+* Clock tree, routing, fill, extraction and GDS of both partitions; sign-off
+  of the ingress partition (SIGNOFF PASS).
+* Line and branch coverage of the benches in the landing checks.
 * The project's own checks of the four-state reset state and of the
   grant-to-write latency, each run on the RTL in the landing checks.
+* RTL freeze.
 
 Open:
 
-* Clock tree, routing, GDS and sign-off of the crossbar and the top
-  (signoff/pending lists each open item with its reason). The crossbar's
-  global route leaves 17 overflows at two cuts below its register files
-  (runs/2026-12-20-route-partitions.rst).
-* A placed and routed top with its own scan chains, and the top's flush on
-  its placed netlist.
-* A few slew violations above 320 ps at the placed top, left to repair after
-  its clock tree.
-* Flat timing across the levels has only been run on the placed databases
-  with ideal clocks (hold misses of up to -14.5 ps before hold repair); it
-  waits for the final netlists and parasitics. The IR split is not measured.
+* Crossbar: slew at 212 pins (a slew margin in repair before routing, and
+  a route again: 3 hours) and hold at one scan input; see signoff/pending.
+* Top: global route converges only by long detours (the clock port's net
+  reached 114 fF and clocks arrived 600 ps late in a trial), so the top has
+  not been routed; then its GDS, sign-off of both revisions, flat timing on
+  final views and the IR split.
+* `make signoff` has not been run end to end; the crossbar's detailed route
+  alone took 3 hours at 4 threads.
 
 ## Layout of the repository
 
