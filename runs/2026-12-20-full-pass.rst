@@ -163,3 +163,15 @@ nets that overflow at the first pass join placement buffers in the channels
 straight across an ingress partition (net911, net914) or reach the
 partitions' ``test_mode`` pins. Why the router sees no capacity on M7 there
 is not yet found; until it is, the top is not routed.
+
+Project checks on this build
+----------------------------
+
+* ``make scan-flush-eider_xbar`` on the placed top of run T1 and the placed
+  partitions: FLUSH PASS, 24 of 24 chains (chains 20 to 22 on ``clk`` shift
+  834 to 836 flops, chain 23 on ``aclk`` 47).
+* ``make utilization UTILIZATION_SOURCE=5_cts`` (every level after its tree
+  stage): 116,823 cells with four ingress copies (top 15,702, ingress 20,225
+  each, crossbar 20,221); SLVT 1,629 cells, 10.37% of the top and 1.39%
+  overall, against the limit of 32%; utilization top 72.3%, ingress 59.3%,
+  crossbar 51.5%.
