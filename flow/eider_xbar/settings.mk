@@ -53,5 +53,9 @@ HOLD_MARGIN = 10
 CLOCK_BALANCE = aclk:clk
 
 # routing
+# Nothing is held back on M7. It has no cell pins at the top and crosses the
+# partitions in straight runs, where the router already gives it 4 tracks in
+# 9 for the wide V7 via. A quarter held back left 3, and the clock root, which
+# takes 2 under its rule, went 25 um aside to pass the crossbar.
 GRT_SCRIPT = flow/eider_xbar/grt.tcl
-ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0
