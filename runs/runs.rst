@@ -220,8 +220,11 @@ Records
 * `2026-12-20-top-placed-views.rst`_: the top through placement, clock tree
   and global route on the partitions' placed and tree-stage views, and its
   spare cells.
+* `2026-12-20-top-global-route.rst`_: the top's global route, with M7 closed
+  over the partitions by the router and then opened.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
 .. _2026-12-20-first-pass.rst: 2026-12-20-first-pass.rst
 .. _2026-12-20-top-placed-views.rst: 2026-12-20-top-placed-views.rst
+.. _2026-12-20-top-global-route.rst: 2026-12-20-top-global-route.rst
