@@ -6,7 +6,8 @@ of the top (commit d70a5f2, on the partitions' tree-stage views), with
 ``make LEVEL=eider_xbar ABSTRACT_SOURCE=5_cts -o partition-views grt`` and
 the tree-stage database held as it was. Setup is at SS, hold at SS and FF,
 with global-route parasitics. Every figure rests on the partitions' timing
-views and is an estimate. Nothing was detail-routed.
+views and is an estimate. The detailed route of the result was run once
+afterwards, with ``route`` in place of ``grt``.
 
 Cause
 -----
@@ -147,11 +148,20 @@ channels cross an ingress copy straight, which the later passes take round it.
 no horizontal layer crosses a partition. ``net937`` went from 171.6 to
 131.7 um.
 
+Detailed route of the result (5c56ac8) took 56 minutes at 4 threads and
+left no violations. M7 carries 412 um, and no pass found a violation on V6
+or M7 beyond 4 rechecks in the first::
+
+    [INFO DRT-0199]   Number of violations = 5750.
+    [INFO DRT-0199]   Number of violations = 460.
+    [INFO DRT-0199]   Number of violations = 207.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
 Open after these runs
 ---------------------
 
-* Detailed routing of the top, with M7 now used over the partitions, was not
-  run, nor was the database signed off.
+* The routed top was neither extracted nor signed off.
 * The fix depends on the router's rule as it stands. It is a wrapper in the
   top's own script, because the shared global-route script is a hashed input
   of the partitions.
