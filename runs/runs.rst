@@ -260,7 +260,8 @@ Records
 * `2026-12-20-top-placed-views.rst`_: the top through placement, clock tree
   and global route on the partitions' placed and tree-stage views, and its
   spare cells.
-
+* `2026-12-20-top-global-route.rst`_: the top's global route, with M7 closed
+  over the partitions by the router and then opened.
 * `2026-12-20-full-pass.rst`_: the crossbar's global-route cure, its
   detailed route and sign-off, the repair stage after routing that was tried
   and taken out, and the top's port strip and clock tree on routed views.
@@ -269,4 +270,5 @@ Records
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
 .. _2026-12-20-first-pass.rst: 2026-12-20-first-pass.rst
 .. _2026-12-20-top-placed-views.rst: 2026-12-20-top-placed-views.rst
+.. _2026-12-20-top-global-route.rst: 2026-12-20-top-global-route.rst
 .. _2026-12-20-full-pass.rst: 2026-12-20-full-pass.rst
