@@ -161,8 +161,10 @@ usage:200", though no M7 strap lies in it (the straps stand at 235.26 to
 partitions leave free, carries 19 units of demand in the whole top. Other
 nets that overflow at the first pass join placement buffers in the channels
 straight across an ingress partition (net911, net914) or reach the
-partitions' ``test_mode`` pins. Why the router sees no capacity on M7 there
-is not yet found; until it is, the top is not routed.
+partitions' ``test_mode`` pins. The cause, the global router's rule that
+closes the top routing layer over a macro obstructed up to the layer below,
+and its cure in flow/eider_xbar/grt.tcl are in
+runs/2026-12-20-top-global-route.rst.
 
 Project checks on this build
 ----------------------------
