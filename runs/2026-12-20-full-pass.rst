@@ -177,3 +177,20 @@ Project checks on this build
   each, crossbar 20,221); SLVT 1,629 cells, 10.37% of the top and 1.39%
   overall, against the limit of 32%; utilization top 72.3%, ingress 59.3%,
   crossbar 51.5%.
+
+Top global route on the routed partitions' views (run T2)
+---------------------------------------------------------
+
+``make gds-eider_xbar`` at commit d32613d, from run T1's tree stage, with the
+global-route cure of runs/2026-12-20-top-global-route.rst:
+
+* global route: no overflow on any layer; M7 now carries 1,074 units of
+  demand (19 before), M6 15.0% of its tracks, M2 13.3%, nothing on M8;
+* after repair, global-route parasitics: setup +13.0 ps at SS, hold +31.5 ps
+  at SS and +9.7 ps at FF, no slew or capacitance violators, 72.4%
+  utilization, 2,246.3 um² of the top's own cells.
+
+Its detailed route left 5,632 violations after the first pass (25 minutes)
+and was stopped in the second pass, 45 minutes in, so that this pass could
+land; the top's detailed route, final stage, GDS and sign-off are the next
+run.

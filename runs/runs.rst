@@ -10,7 +10,8 @@ are the routed and extracted partitions as sign-off reads them, with
 propagated clocks, and their hold column is at FF after hold repair; their
 area is the flow's design area. Run T1 is the top after its clock tree and
 repair, with placement parasitics and propagated clocks, on the routed
-partitions' views. Figures that rest on
+partitions' views, and T2 the same top after global route and repair, with
+global-route parasitics. Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
 
@@ -247,6 +248,19 @@ estimates.
      - -
      - 57,246
      - 72.3%
+
+   * - T2
+     - d32613d
+     - ``eider_xbar``
+     - global route and repair, on F2's views
+     - 13.0
+     - 0
+     - -
+     - 9.7
+     - 0
+     - -
+     - 57,266
+     - 72.4%
 
 Records
 -------

@@ -20,10 +20,12 @@ the allocator fence in the spine between them.
 The RTL is frozen (doc/plan.rst, section RTL freeze). The first full pass
 has taken both partitions to GDS: the ingress partition gives SIGNOFF PASS,
 and the crossbar is routed clean but misses slew on long input-bus nets and
-hold on one scan input, which signoff/pending lists. The top is placed and
-its clock tree closes on the partitions' routed views; its global route is
-open (runs/2026-12-20-full-pass.rst), so the top has no GDS and no sign-off
-yet, and flat timing has not been run on final views. Figures below name
+hold on one scan input, which signoff/pending lists. On the partitions'
+routed views the top is placed, its clock tree closes and it routes globally
+with no overflow (runs/2026-12-20-full-pass.rst and
+runs/2026-12-20-top-global-route.rst); its detailed route has not been run
+in a recorded run, so the top has no GDS and no sign-off yet, and flat timing
+has not been run on final views. Figures below name
 their run; the function figures come from the landing checks of the commit
 that carries this README.
 
@@ -32,6 +34,7 @@ that carries this README.
 | `clk` period, routed partitions, SS, sign-off | 1.111 ns | ingress +68.2 ps (rst_n to rx_credit[1]; +74.8 ps on the input gnt_output[0]), crossbar +25.4 ps (sel_strobe to select_valid_q[2]) | F2 |
 | hold, routed partitions, SS / FF, sign-off | no violation | ingress +26.5 / +6.0 ps; crossbar +6.1 / -13.2 ps (scan_in[1] to one SI pin) | F2 |
 | `clk` and `aclk`, top after its clock tree, SS, placement parasitics | 1.111 and 2.222 ns | setup +12.1 ps, hold +23.5 ps at SS and +3.5 ps at FF | T1 |
+| `clk` and `aclk`, top after global route and repair, global-route parasitics | 1.111 and 2.222 ns | setup +13.0 ps, hold +31.5 ps at SS and +9.7 ps at FF, no slew or capacitance violators | T2 |
 | allocator step, placed, SS (R12) | one cycle | base +267.9 ps, ECO +198.4 ps of slack | P4 |
 | throughput per port | at least 57.6 Gb/s | 57.606 Gb/s | bench, `+test=workload` |
 | grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
@@ -40,7 +43,7 @@ that carries this README.
 | cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis |
 | SLVT share | at most 32% | top 11.1%, partitions 0%, 1.5% overall (14.7% at synthesis) | P4, `make utilization` |
 | slew, routed partitions | 320 ps (kit) | ingress none over; crossbar 212 pins over at SS, worst 407.9 ps | F2 |
-| global route overflow | 0 | ingress 0, crossbar 0 (17 before, runs/) | F2 |
+| global route overflow | 0 | ingress 0, crossbar 0 (17 before), top 0 (10,555 before the port strip; 29 extra passes and long detours before M7 was opened over the partitions) | F2, T2 |
 | router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0 (deck's judged rules) | F2 |
 | static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.77%, VSS 0.65%; crossbar VDD 1.27%, VSS 0.83%, each fed at the top's M7 vias over it (R14); top not measured | F2 |
 | power, TT, workload | - | ingress 22.87 mW, crossbar 141.8 mW | F2 |
@@ -54,7 +57,8 @@ that carries this README.
 Runs: P4 is placement at commit 7340f44 (runs/runs.rst); F2 is the
 partitions built from a clean build folder at commits f8963fc (ingress)
 and 7d3c17e (crossbar), with no change to their scripts since, and signed off with `signoff run` at
-commit e0a28fa (both recorded in runs/signoff.csv); T1 is the top's tree stage on F2's views at commit e0a28fa.
+commit e0a28fa (both recorded in runs/signoff.csv); T1 is the top's tree stage on F2's views at commit e0a28fa, and T2 its
+global route and repair at commit d32613d.
 
 Closed:
 
@@ -75,10 +79,11 @@ Open:
 
 * Crossbar: slew at 212 pins (a slew margin in repair before routing, and
   a route again: 3 hours) and hold at one scan input; see signoff/pending.
-* Top: global route converges only by long detours (the clock port's net
-  reached 114 fF and clocks arrived 600 ps late in a trial), so the top has
-  not been routed; then its GDS, sign-off of both revisions, flat timing on
-  final views and the IR split.
+* Top: detailed route, GDS, sign-off of both revisions, flat timing on
+  final views and the IR split. A scratch trial on tree-stage partition
+  views routed the top with no violation in 56 minutes
+  (runs/2026-12-20-top-global-route.rst); the recorded run stops at global
+  route.
 * `make signoff` has not been run end to end; the crossbar's detailed route
   alone took 3 hours at 4 threads.
 
