@@ -39,9 +39,9 @@ that carries this README.
 | throughput per port | at least 57.6 Gb/s | 57.606 Gb/s | bench, `+test=workload` |
 | grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
-| utilization, routed | - | ingress 59.3%, crossbar 51.6%, top 72.3% after its tree | F2, T1 |
+| utilization, routed | - | ingress 59.3%, crossbar 51.6%, top 72.4% after global route | F2, T2 |
 | cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis |
-| SLVT share | at most 32% | top 11.1%, partitions 0%, 1.5% overall (14.7% at synthesis) | P4, `make utilization` |
+| SLVT share | at most 32% | top 10.4%, partitions 0%, 1.4% overall of 116,823 cells (14.7% of the top at synthesis) | T1 and F2's tree stages, `make utilization UTILIZATION_SOURCE=5_cts` |
 | slew, routed partitions | 320 ps (kit) | ingress none over; crossbar 212 pins over at SS, worst 407.9 ps | F2 |
 | global route overflow | 0 | ingress 0, crossbar 0 (17 before), top 0 (10,555 before the port strip; 29 extra passes and long detours before M7 was opened over the partitions) | F2, T2 |
 | router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0 (deck's judged rules) | F2 |
