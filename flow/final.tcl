@@ -3,7 +3,8 @@ set level_dir $::env(LEVEL_DIR)
 
 set_thread_count 4
 
-read_db $level_dir/6_route.odb
+# the detailed route, or its repair where the level repairs after routing
+read_db $level_dir/$::env(ROUTED).odb
 source flow/libraries.tcl
 source flow/stage_report.tcl
 
