@@ -106,6 +106,7 @@ PARTITION_VIEWS = $(PARTITION_LEFS) \
 PARTITION_GDS = $(foreach p,$(PARTITIONS),$(dir $(LEVEL_DIR))$(p)/final.gds)
 ABSTRACT_SOURCE ?= 7_final
 # A level may wrap a stage script in one of its own.
+PDN_SCRIPT ?= flow/pdn.tcl
 GRT_SCRIPT ?= flow/grt.tcl
 # A level may repair on the detailed route's extracted parasitics before the
 # final stage (REPAIR_AFTER_ROUTE = 1), with a slew and capacitance margin in
@@ -186,10 +187,10 @@ $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/1_synth.v $(LEVEL_DIR)/2_floorplan.ha
 	@cat $(LEVEL_DIR)/reports/2_floorplan.rpt
 
 $(LEVEL_DIR)/3_pdn.hash: FORCE
-	$(call stamp,flow/pdn.tcl,$(OPENROAD_VERSION) $(foreach v,$(PDN_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/pdn.tcl $(PDN_SCRIPT)),$(OPENROAD_VERSION) $(foreach v,$(PDN_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/3_pdn.odb: $(LEVEL_DIR)/2_floorplan.odb $(LEVEL_DIR)/3_pdn.hash
-	$(call run,flow/pdn.tcl,3_pdn)
+	$(call run,$(PDN_SCRIPT),3_pdn)
 
 $(LEVEL_DIR)/4_place.hash: FORCE
 	$(call stamp,flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(PLACE_VARIABLES),$v=$($v)))

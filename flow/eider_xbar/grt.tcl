@@ -22,4 +22,63 @@ proc set_routing_layers {args} {
   set_global_routing_layer_adjustment $above 1.0
 }
 
+# Port buffers at the partitions' pins
+# The tree stage's port rule takes a partition for a register (odb calls a
+# block with clocked arcs sequential), so 1,095 top ports met a partition's
+# pin with nothing between (sign-off, electrical:port_buffers). Sign-off sees
+# no further than the pin, so each such port gets a buffer of its own here,
+# ahead of the first repair.
+# Long nets also read up to 5% slower in slew once extracted than with the
+# global route's estimate (3 pins over the kit's limit after routing, worst
+# 335.4 ps), so the top repairs slew and capacitance with 10% to spare.
+proc buffer_partition_ports {} {
+  set block [ord::get_db_block]
+  set primary [string map {SLVT SL LVT L RVT R} [lindex $::env(SYNTH_VT) 0]]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  # The legalizer that places each new buffer divides by zero (signal 8 in
+  # Opendp::pointOffMacro) until a legalization has set it up in this session.
+  detailed_placement
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set partition 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition 1
+      }
+    }
+    if {!$partition} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary -net [get_nets [$net getName]] \
+        -location $location -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary -net [get_nets [$net getName]] \
+        -load_pins [get_ports [$bterm getName]] -location $location \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+  }
+  puts "$count ports at partition pins given a buffer"
+}
+rename repair_design repair_design_default
+proc repair_design {args} {
+  if {![info exists ::partition_ports_buffered]} {
+    set ::partition_ports_buffered 1
+    buffer_partition_ports
+  }
+  repair_design_default -slew_margin 10 -cap_margin 10 {*}$args
+}
+
 source flow/grt.tcl

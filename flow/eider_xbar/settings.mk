@@ -35,6 +35,9 @@ ALLOCATOR_DENSITY = 0.42
 PDN_PIN_LAYER = M7
 PDN_STRAP_PITCH = 5.4
 PDN_TOP_PITCH = 8.64
+# The straps stop at half the partitions' halo, so that they reach the rail on
+# the edge of the last row beside a partition (flow/eider_xbar/pdn.tcl).
+PDN_SCRIPT = flow/eider_xbar/pdn.tcl
 
 # placement
 MAX_ROUTING_LAYER = M7
