@@ -167,6 +167,31 @@ flat-timing-case: FORCE
 
 .PHONY: flat-timing-case
 
+# IR split (R14)
+# The top's share of the static drop, read from the top's sign-off run
+# (ir/NET.voltage.csv) over the top's own cells; each partition's share is its
+# own run's drop, fed at the top's M6-M7 vias.
+IR_SPLIT_DIR ?= build/signoff/eider_xbar/ir
+IR_SPLIT_PARTITIONS = u_crossbar,u_ingress0,u_ingress1,u_ingress2,u_ingress3
+
+ir-split: FORCE
+	@scripts/ir_split.py 0.7 1.5 $(IR_SPLIT_PARTITIONS) \
+	  VDD=$(IR_SPLIT_DIR)/VDD.voltage.csv VSS=$(IR_SPLIT_DIR)/VSS.voltage.csv
+
+# The bad case has a top cell 3% under the supply and a line that is no
+# number, so this target succeeds only when both nets fail for those reasons.
+ir-split-case: FORCE
+	@mkdir -p build/cases
+	@scripts/ir_split.py 0.7 1.5 u_crossbar VDD=tests/cases/ir_split_bad/VDD.voltage.csv \
+	  VSS=tests/cases/ir_split_bad/VSS.voltage.csv > build/cases/ir_split.log 2>&1 || true; \
+	cat build/cases/ir_split.log; \
+	if ! grep -q '^FAIL ir VDD: worst drop .* 21.00 mV' build/cases/ir_split.log \
+	    || ! grep -q '^FAIL ir VSS: unparsed line 3' build/cases/ir_split.log; then \
+	  echo "ir_split did not reject the bad case"; exit 1; \
+	fi
+
+.PHONY: ir-split ir-split-case
+
 # every own check of the finished design, beside the sign-off runs; all run
 # even when one fails
 own-checks: FORCE
@@ -175,7 +200,7 @@ own-checks: FORCE
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \
 	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_eco ingress crossbar'" \
-	    flat-timing flat-timing-eco; do \
+	    flat-timing flat-timing-eco ir-split; do \
 	  eval $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
 	exit $$failed
