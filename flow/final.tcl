@@ -3,8 +3,7 @@ set level_dir $::env(LEVEL_DIR)
 
 set_thread_count 4
 
-# the detailed route, or its repair where the level repairs after routing
-read_db $level_dir/$::env(ROUTED).odb
+read_db $level_dir/6_route.odb
 source flow/libraries.tcl
 source flow/stage_report.tcl
 

@@ -19,9 +19,6 @@ grt-%: FORCE
 route-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$* route
 
-repair-%: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$* repair
-
 final-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$* final
 
@@ -108,12 +105,6 @@ ABSTRACT_SOURCE ?= 7_final
 # A level may wrap a stage script in one of its own.
 PDN_SCRIPT ?= flow/pdn.tcl
 GRT_SCRIPT ?= flow/grt.tcl
-# A level may repair on the detailed route's extracted parasitics before the
-# final stage (REPAIR_AFTER_ROUTE = 1), with a slew and capacitance margin in
-# percent.
-REPAIR_AFTER_ROUTE ?= 0
-REPAIR_SLEW_MARGIN ?= 10
-ROUTED = $(if $(filter 1,$(REPAIR_AFTER_ROUTE)),6_1_repair,6_route)
 
 FLOORPLAN_VARIABLES = SDC_FILE DIE_AREA CORE_AREA MACRO_HALO PARTITIONS CHANNEL_WIDTH \
                       EDGE_MARGIN SPINE_HEIGHT ROW_GAP ALLOCATOR_DENSITY SCAN_CHAINS
@@ -123,14 +114,11 @@ CTS_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARG
                 CLOCK_BALANCE
 GRT_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT
 ROUTE_VARIABLES = MAX_ROUTING_LAYER
-REPAIR_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT \
-                   REPAIR_SLEW_MARGIN
-FINAL_VARIABLES = SDC_FILE ROUTED
+FINAL_VARIABLES = SDC_FILE
 
 STAGE_VARIABLES = SDC_FILE ABSTRACT_SOURCE TARGET_UTILIZATION \
                   $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) $(PLACE_VARIABLES) \
-                  $(CTS_VARIABLES) $(GRT_VARIABLES) $(ROUTE_VARIABLES) $(REPAIR_VARIABLES) \
-                  REPAIR_AFTER_ROUTE $(FINAL_VARIABLES)
+                  $(CTS_VARIABLES) $(GRT_VARIABLES) $(ROUTE_VARIABLES) $(FINAL_VARIABLES)
 
 # The top's settings reach a partition's make through the environment, and the
 # partition views are built with them removed, so that each level's stamps see
@@ -151,7 +139,6 @@ place: $(LEVEL_DIR)/4_place.odb
 cts: $(LEVEL_DIR)/5_cts.odb
 grt: $(LEVEL_DIR)/5_grt.odb
 route: $(LEVEL_DIR)/6_route.odb
-repair: $(LEVEL_DIR)/6_1_repair.odb
 final: $(LEVEL_DIR)/7_final.odb
 gds: $(LEVEL_DIR)/final.gds
 abstract: $(VIEW_DIR)/$(DESIGN).lef $(foreach c,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(c).lib)
@@ -222,19 +209,11 @@ $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/5_grt.odb $(LEVEL_DIR)/6_route.hash
 	$(call run,flow/route.tcl,6_route)
 	@cat $(LEVEL_DIR)/reports/6_route.rpt
 
-$(LEVEL_DIR)/6_1_repair.hash: FORCE
-	$(call stamp,flow/extract.tcl flow/repair.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(REPAIR_VARIABLES),$v=$($v)))
-
-$(LEVEL_DIR)/6_1_repair.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_1_repair.hash
-	$(call run,flow/extract.tcl,6_1_extract)
-	$(call run,flow/repair.tcl,6_1_repair)
-	@cat $(LEVEL_DIR)/reports/6_1_repair.rpt
-
 $(LEVEL_DIR)/7_final.hash: FORCE
 	$(call stamp,flow/final.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FINAL_VARIABLES),$v=$($v)))
 
 # The layout picture needs the GUI, which runs without a display.
-$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/$(ROUTED).odb $(LEVEL_DIR)/7_final.hash
+$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/7_final.hash
 	$(call run,-gui flow/final.tcl,7_final,QT_QPA_PLATFORM=offscreen)
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/7_final.rpt
 

@@ -47,15 +47,6 @@ MACRO_CLOCK_LEAD = 40
 # overflow after ten passes, where 0.1 left 32 (runs/).
 ROUTING_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.1 M5 0.1 M6 0
 
-# repair after routing
-# With global-route parasitics, repair before routing left the long input-bus
-# nets just under the slew limit; extracted, 212 pins were over it at SS
-# (worst 407.9 ps). The routed crossbar is repaired again on its extracted
-# parasitics with 10% to spare, and its ports get buffers where repair hung
-# logic on them.
-REPAIR_AFTER_ROUTE = 1
-REPAIR_SLEW_MARGIN = 10
-
 # scan
 # Chain index at the scan ports and the clock that shifts it.
 SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
