@@ -11,7 +11,11 @@ propagated clocks, and their hold column is at FF after hold repair; their
 area is the flow's design area. Run T1 is the top after its clock tree and
 repair, with placement parasitics and propagated clocks, on the routed
 partitions' views, and T2 the same top after global route and repair, with
-global-route parasitics. Figures that rest on
+global-route parasitics. Runs T3 and T4 are the top routed, filled and
+extracted on F2's views, as its final stage reads them (setup at SS, hold at
+FF, extracted parasitics, propagated clocks); T4 adds the partition-pin port
+buffers, the slew margin and the straps that reach the halo's edge rail.
+Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
 
@@ -261,6 +265,30 @@ estimates.
      - -
      - 57,266
      - 72.4%
+   * - T3
+     - b1080b9
+     - ``eider_xbar``
+     - routed, filled and extracted, on F2's views
+     - 32.4
+     - 0
+     - -
+     - 3.2
+     - 0
+     - 0
+     - 57,266
+     - 72.4%
+   * - T4
+     - 9de5a00, final at 77d6a23
+     - ``eider_xbar``
+     - routed, filled and extracted, on F2's views
+     - 32.4
+     - 0
+     - -
+     - 3.5
+     - 0
+     - 0
+     - 57,380
+     - 72.5%
 
 Records
 -------
@@ -279,6 +307,9 @@ Records
 * `2026-12-20-full-pass.rst`_: the crossbar's global-route cure, its
   detailed route and sign-off, the repair stage after routing that was tried
   and taken out, and the top's port strip and clock tree on routed views.
+* `2026-12-20-top-signoff.rst`_: the top's detailed route, GDS and first
+  sign-off (T3), its fixes and the run signed off (T4), and the crossbar's
+  second repair after routing, tried and taken out.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
@@ -286,3 +317,4 @@ Records
 .. _2026-12-20-top-placed-views.rst: 2026-12-20-top-placed-views.rst
 .. _2026-12-20-top-global-route.rst: 2026-12-20-top-global-route.rst
 .. _2026-12-20-full-pass.rst: 2026-12-20-full-pass.rst
+.. _2026-12-20-top-signoff.rst: 2026-12-20-top-signoff.rst

@@ -9,46 +9,47 @@ into 16-cell output buffers. Configuration and event counters sit behind
 AXI4-Lite. A second revision (ECO) gives a partly served multicast cell
 priority at its remaining outputs.
 
-![placed top](runs/img/eider_xbar_place.png)
+![routed top](runs/img/eider_xbar_final.png)
 
-The picture is the placement density of the top (run P4 in runs/runs.rst):
-the four ingress partitions in the south row, the crossbar in the north, and
-the allocator fence in the spine between them.
+The picture is the routed top of run T4 (runs/runs.rst), its own wires only:
+the four ingress partitions in the south row, the crossbar in the north, the
+allocator and the register bus in the spine between them, and the port
+buffers and hold cells in the strip under the ingress row.
 
 ## Status
 
-The RTL is frozen (doc/plan.rst, section RTL freeze). The first full pass
-has taken both partitions to GDS: the ingress partition gives SIGNOFF PASS,
-and the crossbar is routed clean but misses slew on long input-bus nets and
-hold on one scan input, which signoff/pending lists. On the partitions'
-routed views the top is placed, its clock tree closes and it routes globally
-with no overflow (runs/2026-12-20-full-pass.rst and
-runs/2026-12-20-top-global-route.rst); its detailed route has not been run
-in a recorded run, so the top has no GDS and no sign-off yet, and flat timing
-has not been run on final views. Figures below name
-their run; the function figures come from the landing checks of the commit
-that carries this README.
+The RTL is frozen (doc/plan.rst, section RTL freeze). Every level is routed,
+drawn and signed off with the whole `signoff run`: the ingress partition
+gives SIGNOFF PASS (run F2); the crossbar is routed clean but misses slew on
+long input-bus nets, hold at one scan input and a buffer at 10 ports (F2,
+SIGNOFF OPEN); the top, routed on the partitions' F2 views (run T4), is
+SIGNOFF OPEN with two rows: the crossbar's open run, and the drop analysis's
+single node inside each partition, a tool row for which `make ir-split`
+stands in (signoff/pending). Flat timing over the final netlists of all
+levels misses hold by 1.4 ps at FF, inside the crossbar. Figures below name
+their run (runs/runs.rst); the function figures come from the landing checks
+of the commit that carries this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `clk` period, routed partitions, SS, sign-off | 1.111 ns | ingress +68.2 ps (rst_n to rx_credit[1]; +74.8 ps on the input gnt_output[0]), crossbar +25.4 ps (sel_strobe to select_valid_q[2]) | F2 |
 | hold, routed partitions, SS / FF, sign-off | no violation | ingress +26.5 / +6.0 ps; crossbar +6.1 / -13.2 ps (scan_in[1] to one SI pin) | F2 |
-| `clk` and `aclk`, top after its clock tree, SS, placement parasitics | 1.111 and 2.222 ns | setup +12.1 ps, hold +23.5 ps at SS and +3.5 ps at FF | T1 |
-| `clk` and `aclk`, top after global route and repair, global-route parasitics | 1.111 and 2.222 ns | setup +13.0 ps, hold +31.5 ps at SS and +9.7 ps at FF, no slew or capacitance violators | T2 |
+| `clk` and `aclk`, top, sign-off, on the partitions' views | 1.111 and 2.222 ns | setup +32.4 ps (s_axi_wvalid to s_axi_wready; +112.2 ps between registers), hold +19.3 ps SS, +14.7 ps TT, +3.5 ps FF, in both modes | T4 |
+| flat timing, final netlists and SPEF of all levels | no violation | func: setup +32.4 ps and hold +19.6 ps at SS, hold -1.4 ps at FF (3 endpoints inside the crossbar, select_input_q to source_q, TNS -2.4 ps); shift: setup +143.7 ps, hold +22.5 ps SS, +3.2 ps FF | T4, `make flat-timing` |
 | allocator step, placed, SS (R12) | one cycle | base +267.9 ps, ECO +198.4 ps of slack | P4 |
 | throughput per port | at least 57.6 Gb/s | 57.606 Gb/s | bench, `+test=workload` |
 | grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
-| utilization, routed | - | ingress 59.3%, crossbar 51.6%, top 72.4% after global route | F2, T2 |
+| utilization, routed | - | ingress 59.3%, crossbar 51.6%, top 72.5% | F2, T4 |
 | cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis |
 | SLVT share | at most 32% | top 10.4%, partitions 0%, 1.4% overall of 116,823 cells (14.7% of the top at synthesis) | T1 and F2's tree stages, `make utilization UTILIZATION_SOURCE=5_cts` |
-| slew, routed partitions | 320 ps (kit) | ingress none over; crossbar 212 pins over at SS, worst 407.9 ps | F2 |
-| global route overflow | 0 | ingress 0, crossbar 0 (17 before), top 0 (10,555 before the port strip; 29 extra passes and long detours before M7 was opened over the partitions) | F2, T2 |
-| router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0 (deck's judged rules) | F2 |
-| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.77%, VSS 0.65%; crossbar VDD 1.27%, VSS 0.83%, each fed at the top's M7 vias over it (R14); top not measured | F2 |
-| power, TT, workload | - | ingress 22.87 mW, crossbar 141.8 mW | F2 |
-| port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 45.3 ps (limit 55.6 ps) | F2 |
-| die outline | goal at freeze | ingress 108.864 x 91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um | F2, T1 |
+| slew, routed | 320 ps (kit) | ingress and top none over; crossbar 212 pins over at SS, worst 407.9 ps | F2, T4 |
+| global route overflow | 0 | ingress 0, crossbar 0 (17 before), top 0 | F2, T4 |
+| router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0, top 0 and 0 (deck's judged rules; 58,650 stock markers in rules not judged) | F2, T4 |
+| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.77%, VSS 0.65%; crossbar VDD 1.27%, VSS 0.83%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.28%, VSS 0.40% (`make ir-split`; sign-off's check reads 5.97% and 5.55% at the crossbar's single node, a tool row) | F2, T4 |
+| power, TT, workload | - | ingress 22.87 mW, crossbar 141.8 mW, top 239.8 mW with the partitions, each at its own run's power | F2, T4 |
+| port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 45.3 ps, top 21.5 ps (`clk`) and 1.9 ps (`aclk`) (limit 55.6 and 111.1 ps) | F2, T4 |
+| die outline | goal at freeze | ingress 108.864 x 91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um | F2, T4 |
 | grant to first beat in the output buffer, uncontended (R9) | at most 10 cycles | 8 cycles from the grant register on every output and plane; 9 to 17 from the engine's decision, by walk position | `make latency` |
 | control outputs after reset | never unknown | none unknown in a four-state run | `make reset-known` |
 | line and branch coverage | 90% | 100% and 100%, base and ECO tops and both partitions | `make coverage` |
@@ -56,9 +57,14 @@ that carries this README.
 
 Runs: P4 is placement at commit 7340f44 (runs/runs.rst); F2 is the
 partitions built from a clean build folder at commits f8963fc (ingress)
-and 7d3c17e (crossbar), with no change to their scripts since, and signed off with `signoff run` at
-commit e0a28fa (both recorded in runs/signoff.csv); T1 is the top's tree stage on F2's views at commit e0a28fa, and T2 its
-global route and repair at commit d32613d.
+and 7d3c17e (crossbar), with no change to their scripts since, and signed
+off with `signoff run` at commit e0a28fa (both recorded in runs/signoff.csv);
+T1 is the top's tree stage on F2's views at commit e0a28fa, and T2 its global
+route and repair at commit d32613d. T4 is the top built from its power grid
+to GDS at commit 9de5a00 on F2's views, with its final stage and GDS made
+again at 77d6a23, whose stage scripts are those of this commit; it was
+signed off and recorded at commit 38a524b, and flat timing ran on it at the
+same commit (runs/2026-12-20-top-signoff.rst).
 
 Closed:
 
@@ -68,24 +74,35 @@ Closed:
   the mutant run; the unicast run fills an output for every seed.
 * Synthesis, floorplan, power grid, placement and scan of every level, with
   the project's flush check.
-* Clock tree, routing, fill, extraction and GDS of both partitions; sign-off
-  of the ingress partition (SIGNOFF PASS).
+* Clock tree, routing, fill, extraction and GDS of every level; the whole
+  sign-off of every level; SIGNOFF PASS of the ingress partition.
+* The top's port buffers at the partitions' pins, its slew margin and its
+  straps to the rails on the partitions' halo edges (T4).
 * Line and branch coverage of the benches in the landing checks.
 * The project's own checks of the four-state reset state and of the
-  grant-to-write latency, each run on the RTL in the landing checks.
+  grant-to-write latency, each run on the RTL in the landing checks; flat
+  timing and the IR split on the final databases (T4).
 * RTL freeze.
 
 Open:
 
-* Crossbar: slew at 212 pins (a slew margin in repair before routing, and
-  a route again: 3 hours) and hold at one scan input; see signoff/pending.
-* Top: detailed route, GDS, sign-off of both revisions, flat timing on
-  final views and the IR split. A scratch trial on tree-stage partition
-  views routed the top with no violation in 56 minutes
-  (runs/2026-12-20-top-global-route.rst); the recorded run stops at global
-  route.
-* `make signoff` has not been run end to end; the crossbar's detailed route
-  alone took 3 hours at 4 threads.
+* Crossbar: slew at 212 pins, hold at one scan input and a buffer at 10
+  ports (signoff/pending), and 1.4 ps of hold inside it in flat timing. A
+  repair after detailed routing was tried again and taken out: the router
+  then rerouted the whole block (2 h 44 min) and repair_design, with
+  wire-load estimates only for the nets it made, left slew worse (229 pins,
+  worst 860.5 ps). The next attempt is a slew margin and more hold margin
+  before routing, which reroutes the crossbar (about 3 h at 4 threads) and
+  then the top (about 1 h 30 min).
+* Top: the drop analysis gives each partition's current to one node on one
+  M6 pin, so the top's ir check reads 6% at the crossbar's node; a tool row
+  in signoff/pending, with `make ir-split` reading the top's own cells.
+  SIGNOFF PASS of the top waits for the crossbar's.
+* The ECO revision has not been taken through the layout (only its bench,
+  coverage and placement).
+* `make signoff` has not been run end to end: at 4 threads the crossbar's
+  detailed route alone took 3 hours, the top about 1 h 30 min from its
+  power grid to GDS, and the top's sign-off 45 minutes.
 
 ## Layout of the repository
 
@@ -115,6 +132,8 @@ Open:
     make allocator-slack-eider_xbar
     make utilization              # utilization and SLVT share of the placed levels
     make reset-known latency      # four-state reset state, grant-to-write latency
+    make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
+    make ir-split                 # the top's own drop, from its sign-off run (R14)
     make coverage                 # line and branch coverage of every bench
     make ci                       # the landing checks, as .ci/run calls them
 
