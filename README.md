@@ -42,7 +42,7 @@ of the commit that carries this README.
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
 | utilization, routed | - | ingress 59.3%, crossbar 51.6%, top 72.5% | F2, T4 |
 | cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis |
-| SLVT share | at most 32% | top 10.4%, partitions 0%, 1.4% overall of 116,823 cells (14.7% of the top at synthesis) | T1 and F2's tree stages, `make utilization UTILIZATION_SOURCE=5_cts` |
+| SLVT share | at most 32% | top 9.6% (1,629 of 16,994 cells), partitions 0%, 1.4% overall of 118,384 cells on the final databases (14.7% of the top at synthesis) | T4 and F2, `make utilization UTILIZATION_SOURCE=7_final` |
 | slew, routed | 320 ps (kit) | ingress and top none over; crossbar 212 pins over at SS, worst 407.9 ps | F2, T4 |
 | global route overflow | 0 | ingress 0, crossbar 0 (17 before), top 0 | F2, T4 |
 | router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0, top 0 and 0 (deck's judged rules; 58,650 stock markers in rules not judged) | F2, T4 |
