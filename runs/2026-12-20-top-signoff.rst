@@ -154,7 +154,12 @@ Flat timing (``make flat-timing``, every level's final netlist and SPEF,
     shift  SS          143.743        0.000       22.470        0.000
     shift  FF                -            -        3.241        0.000
 
-The three misses lie inside the crossbar, from ``select_input_q`` through
+The project's scan flush on T4's placement (``make scan-flush-eider_xbar``)
+gives ``FLUSH PASS: 24 of 24 chains``, and the SLVT share on the final
+databases (``make utilization UTILIZATION_SOURCE=7_final``) is 9.59% of the
+top's 16,994 cells and 1.38% of 118,384 over all levels and copies.
+
+The three flat-timing misses lie inside the crossbar, from ``select_input_q`` through
 one or two gates to ``u_output4``/``u_output5`` ``source_q`` (-1.416,
 -0.725 and -0.251 ps); the crossbar's hold repair kept 10 ps against
 global-route parasitics. They stay open with the crossbar's route.
