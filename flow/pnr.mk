@@ -105,6 +105,7 @@ ABSTRACT_SOURCE ?= 7_final
 # A level may wrap a stage script in one of its own.
 PDN_SCRIPT ?= flow/pdn.tcl
 GRT_SCRIPT ?= flow/grt.tcl
+ROUTE_SCRIPT ?= flow/route.tcl
 
 FLOORPLAN_VARIABLES = SDC_FILE DIE_AREA CORE_AREA MACRO_HALO PARTITIONS CHANNEL_WIDTH \
                       EDGE_MARGIN SPINE_HEIGHT ROW_GAP ALLOCATOR_DENSITY SCAN_CHAINS
@@ -203,10 +204,10 @@ $(LEVEL_DIR)/5_grt.odb: $(LEVEL_DIR)/5_cts.odb $(LEVEL_DIR)/5_grt.hash
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/5_grt.rpt
 
 $(LEVEL_DIR)/6_route.hash: FORCE
-	$(call stamp,flow/route.tcl,$(OPENROAD_VERSION) $(foreach v,$(ROUTE_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/route.tcl $(ROUTE_SCRIPT)),$(OPENROAD_VERSION) $(foreach v,$(ROUTE_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/5_grt.odb $(LEVEL_DIR)/6_route.hash
-	$(call run,flow/route.tcl,6_route)
+	$(call run,$(ROUTE_SCRIPT),6_route)
 	@cat $(LEVEL_DIR)/reports/6_route.rpt
 
 $(LEVEL_DIR)/7_final.hash: FORCE

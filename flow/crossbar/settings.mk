@@ -28,10 +28,11 @@ MAX_ROUTING_LAYER = M6
 PLACE_DENSITY = 0.55
 
 # clock tree and repair
-# Hold is repaired with 10 ps to spare, because hold inside a partition reads
-# a few ps worse in flat timing than in the partition alone.
+# Hold is repaired with 20 ps to spare, because hold inside a partition reads
+# worse in flat timing than in the partition alone: with 10, run T4's flat
+# timing read -1.4 ps at FF at three endpoints inside the crossbar.
 SETUP_MARGIN = 0
-HOLD_MARGIN = 10
+HOLD_MARGIN = 20
 # The memories need 50 ps of hold on every input and take 218 ps to read, so
 # they are clocked ahead of their registers.
 MACRO_CLOCK_LEAD = 40
@@ -46,6 +47,11 @@ MACRO_CLOCK_LEAD = 40
 # nothing is held back on it: the placed crossbar then routes with no
 # overflow after ten passes, where 0.1 left 32 (runs/).
 ROUTING_ADJUSTMENT = M2 0.35 M3 0.25 M4 0.1 M5 0.1 M6 0
+# The global-route stage adds port buffers, sign-off's input hold reading
+# and a slew margin (flow/crossbar/grt.tcl); the detailed route runs on 8
+# threads (flow/route_8.tcl).
+GRT_SCRIPT = flow/crossbar/grt.tcl
+ROUTE_SCRIPT = flow/route_8.tcl
 
 # scan
 # Chain index at the scan ports and the clock that shifts it.
