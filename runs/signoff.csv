@@ -1,18 +1,18 @@
 name,figure,value
 crossbar,bench_port_gbps,57.606
-crossbar,cell_area_um2,3055.05
+crossbar,cell_area_um2,3387.94
 crossbar,core_area_um2,14764.9
 crossbar,die_area_um2,15114.7
 crossbar,excepted_endpoints,896
 crossbar,exceptions,4
-crossbar,hold_slack_ns,-0.013217
+crossbar,hold_slack_ns,0.01559
 crossbar,max_delays_ns,0.85
 crossbar,period_ns,1.111
-crossbar,power_mw,141.827
-crossbar,setup_slack_ns,0.025423
+crossbar,power_mw,142.703
+crossbar,setup_slack_ns,0.001136
 crossbar,synth_cells,15582
 crossbar,timed_endpoints,15765
-crossbar,wire_length_um,282326
+crossbar,wire_length_um,290523
 eider_xbar-base,bench_port_gbps,57.606
 eider_xbar-base,cell_area_um2,2359.98
 eider_xbar-base,core_area_um2,79130.6
