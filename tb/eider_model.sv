@@ -121,6 +121,11 @@ class eider_model;
   int freed[8];
   int start_log[8][$];
 
+  // credits that may be on rx_credit by now: a dropped cell's from t7+3, a granted entry's from G+10,
+  // after the read of its last row in G+9
+  int owed_line[16][8];
+  int owed_now[8];
+
   int cov[COV_POINTS];
 
   // one head taken by both slots in the shared cycle
@@ -197,6 +202,10 @@ class eider_model;
       parity_drops[p] = 0;
       bitmap_drops[p] = 0;
       freed[p] = 0;
+      owed_now[p] = 0;
+      for (int c = 0; c < 16; c++) begin
+        owed_line[c][p] = 0;
+      end
       for (int j = 0; j < 9; j++) begin
         posted[p][j] = 0;
       end
@@ -395,10 +404,12 @@ class eider_model;
           if (parity_bad[p] || frame_bad[p]) begin
             parity_drops[p]++;
             freed[p]++;
+            owed_line[(cycle + 3) % 16][p]++;
           end
           else if (rx_cell[p][15] && rx_cell[p][7:0] == 8'h00) begin
             bitmap_drops[p]++;
             freed[p]++;
+            owed_line[(cycle + 3) % 16][p]++;
           end
           else begin
             int due;
@@ -787,6 +798,7 @@ class eider_model;
         eff_output[due][i] = rec_output[copy][i];
         if (!rec_mcast[copy][i] || rec_last[copy][i]) begin
           freed[i]++;
+          owed_line[(t + 10) % 16][i]++;
         end
       end
     end
@@ -875,6 +887,10 @@ class eider_model;
       end
     end
     occ_held = occ;
+    for (int p = 0; p < 8; p++) begin
+      owed_now[p] += owed_line[cycle % 16][p];
+      owed_line[cycle % 16][p] = 0;
+    end
     if (cycle >= 2) begin
       post();
       receive(rx_data, rx_par, rx_valid, rx_sop);

@@ -219,9 +219,9 @@ module eider_xbar_tb;
     for (int p = 0; p < 8; p++) begin
       if (rx_credit[p]) begin
         rx_credit_total[p]++;
-        if (rx_credit_total[p] > CELL_ENTRIES + model.freed[p]) begin
+        if (rx_credit_total[p] > CELL_ENTRIES + model.owed_now[p]) begin
           fail($sformatf("cycle %0d rx_credit port %0d: credit %0d returned, only %0d owed", core_cycle, p,
-                         rx_credit_total[p], CELL_ENTRIES + model.freed[p]));
+                         rx_credit_total[p], CELL_ENTRIES + model.owed_now[p]));
         end
       end
     end
