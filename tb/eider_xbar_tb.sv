@@ -1103,6 +1103,74 @@ module eider_xbar_tb;
     axi_write(ADDR_PORT_ENABLE, 32'h0000_00ff, 4'h1);
     drain(6000);
     check_counters();
+
+    note("credit arriving with a cell start at each egress");
+    credit_meets_start();
+  endtask
+
+  // Receivers hold back their credits while a backlog leaves each egress at line rate, and one credit is
+  // returned so that it reaches the egress count in the cycle of a start. Exactly one cell more than the
+  // credits held before must then leave. Receiver 6 holds 127 credits and keeps returning them.
+  task automatic credit_meets_start();
+    int held[8];
+    int base_cells[8];
+    int sops[8];
+    int pulse_cycle[8];
+    bit met[8];
+    for (int k = 0; k < 8; k++) begin
+      links.recv_hold[k] = (k != 6);
+      held[k] = links.recv_capacity[k] - links.recv_owed[k];
+      base_cells[k] = links.tx_cells[k];
+      sops[k] = 0;
+      pulse_cycle[k] = -1;
+      met[k] = 0;
+    end
+    for (int n = 0; n < 12; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        links.send(i, links.frame(0, 8'((i + 4 * (n % 2)) % 8)));
+      end
+    end
+
+    // the pulse in cycle T+1 after the third tx_sop in T is in the crossbar register in T+4, where the
+    // fourth cell starts, four cycles before its tx_sop
+    repeat (600) begin
+      @(tick);
+      for (int k = 0; k < 8; k++) begin
+        if (k == 6) begin
+          continue;
+        end
+        if (core_cycle == pulse_cycle[k]) begin
+          links.recv_hold[k] = 1;
+          if (!tx_credit[k]) begin
+            fail($sformatf("cycle %0d: receiver %0d returned no credit", core_cycle, k));
+          end
+        end
+        if (tx_valid[k] && tx_sop[k]) begin
+          sops[k]++;
+          if (sops[k] == 3) begin
+            links.recv_hold[k] = 0;
+            pulse_cycle[k] = core_cycle + 1;
+          end
+          if (pulse_cycle[k] >= 0 && core_cycle == pulse_cycle[k] + 7) begin
+            met[k] = 1;
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (k == 6) begin
+        continue;
+      end
+      if (!met[k]) begin
+        fail($sformatf("egress %0d started no cell in the cycle its returned credit arrived", k));
+      end
+      if (links.tx_cells[k] - base_cells[k] != held[k] + 1) begin
+        fail($sformatf("egress %0d sent %0d cells on %0d credits", k, links.tx_cells[k] - base_cells[k], held[k] + 1));
+      end
+      links.recv_hold[k] = 0;
+    end
+    drain(1000);
+    check_counters();
   endtask
 
   // counter reads against clears while port 6 starts a cell every slot
