@@ -978,6 +978,30 @@ module eider_xbar_tb;
     require(eider_model::COV_R6, "locked partial head against a unicast in engine 1");
     require(eider_model::COV_R16, "plane held from engine 0");
 
+    // With two cells in every list, the pointer meets the multicast list right after output 7 while unicast
+    // lists still wait, and the multicast request must be posted next.
+    note("posting order past output 7 with every list waiting");
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_0000, 4'h1);
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int j = 0; j < 9; j++) begin
+          links.send(i, (j == 8) ? links.frame(1, links.bitmap()) : links.frame(0, 8'(j)));
+        end
+      end
+    end
+    while (!links.senders_idle()) begin
+      @(tick);
+    end
+    cycles(8);
+    for (int i = 0; i < 8; i++) begin
+      if (model.queued(i) != 18) begin
+        fail($sformatf("input %0d holds %0d cells with posting off, expected 18", i, model.queued(i)));
+      end
+    end
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_00ff, 4'h1);
+    drain(1000);
+    check_counters();
+
     note("last multicast cell of a list leaving as the next joins");
     list_handover(1);
     check_counters();
