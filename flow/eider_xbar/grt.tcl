@@ -72,13 +72,68 @@ proc buffer_partition_ports {} {
   }
   puts "$count ports at partition pins given a buffer"
 }
+# Clock sinks far from their driver
+# In run T5 the tree left u_event_counters.count_q[868] 111 um from the
+# repeater that drives it alone, so its clock pin read 74.4 ps of slew at TT
+# against sign-off's 60. A register clocked from more than 60 um away gets a
+# tree buffer halfway along.
+proc buffer_far_clock_sinks {} {
+  set block [ord::get_db_block]
+  set primary [string map {SLVT SL LVT L RVT R} [lindex $::env(SYNTH_VT) 0]]
+  set limit [ord::microns_to_dbu 60]
+  set far {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          continue
+        }
+        lassign [$other getAvgXY] - driver_x driver_y
+        lassign [$iterm getAvgXY] - sink_x sink_y
+        if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $limit} {
+          set x [ord::dbu_to_microns [expr {($sink_x + $driver_x) / 2}]]
+          set y [ord::dbu_to_microns [expr {($sink_y + $driver_y) / 2}]]
+          lappend far [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] $x $y]
+        }
+      }
+    }
+  }
+  foreach sink $far {
+    lassign $sink pin net x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary -net [get_nets $net] \
+      -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name clock_sink_buffer -net_name clock_sink_net
+    puts "clock buffer for $pin at $x $y"
+  }
+  puts "[llength $far] far clock sinks given a buffer"
+}
+
 rename repair_design repair_design_default
 proc repair_design {args} {
   if {![info exists ::partition_ports_buffered]} {
     set ::partition_ports_buffered 1
     buffer_partition_ports
+    global_route -start_incremental
+    buffer_far_clock_sinks
+    global_route -end_incremental
+    estimate_parasitics -global_routing
   }
   repair_design_default -slew_margin 10 -cap_margin 10 {*}$args
 }
+
+# Hold margin at global route
+# Run T5 repaired hold here to the stage's 10 ps, and extraction then read
+# two endpoints 12 ps worse at FF (spine_req_bitmap_q[3] to
+# u_allocator.request_bitmap[3], -2.2 ps at sign-off), behind a leaf buffer
+# that drives its sinks in 69 ps. The tree stage keeps its 10 ps.
+set ::env(HOLD_MARGIN) 30
 
 source flow/grt.tcl
