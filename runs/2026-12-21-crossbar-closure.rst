@@ -125,3 +125,29 @@ buffer named above, which the 20 ps hold margin put on the short path from
 ``sel_strobe``. The mutants item passed at 28 of 30 (bar 85%), with the
 same two survivors as F2 (``rtl/xbar_egress.sv`` lines 69 and 96), which
 still want a better test.
+
+Top on F3's views
+-----------------
+
+Run T5 (``make gds-eider_xbar`` at commit c3520b5, from the floorplan since
+the views changed; 53 min to the GDS, the detailed route on 8 threads in
+26 min 19 s with 5,467, 549, 261, 5 and 0 violations) came out with setup
++33.4 ps but hold at FF short at two endpoints. Sign-off's slack and clocks
+checks on it (``--only``)::
+
+    fail hold/func/FF: -0.002151 ns (at least 0), spine_req_bitmap_q[3]$_DFF_P_/QN to u_allocator.request_bitmap[3]$_DFF_P_/D; 2 of 6912 endpoints miss, by 0.003289 ns in all
+    fail slew/func/TT: 74.36 ps (at most 60), u_event_counters.count_q[868]$_SDFF_PP0_/CLK; 1 of 2553 pins over
+
+The global route had read hold at +10.0 ps at FF, the stage's margin. The
+capture register's leaf buffer (``clkbuf_leaf_103_clk_regs``) drives its
+sinks in 69.2 ps at FF, about 50 ps more than its neighbours, so after
+extraction that path lost 12 ps. The clock slew is one register that the
+tree left 111 um from the repeater that drives it alone (``wire1276``,
+15.5 fF of wire). Two other registers stood more than 60 um from their
+clock driver.
+
+The top's global-route stage (flow/eider_xbar/grt.tcl, commit 8d94fed)
+now gives every register clocked from more than 60 um away a tree buffer
+halfway along (three in T6), and repairs hold to 30 ps there; the tree
+stage keeps 10 ps. At global route T6 reads hold +28.7 ps at FF and setup
++14.2 ps, with 2,095 hold buffers (182 at 10 ps) and 72.8% of the core.

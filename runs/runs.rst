@@ -15,6 +15,8 @@ global-route parasitics. Runs T3 and T4 are the top routed, filled and
 extracted on F2's views, as its final stage reads them (setup at SS, hold at
 FF, extracted parasitics, propagated clocks); T4 adds the partition-pin port
 buffers, the slew margin and the straps that reach the halo's edge rail.
+Run F3 is the crossbar repaired before routing and signed off, and T5 and
+T6 the top on F3's views, read as T3 and T4 are.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -289,6 +291,30 @@ estimates.
      - 0
      - 57,380
      - 72.5%
+   * - F3
+     - c3520b5
+     - ``crossbar``
+     - routed, GDS, SIGNOFF PASS
+     - 1.1
+     - 0
+     - -
+     - 15.6
+     - 0
+     - 0
+     - 7,953
+     - 53.9%
+   * - T5
+     - c3520b5
+     - ``eider_xbar``
+     - routed, GDS, on F3's views; hold and one clock pin's slew missed at sign-off
+     - 33.4
+     - 0
+     - -
+     - -2.2
+     - 0
+     - 0
+     - 57,390
+     - 72.5%
 
 Records
 -------
@@ -310,6 +336,9 @@ Records
 * `2026-12-20-top-signoff.rst`_: the top's detailed route, GDS and first
   sign-off (T3), its fixes and the run signed off (T4), and the crossbar's
   second repair after routing, tried and taken out.
+* `2026-12-21-crossbar-closure.rst`_: the crossbar's slew, hold and port
+  buffers repaired before routing (F3, SIGNOFF PASS), and the top on F3's
+  views.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
@@ -318,3 +347,4 @@ Records
 .. _2026-12-20-top-global-route.rst: 2026-12-20-top-global-route.rst
 .. _2026-12-20-full-pass.rst: 2026-12-20-full-pass.rst
 .. _2026-12-20-top-signoff.rst: 2026-12-20-top-signoff.rst
+.. _2026-12-21-crossbar-closure.rst: 2026-12-21-crossbar-closure.rst
