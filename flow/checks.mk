@@ -170,8 +170,9 @@ flat-timing-case: FORCE
 # IR split (R14)
 # The top's share of the static drop, read from the top's sign-off run
 # (ir/NET.voltage.csv) over the top's own cells; each partition's share is its
-# own run's drop, fed at the top's M6-M7 vias.
-IR_SPLIT_DIR ?= build/signoff/eider_xbar/ir
+# own run's drop, fed at the top's M6-M7 vias. make signoff and the sign-off
+# command's own default both write the top's run to eider_xbar-base.
+IR_SPLIT_DIR ?= build/signoff/eider_xbar-base/ir
 IR_SPLIT_PARTITIONS = u_crossbar,u_ingress0,u_ingress1,u_ingress2,u_ingress3
 
 ir-split: FORCE

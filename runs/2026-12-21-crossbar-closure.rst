@@ -151,3 +151,42 @@ now gives every register clocked from more than 60 um away a tree buffer
 halfway along (three in T6), and repairs hold to 30 ps there; the tree
 stage keeps 10 ps. At global route T6 reads hold +28.7 ps at FF and setup
 +14.2 ps, with 2,095 hold buffers (182 at 10 ps) and 72.8% of the core.
+
+Run T6 (``make LEVEL=eider_xbar -o partition-views -o partition-gds gds``
+at commit 8d94fed from T5's tree stage, whose inputs had not changed; the
+detailed route on 8 threads took 43 min 21 s, with a tail of 44 passes at
+one to three violations, ending at 0). The final stage::
+
+    setup wns slow 33.2 ps
+    hold wns slow 39.2 ps
+    hold wns fast -0.3 ps
+    max slew violators 0
+    max capacitance violators 0
+    utilization 72.8% (cells, taps and macros over the core)
+
+Sign-off of T6 (``signoff run signoff/eider_xbar.toml -j 8 --record`` at
+commit 7e4f2ad)::
+
+    fail hold/func/FF: -0.000313 ns (at least 0), spine_req_output_q[2]$_DFF_P_/QN to u_allocator.request_output[2]$_DFF_P_/D; 1 of 6912 endpoints miss, by 0.000313 ns in all
+
+The clock slew passes now (``clocks`` 16 of 16). The hold miss is another
+spine-to-allocator path: its capture leaf ``clkbuf_leaf_102_clk_regs`` is
+reached from ``clkbuf_3_4_0_clk_regs``, which drives 17 leaves (67.8 fF),
+through a stage of 72.1 ps at FF, so the capture clock arrives 83 ps after
+the launch (0.274 against 0.191 ns). The global route read this path with
+its 30 ps margin, so extraction of that branch of the tree moved it by
+about 30 ps. The 30 ps margin traded T5's two misses for this one, at the
+cost of 1,913 more hold buffers. The next step is at the tree, not at the
+margin: that top-level branch split so that no leaf sits behind a long
+wire, or hold repaired on extracted parasitics after routing.
+
+Flat timing over all levels' final netlists and SPEF (``make flat-timing``
+on F2, F3 and T6)::
+
+    func   SS           33.208        0.000       26.526        0.000
+    func   FF                -            -       -0.313       -0.313
+    shift  SS          133.409        0.000       26.526        0.000
+    shift  FF                -            -       -0.313       -0.313
+
+The three endpoints inside the crossbar that T4's flat timing missed by up
+to 1.4 ps now pass; the one miss is the top's path above.

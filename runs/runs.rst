@@ -315,6 +315,18 @@ estimates.
      - 0
      - 57,390
      - 72.5%
+   * - T6
+     - 8d94fed
+     - ``eider_xbar``
+     - routed, GDS, on F3's views; sign-off with hold 0.3 ps short at FF
+     - 33.2
+     - 0
+     - -
+     - -0.3
+     - 0
+     - 0
+     - 57,586
+     - 72.8%
 
 Records
 -------

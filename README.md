@@ -22,15 +22,15 @@ The RTL is frozen (doc/plan.rst, section RTL freeze). Every level is routed,
 drawn and signed off with the whole `signoff run`. Both partitions give
 SIGNOFF PASS: the ingress in run F2, the crossbar in run F3, which repairs
 slew, hold and port buffers before routing
-(runs/2026-12-21-crossbar-closure.rst). The top's last whole sign-off is
-run T4 on F2's views, SIGNOFF OPEN with two rows (signoff/pending): the
-crossbar's open run of that time, and the drop analysis's single node
-inside each partition, a tool row for which `make ir-split` stands in. The
-top on F3's views (T5) missed hold by 2.2 ps at FF at two endpoints and
-one register's clock slew (74.4 ps against 60) in sign-off's slack and
-clocks checks; its fix (T6) is being laid out. Figures below name their
-run (runs/runs.rst); the function figures come from the landing checks of
-the commit that carries this README.
+(runs/2026-12-21-crossbar-closure.rst). The top, routed on their views (run
+T6), is not signed off: it misses hold by 0.3 ps at FF at one endpoint
+between the spine and the allocator, behind a long branch of its clock
+tree, and the drop analysis's single node inside each partition stays a
+tool row, for which `make ir-split` stands in (signoff/pending). Flat
+timing over the final netlists of all levels misses the same endpoint by
+the same 0.3 ps. Figures below name their run (runs/runs.rst); the
+function figures come from the landing checks of the commit that carries
+this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,14 +59,15 @@ the commit that carries this README.
 
 Runs: P4 is placement at commit 7340f44 (runs/runs.rst); F2 is the
 partitions built from a clean build folder at commits f8963fc (ingress)
-and 7d3c17e (crossbar), with no change to their scripts since, and signed
-off with `signoff run` at commit e0a28fa (both recorded in runs/signoff.csv);
-T1 is the top's tree stage on F2's views at commit e0a28fa, and T2 its global
-route and repair at commit d32613d. T4 is the top built from its power grid
-to GDS at commit 9de5a00 on F2's views, with its final stage and GDS made
-again at 77d6a23, whose stage scripts are those of this commit; it was
-signed off and recorded at commit 38a524b, and flat timing ran on it at the
-same commit (runs/2026-12-20-top-signoff.rst).
+and 7d3c17e (crossbar), and signed off with `signoff run` at commit e0a28fa;
+the ingress's scripts have not changed since. F3 is the crossbar from its
+tree stage to GDS at commit c3520b5, signed off there. T4 is the top on F2's
+views, signed off at commit 38a524b (runs/2026-12-20-top-signoff.rst). T5
+is the top on F3's views at c3520b5, and T6 the same from its global route
+at 8d94fed, whose stage scripts are those of this commit; T6 was signed off
+and recorded, and flat timing, the IR split and the SLVT share ran on it,
+at commit 7e4f2ad (runs/2026-12-21-crossbar-closure.rst). Sign-off
+verdicts and figures are in runs/signoff.csv.
 
 Closed:
 
@@ -90,18 +91,24 @@ Closed:
 
 Open:
 
-* Top: sign-off on F3's views. Run T5 missed hold by 2.2 ps at FF and one
-  clock pin's slew; T6 buffers the far clock sinks and repairs hold to
-  30 ps at global route.
+* Top: hold 0.3 ps short at FF at one endpoint (spine_req_output_q[2] to
+  u_allocator.request_output[2]), in sign-off and in flat timing. Its
+  capture leaf hangs on a 72 ps stage of the top's tree, which the global
+  route's estimate read about 30 ps short. T5 missed two such endpoints
+  with a 10 ps margin; T6's 30 ps margin left this one and cost 1,913
+  hold buffers. The fix belongs in the tree (that branch split) or in a
+  hold repair on extracted parasitics, and needs the top's route again
+  (about 45 min at 8 threads) and its sign-off (40 min).
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 6% at the crossbar's node; a tool row
   in signoff/pending, with `make ir-split` reading the top's own cells.
-  SIGNOFF PASS of the top waits for the crossbar's.
+  Tried again with signoff 1.6d on T4 and T6: the same single node.
 * The ECO revision has not been taken through the layout (only its bench,
   coverage and placement).
-* `make signoff` has not been run end to end: at 4 threads the crossbar's
-  detailed route alone took 3 hours, the top about 1 h 30 min from its
-  power grid to GDS, and the top's sign-off 45 minutes.
+* `make signoff` has not been run end to end. Measured pieces: the
+  crossbar's detailed route 1 h 35 min at 8 threads (F3), the top from its
+  floorplan to GDS about 55 min with its route at 8 threads (T5), the
+  sign-off runs about 25 min for the crossbar and 45 min for the top.
 
 ## Layout of the repository
 
