@@ -165,10 +165,23 @@ one to three violations, ending at 0). The final stage::
     utilization 72.8% (cells, taps and macros over the core)
 
 Sign-off of T6 (``signoff run signoff/eider_xbar.toml -j 8 --record`` at
-commit 7e4f2ad)::
+commit 7e4f2ad), slack::
 
     fail hold/func/FF: -0.000313 ns (at least 0), spine_req_output_q[2]$_DFF_P_/QN to u_allocator.request_output[2]$_DFF_P_/D; 1 of 6912 endpoints miss, by 0.000313 ns in all
 
+The verdict line (2,343 s of the 45 min were drc)::
+
+    SIGNOFF FAIL eider_xbar-base (not signed off): 26 passed; failed: slack, levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` failed only on the pending list of that commit, which still held
+the row for the crossbar's open run (``nothing fails under the pending row
+eider_xbar:levels``); both partitions' reports now say PASS. The list now
+holds the hold miss instead, so a run on it reads SIGNOFF OPEN unless
+something else moves; that run has not been made. Other figures: setup
++33.2 / +77.2 / +101.3 ps SS/TT/FF in func, hold +39.2 / +20.1 ps SS/TT,
+power 240.8 mW at TT, port skew 25.8 ps on ``clk``, clock slew 34.4 ps at
+TT, 0 router and 0 judged DRC violations (58,856 stock markers), the ir
+tool row at 42.1 mV (6.01%) and 39.1 mV (5.58%) at the crossbar's node.
 The clock slew passes now (``clocks`` 16 of 16). The hold miss is another
 spine-to-allocator path: its capture leaf ``clkbuf_leaf_102_clk_regs`` is
 reached from ``clkbuf_3_4_0_clk_regs``, which drives 17 leaves (67.8 fF),

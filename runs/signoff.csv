@@ -14,19 +14,19 @@ crossbar,synth_cells,15582
 crossbar,timed_endpoints,15765
 crossbar,wire_length_um,290523
 eider_xbar-base,bench_port_gbps,57.606
-eider_xbar-base,cell_area_um2,2359.98
+eider_xbar-base,cell_area_um2,2566.2
 eider_xbar-base,core_area_um2,79130.6
 eider_xbar-base,die_area_um2,80733.5
 eider_xbar-base,excepted_endpoints,3910
 eider_xbar-base,exceptions,5
-eider_xbar-base,hold_slack_ns,0.003501
+eider_xbar-base,hold_slack_ns,-0.000313
 eider_xbar-base,max_delays_ns,3.333
 eider_xbar-base,period_ns,1.111
-eider_xbar-base,power_mw,239.77
-eider_xbar-base,setup_slack_ns,0.032442
+eider_xbar-base,power_mw,240.754
+eider_xbar-base,setup_slack_ns,0.033208
 eider_xbar-base,synth_cells,14693
 eider_xbar-base,timed_endpoints,15102
-eider_xbar-base,wire_length_um,178151
+eider_xbar-base,wire_length_um,180128
 ingress,bench_port_gbps,57.606
 ingress,cell_area_um2,2973.42
 ingress,core_area_um2,9797.88

@@ -11,7 +11,7 @@ priority at its remaining outputs.
 
 ![routed top](runs/img/eider_xbar_final.png)
 
-The picture is the routed top of run T4 (runs/runs.rst), its own wires only:
+The picture is the routed top of run T6 (runs/runs.rst), its own wires only:
 the four ingress partitions in the south row, the crossbar in the north, the
 allocator and the register bus in the spine between them, and the port
 buffers and hold cells in the strip under the ingress row.
@@ -23,7 +23,8 @@ drawn and signed off with the whole `signoff run`. Both partitions give
 SIGNOFF PASS: the ingress in run F2, the crossbar in run F3, which repairs
 slew, hold and port buffers before routing
 (runs/2026-12-21-crossbar-closure.rst). The top, routed on their views (run
-T6), is not signed off: it misses hold by 0.3 ps at FF at one endpoint
+T6), is not signed off (SIGNOFF FAIL as recorded, on a pending list that
+still held the crossbar's old row): it misses hold by 0.3 ps at FF at one endpoint
 between the spine and the allocator, behind a long branch of its clock
 tree, and the drop analysis's single node inside each partition stays a
 tool row, for which `make ir-split` stands in (signoff/pending). Flat
@@ -36,22 +37,22 @@ this README.
 |---|---|---|---|
 | `clk` period, routed partitions, SS, sign-off | 1.111 ns | ingress +68.2 ps (rst_n to rx_credit[1]; +74.8 ps on the input gnt_output[0]), crossbar +1.1 ps (sel_strobe to select_valid_q[2]) | F2, F3 |
 | hold, routed partitions, SS / FF, sign-off | no violation | ingress +26.5 / +6.0 ps; crossbar +48.3 / +15.6 ps | F2, F3 |
-| `clk` and `aclk`, top, sign-off, on the partitions' views | 1.111 and 2.222 ns | setup +32.4 ps (s_axi_wvalid to s_axi_wready; +112.2 ps between registers), hold +19.3 ps SS, +14.7 ps TT, +3.5 ps FF, in both modes | T4 |
-| flat timing, final netlists and SPEF of all levels | no violation | func: setup +32.4 ps and hold +19.6 ps at SS, hold -1.4 ps at FF (3 endpoints inside the crossbar, select_input_q to source_q, TNS -2.4 ps); shift: setup +143.7 ps, hold +22.5 ps SS, +3.2 ps FF | T4, `make flat-timing` |
+| `clk` and `aclk`, top, sign-off, on the partitions' views | 1.111 and 2.222 ns | setup +33.2 / +77.2 / +101.3 ps SS/TT/FF in func, +178.8 / +290.0 / +353.0 ps in shift; hold +39.2 ps SS, +20.1 ps TT, -0.3 ps FF at one endpoint (spine_req_output_q[2] to u_allocator.request_output[2]), in both modes | T6 |
+| flat timing, final netlists and SPEF of all levels | no violation | func: setup +33.2 ps and hold +26.5 ps at SS, hold -0.313 ps at FF (the top's endpoint above); shift: setup +133.4 ps, hold +26.5 ps SS, -0.313 ps FF | F2, F3, T6, `make flat-timing` |
 | allocator step, placed, SS (R12) | one cycle | base +267.9 ps, ECO +198.4 ps of slack | P4 |
 | throughput per port | at least 57.6 Gb/s | 57.606 Gb/s | bench, `+test=workload` |
 | grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
-| utilization, routed | - | ingress 59.3%, crossbar 53.9%, top 72.5% | F2, F3, T4 |
+| utilization, routed | - | ingress 59.3%, crossbar 53.9%, top 72.8% | F2, F3, T6 |
 | cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (ECO 14,722) | synthesis |
-| SLVT share | at most 32% | top 9.6% (1,629 of 16,994 cells), partitions 0%, 1.4% overall of 118,384 cells on the final databases (14.7% of the top at synthesis) | T4 and F2, `make utilization UTILIZATION_SOURCE=7_final` |
-| slew, routed | 320 ps (kit) | none over at any level (crossbar worst 254.8 ps at SS) | F2, F3, T4 |
-| global route overflow | 0 | ingress 0, crossbar 0, top 0 | F2, F3, T4 |
-| router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0, top 0 and 0 (deck's judged rules; 58,650 stock markers in rules not judged) | F2, T4 |
-| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.77%, VSS 0.65%; crossbar VDD 1.27%, VSS 0.83%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.28%, VSS 0.40% (`make ir-split`; sign-off's check reads 5.97% and 5.55% at the crossbar's single node, a tool row) | F2, T4 |
-| power, TT, workload | - | ingress 22.87 mW, crossbar 141.8 mW, top 239.8 mW with the partitions, each at its own run's power | F2, T4 |
-| port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 45.3 ps, top 21.5 ps (`clk`) and 1.9 ps (`aclk`) (limit 55.6 and 111.1 ps) | F2, T4 |
-| die outline | goal at freeze | ingress 108.864 x 91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um | F2, T4 |
+| SLVT share | at most 32% | top 8.6% (1,630 of 19,031 cells), partitions 0%, 1.3% overall of 123,508 cells on the final databases (14.7% of the top at synthesis) | F2, F3, T6, `make utilization UTILIZATION_SOURCE=7_final` |
+| slew, routed | 320 ps (kit) | none over at any level (crossbar worst 254.8 ps at SS) | F2, F3, T6 |
+| global route overflow | 0 | ingress 0, crossbar 0, top 0 | F2, F3, T6 |
+| router and DRC violations | 0 | ingress 0 and 0, crossbar 0 and 0, top 0 and 0 (deck's judged rules; 58,856 stock markers at the top in rules not judged) | F2, F3, T6 |
+| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.77%, VSS 0.65%; crossbar VDD 1.27%, VSS 0.83%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.39%, VSS 0.35% (`make ir-split`; sign-off's check reads 6.01% and 5.58% at the crossbar's single node, a tool row) | F2, F3, T6 |
+| power, TT, workload | - | ingress 22.87 mW, crossbar 142.7 mW, top 240.8 mW with the partitions, each at its own run's power | F2, F3, T6 |
+| port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 42.0 ps, top 25.8 ps (`clk`) and 1.9 ps (`aclk`) (limit 55.6 and 111.1 ps); clock slew at TT: crossbar 50.0 ps, top 34.4 ps (limit 60) | F2, F3, T6 |
+| die outline | goal at freeze | ingress 108.864 x 91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um | F2, F3, T6 |
 | grant to first beat in the output buffer, uncontended (R9) | at most 10 cycles | 8 cycles from the grant register on every output and plane; 9 to 17 from the engine's decision, by walk position | `make latency` |
 | control outputs after reset | never unknown | none unknown in a four-state run | `make reset-known` |
 | line and branch coverage | 90% | 100% and 100%, base and ECO tops and both partitions | `make coverage` |
