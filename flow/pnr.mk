@@ -77,6 +77,19 @@ gds-merge-case: FORCE
 	  echo "the GDS merge did not reject the bad case"; exit 1; \
 	fi
 
+# The bad netlist has a NOR where the reference has a NAND ahead of its one
+# register, so this target succeeds only when the ECO check finds exactly
+# that register's next state different.
+eco-check-case: FORCE
+	@mkdir -p build/cases
+	@python3 scripts/eco_points.py check tests/cases/eco_check_bad.v tests/cases/eco_check_reference.v \
+	  $(PLATFORM_DIR)/lib/NLDM $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib > build/cases/eco_check.log 2>&1; \
+	status=$$?; cat build/cases/eco_check.log; \
+	if [ $$status -eq 0 ] || [ $$(grep -c '^FAIL' build/cases/eco_check.log) -ne 1 ] \
+	    || ! grep -q '^FAIL differs: next state of state' build/cases/eco_check.log; then \
+	  echo "the ECO check did not reject the bad case"; exit 1; \
+	fi
+
 # The bad top case keeps chain 0 through its partition and chain 2 on aclk
 # whole, and breaks chains 1 and 3, so this target succeeds only when the
 # flush fails exactly those two.
@@ -106,6 +119,13 @@ ABSTRACT_SOURCE ?= 7_final
 PDN_SCRIPT ?= flow/pdn.tcl
 GRT_SCRIPT ?= flow/grt.tcl
 ROUTE_SCRIPT ?= flow/route.tcl
+ROUTE_INPUT ?= $(LEVEL_DIR)/5_grt.odb
+ROUTE_FILES ?=
+FINAL_SCRIPT ?= flow/final.tcl
+# A level may also fix timing on its routed wires, in a stage between the
+# detailed route and the final one, which then reads that stage's database.
+FIX_SCRIPT ?=
+FINAL_INPUT = $(if $(FIX_SCRIPT),6_fix,6_route)
 
 FLOORPLAN_VARIABLES = SDC_FILE DIE_AREA CORE_AREA MACRO_HALO PARTITIONS CHANNEL_WIDTH \
                       EDGE_MARGIN SPINE_HEIGHT ROW_GAP ALLOCATOR_DENSITY SCAN_CHAINS
@@ -115,11 +135,13 @@ CTS_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARG
                 CLOCK_BALANCE
 GRT_VARIABLES = SDC_FILE MAX_ROUTING_LAYER SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT
 ROUTE_VARIABLES = MAX_ROUTING_LAYER
+FIX_VARIABLES = SDC_FILE HOLD_MARGIN
 FINAL_VARIABLES = SDC_FILE
 
 STAGE_VARIABLES = SDC_FILE ABSTRACT_SOURCE TARGET_UTILIZATION \
                   $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) $(PLACE_VARIABLES) \
-                  $(CTS_VARIABLES) $(GRT_VARIABLES) $(ROUTE_VARIABLES) $(FINAL_VARIABLES)
+                  $(CTS_VARIABLES) $(GRT_VARIABLES) $(ROUTE_VARIABLES) $(FIX_VARIABLES) \
+                  $(FINAL_VARIABLES)
 
 # The top's settings reach a partition's make through the environment, and the
 # partition views are built with them removed, so that each level's stamps see
@@ -140,6 +162,7 @@ place: $(LEVEL_DIR)/4_place.odb
 cts: $(LEVEL_DIR)/5_cts.odb
 grt: $(LEVEL_DIR)/5_grt.odb
 route: $(LEVEL_DIR)/6_route.odb
+fix: $(LEVEL_DIR)/6_fix.odb
 final: $(LEVEL_DIR)/7_final.odb
 gds: $(LEVEL_DIR)/final.gds
 abstract: $(VIEW_DIR)/$(DESIGN).lef $(foreach c,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(c).lib)
@@ -204,18 +227,28 @@ $(LEVEL_DIR)/5_grt.odb: $(LEVEL_DIR)/5_cts.odb $(LEVEL_DIR)/5_grt.hash
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/5_grt.rpt
 
 $(LEVEL_DIR)/6_route.hash: FORCE
-	$(call stamp,$(sort flow/route.tcl $(ROUTE_SCRIPT)),$(OPENROAD_VERSION) $(foreach v,$(ROUTE_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/route.tcl $(ROUTE_SCRIPT)) $(ROUTE_FILES),$(OPENROAD_VERSION) $(foreach v,$(ROUTE_VARIABLES),$v=$($v)))
 
-$(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/5_grt.odb $(LEVEL_DIR)/6_route.hash
+$(LEVEL_DIR)/6_route.odb: $(ROUTE_INPUT) $(LEVEL_DIR)/6_route.hash
 	$(call run,$(ROUTE_SCRIPT),6_route)
 	@cat $(LEVEL_DIR)/reports/6_route.rpt
 
+ifneq ($(FIX_SCRIPT),)
+$(LEVEL_DIR)/6_fix.hash: FORCE
+	$(call stamp,$(FIX_SCRIPT) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
+
+$(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_fix.hash
+	$(call run,$(FIX_SCRIPT),6_fix)
+	@cat $(LEVEL_DIR)/reports/6_fix.rpt
+	@sed -n '1,6p' $(LEVEL_DIR)/reports/6_fix_before.rpt
+endif
+
 $(LEVEL_DIR)/7_final.hash: FORCE
-	$(call stamp,flow/final.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FINAL_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/final.tcl $(FINAL_SCRIPT)) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FINAL_VARIABLES),$v=$($v)))
 
 # The layout picture needs the GUI, which runs without a display.
-$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/7_final.hash
-	$(call run,-gui flow/final.tcl,7_final,QT_QPA_PLATFORM=offscreen)
+$(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/$(FINAL_INPUT).odb $(LEVEL_DIR)/7_final.hash
+	$(call run,-gui $(FINAL_SCRIPT),7_final,QT_QPA_PLATFORM=offscreen)
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/7_final.rpt
 
 # GDS
@@ -267,12 +300,15 @@ check-floorplan: $(LEVEL_DIR)/4_place.odb
 
 # At the top the partitions' chains are flushed too, through their placed
 # netlists.
-scan-flush: $(LEVEL_DIR)/4_place.odb
-	@scripts/scan_flush.sh $(DESIGN) $(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/reports/4_place_scan.rpt \
+SCAN_DB ?= $(LEVEL_DIR)/4_place.odb
+SCAN_REPORT ?= $(LEVEL_DIR)/reports/4_place_scan.rpt
+
+scan-flush: $(SCAN_DB)
+	@scripts/scan_flush.sh $(DESIGN) $(SCAN_DB) $(SCAN_REPORT) \
 	  $(LEVEL_DIR)/scan_flush \
 	  $(foreach p,$(PARTITIONS),$(dir $(LEVEL_DIR))$(p)/4_place.odb $(dir $(LEVEL_DIR))$(p)/reports/4_place_scan.rpt)
 
-.PHONY: floorplan pdn place cts grt route final gds abstract check-floorplan scan-flush partition-views \
+.PHONY: floorplan pdn place cts grt route fix final gds abstract check-floorplan scan-flush partition-views \
         partition-gds
 
 endif

@@ -23,7 +23,8 @@ signoff-eider_xbar_eco: FORCE
 signoff: FORCE
 	@$(MAKE) --no-print-directory $(addprefix signoff-,$(SIGNOFF_RUNS))
 	@$(MAKE) --no-print-directory own-checks utilization partition-sources
-	@$(MAKE) --no-print-directory scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar
+	@$(MAKE) --no-print-directory scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar \
+	  scan-flush-eider_xbar_eco
 	@git diff --exit-code signoff/*.sources.toml \
 	  || { echo "partition feed points changed: commit signoff/*.sources.toml"; exit 1; }
 

@@ -4,3 +4,21 @@ design = "designs/eider_xbar-eco.json"
 synth = "build/eider_xbar_eco/1_synth.v"
 odb = "build/eider_xbar_eco/7_final.odb"
 gds = "build/eider_xbar_eco/final.gds"
+
+# The ECO starts from the base top's final database. The eight flags are
+# new sinks of the leaves of their inputs' hit0 registers, and the fill is
+# taken out around the new cells and put back at the final stage.
+[frozen]
+start = "build/eider_xbar/7_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_allocator.g_input*.u_input.won*", "FILLER_*"]
+reason = "the flags join existing clock leaves as new sinks; filler cells are removed and placed again around the new cells"
+
+# at most 300 top-level cells added or moved
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
