@@ -159,8 +159,9 @@ it crosses between clock leaves of different skew.
 A chain's length is its number of scan flops, since a lockup latch adds no
 shift. The scan flop has only an inverting output, so a chain of odd length
 returns its pattern inverted. The lengths below are those of the placed
-netlists. The ECO revision adds 8 flops to the top's ``clk`` chains, and its
-partitions are those of the base revision.
+netlists. The ECO revision adds its 8 flags to the top's ``clk`` chains, each
+just ahead of the ``hit0`` register of its input, and its partitions are
+those of the base revision.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,7 @@ partitions are those of the base revision.
      - top
      - ``clk``
      - 835, 835, 836
-     - 838 each
+     - 840, 838, 836
    * - 23
      - top
      - ``aclk``

@@ -75,8 +75,9 @@ overridden at instantiation.
 
 The sign-off configurations are ``signoff/eider_xbar.toml``,
 ``signoff/ingress.toml`` and ``signoff/crossbar.toml``. The ECO revision is
-built as the level ``eider_xbar_eco`` and signed off as the variant ``eco`` of
-the top's configuration.
+built as the level ``eider_xbar_eco`` from the base top's final database
+(section ECO implementation) and signed off as the variant ``eco`` of the
+top's configuration.
 
 
 Data path
@@ -291,6 +292,51 @@ patched allocator (R12), and the floorplan leaves whitespace and spare cells
 beside the allocator. The ECO may add or move at most 300 top-level cells, and
 its new flops join existing clock leaves and scan chains. Partitions,
 floorplan and clock tree stay frozen.
+
+ECO implementation
+~~~~~~~~~~~~~~~~~~
+
+The ECO is a script on the base top's final database
+(``flow/eider_xbar_eco/eco.tcl``), and the RTL change is the patch in
+``eco/``, which the level ``eider_xbar_eco`` synthesizes only as the
+reference for equivalence. Synthesis merged each engine's candidacy into
+its arbiter, and the arbiter into the logic that reads the grants, so the
+frozen netlist has no net that carries one input's candidacy or one
+engine's grants alone. The script therefore changes what the candidacy
+reads. The registers ``request0``, ``request0_open``, ``request1_open`` and
+``unicast1`` of an input feed only its candidacy, and ``unicast0`` feeds it
+and two other places. The loads of each such register are moved to a
+masked copy of its output.
+
+* A partial input's unicast requests read as absent in both engines.
+* An input that another input's favored candidacy excludes in an engine
+  reads there as already holding a unicast grant and as having no unicast
+  request, so the frozen arbiter passes it over.
+* ``unicast0`` also gives the next state of ``unicast0`` and ``unicast1``.
+  For an excluded input that next state is taken from the frozen
+  ``unicast0`` and engine 1's unicast grant, since the input cannot win in
+  engine 0.
+* Engine 1 withholds an input that engine 0 could take as a unicast while
+  the input's multicast candidacy counts in engine 0. The mask hides that
+  candidacy, so such an input's unicast request is cleared for engine 1.
+
+The flag of each input is a new scan flop on the clock leaf of its input's
+``hit0`` register, stitched just ahead of that register in its chain. It is
+set by a multicast grant in either engine and cleared by the pop, read from
+the nets that carry each input's grants and pop in the frozen netlist. These
+nets are found by ``scripts/eco_points.py``, which simulates the netlist on
+random register states and matches every net with the register-level
+functions of the unpatched allocator. Before routing, the same script
+compares the changed netlist with the resynthesized patched RTL on every
+register's next state, every output and every macro input, and the stage
+stops on any difference. The change adds 248 cells (8 flags and 240 gates)
+and moves none.
+
+The fill is removed, the new cells are legalized among the locked base
+cells, and every signal net is routed again from a new global route. The
+detailed router cannot take up a routed database and route only the changed
+nets (it routed every net again over the old wires). The hold fix on the
+extracted wires then runs as on the base top.
 
 
 Memories

@@ -235,9 +235,10 @@ $(LEVEL_DIR)/6_route.odb: $(ROUTE_INPUT) $(LEVEL_DIR)/6_route.hash
 
 ifneq ($(FIX_SCRIPT),)
 $(LEVEL_DIR)/6_fix.hash: FORCE
-	$(call stamp,$(FIX_SCRIPT) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
+	$(call stamp,$(FIX_SCRIPT) flow/extract.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_fix.hash
+	$(call run,flow/extract.tcl,6_extract)
 	$(call run,$(FIX_SCRIPT),6_fix)
 	@cat $(LEVEL_DIR)/reports/6_fix.rpt
 	@sed -n '1,6p' $(LEVEL_DIR)/reports/6_fix_before.rpt

@@ -12,12 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/6_fix_before.spef
-read_spef -corner slow $level_dir/6_fix_before.spef
-read_spef -corner fast $level_dir/6_fix_before.spef
+# timing on the routed wires, extracted by flow/extract.tcl
+read_spef -corner slow $level_dir/6_route.spef
+read_spef -corner fast $level_dir/6_route.spef
 report_stage 6_fix_before "routed, before the hold fix, extracted"
 
 # Hold on the extracted wires
