@@ -19,7 +19,7 @@ eider_xbar-base,core_area_um2,79130.6
 eider_xbar-base,die_area_um2,80733.5
 eider_xbar-base,excepted_endpoints,3910
 eider_xbar-base,exceptions,5
-eider_xbar-base,hold_slack_ns,-0.000313
+eider_xbar-base,hold_slack_ns,0.003268
 eider_xbar-base,max_delays_ns,3.333
 eider_xbar-base,period_ns,1.111
 eider_xbar-base,power_mw,240.754
