@@ -299,19 +299,25 @@ ECO implementation
 The ECO is a script on the base top's final database
 (``flow/eider_xbar_eco/eco.tcl``), and the RTL change is the patch in
 ``eco/``, which the level ``eider_xbar_eco`` synthesizes only as the
-reference for equivalence. Synthesis merged each engine's candidacy into
-its arbiter, and the arbiter into the logic that reads the grants, so the
-frozen netlist has no net that carries one input's candidacy or one
-engine's grants alone. The script therefore changes what the candidacy
-reads. The registers ``request0``, ``request0_open``, ``request1_open`` and
-``unicast1`` of an input feed only its candidacy, and ``unicast0`` feeds it
-and two other places. The loads of each such register are moved to a
-masked copy of its output.
+reference for equivalence. In the patch an input is favored in an engine
+when its flag is set and it has a multicast candidacy there with its slot
+free. A hit leaves the residual nonempty, so such a head is partial, and the
+definition needs no test of the residual on the allocator's one-cycle path.
+
+Synthesis merged each engine's candidacy into its arbiter, and the arbiter
+into the logic that reads the grants, so the frozen netlist has no net that
+carries one input's candidacy or one engine's grants alone. The script
+therefore changes what the candidacy reads. The registers ``request0``,
+``request0_open``, ``request1_open`` and ``unicast1`` of an input feed only
+its candidacy, and ``unicast0`` feeds it and two other places. The loads of
+each such register are moved to a masked copy of its output.
 
 * A partial input's unicast requests read as absent in both engines.
 * An input that another input's favored candidacy excludes in an engine
   reads there as already holding a unicast grant and as having no unicast
-  request, so the frozen arbiter passes it over.
+  request, so the frozen arbiter passes it over. ``request0`` only decides
+  whether engine 1 withholds an input, which does not matter while an
+  input is favored in engine 1, so it then reads as absent.
 * ``unicast0`` also gives the next state of ``unicast0`` and ``unicast1``.
   For an excluded input that next state is taken from the frozen
   ``unicast0`` and engine 1's unicast grant, since the input cannot win in
@@ -323,20 +329,23 @@ masked copy of its output.
 The flag of each input is a new scan flop on the clock leaf of its input's
 ``hit0`` register, stitched just ahead of that register in its chain. It is
 set by a multicast grant in either engine and cleared by the pop, read from
-the nets that carry each input's grants and pop in the frozen netlist. These
-nets are found by ``scripts/eco_points.py``, which simulates the netlist on
-random register states and matches every net with the register-level
-functions of the unpatched allocator. Before routing, the same script
-compares the changed netlist with the resynthesized patched RTL on every
-register's next state, every output and every macro input, and the stage
-stops on any difference. The change adds 248 cells (8 flags and 240 gates)
-and moves none.
+the nets that carry each input's grants and pop in the frozen netlist. The
+revision word reads 0x00010001 through one more gate on bit 0 of the read
+data. The nets that the script taps are found by ``scripts/eco_points.py``,
+which simulates the netlist on random register states and matches every net
+with the register-level functions of the unpatched design. Before routing,
+the same script compares the changed netlist with the resynthesized patched
+RTL on every register's next state, every output and every macro input, on
+eight sets of random states with sources biased towards 0 or 1 as well, and
+the stage stops on any difference. The change adds 277 cells (8 flags and
+269 SLVT gates) and moves none.
 
 The fill is removed, the new cells are legalized among the locked base
 cells, and every signal net is routed again from a new global route. The
 detailed router cannot take up a routed database and route only the changed
-nets (it routed every net again over the old wires). The hold fix on the
-extracted wires then runs as on the base top.
+nets (it routed every net again over the old wires). On the extracted wires
+the stage after routing fixes hold as on the base top, and then setup by
+giving cells of failing paths the next faster Vt, which moves no cell.
 
 
 Memories

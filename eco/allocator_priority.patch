@@ -1,20 +1,20 @@
 --- a/rtl/alloc_input.sv
 +++ b/rtl/alloc_input.sv
-@@ -28,6 +28,9 @@ module alloc_input
+@@ -28,6 +28,8 @@
    // candidacy and result of the pick
    output logic                 candidate0,
    output logic                 candidate1,
-+  output logic                 multicast0,
-+  output logic                 multicast1,
-+  output logic                 partial,
++  output logic                 favored0,
++  output logic                 favored1,
    input  logic                 win0,
    input  logic                 win1,
  
-@@ -84,21 +87,25 @@ module alloc_input
+@@ -84,22 +86,31 @@
    logic                  eligible0;
    logic                  held;
  
 +  logic                  won;
++  logic                  partial;
 +
    logic                  taken;
    logic                  taken_multicast;
@@ -34,12 +34,17 @@
 -  assign candidate0 = (hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open);
 +  assign candidate0 = (hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open & ~partial);
    assign candidate1 = ((hit1 & ~unicast1) | unicast_candidate1) & ~held;
-+  assign multicast0 = hit0;
-+  assign multicast1 = hit1;
  
++  // a flagged head with a multicast candidacy is partial, because a hit
++  // leaves its residual nonempty, and it offers no unicast candidacy, so
++  // engine 1 never withholds it.
++  assign favored0 = won & hit0 & hit0_open & ~unicast0;
++  assign favored1 = won & hit1 & ~unicast1;
++
    // unicast request counts
    always_comb begin
-@@ -199,6 +206,18 @@ module alloc_input
+     for (int k = 0; k < NUM_PORTS; k++) begin
+@@ -199,6 +210,18 @@
      end
    end
  
@@ -60,13 +65,10 @@
    assign next_unicast = unicast0 | (win0 & (~hit0 | pop)) | (win1 & ~hit1 & ~slot_start);
 --- a/rtl/allocator.sv
 +++ b/rtl/allocator.sv
-@@ -84,6 +84,13 @@ module allocator
+@@ -84,6 +84,10 @@
  
    logic [NUM_PORTS-1:0]           candidate0;
    logic [NUM_PORTS-1:0]           candidate1;
-+  logic [NUM_PORTS-1:0]           multicast0;
-+  logic [NUM_PORTS-1:0]           multicast1;
-+  logic [NUM_PORTS-1:0]           partial;
 +  logic [NUM_PORTS-1:0]           favored0;
 +  logic [NUM_PORTS-1:0]           favored1;
 +  logic [NUM_PORTS-1:0]           compete0;
@@ -74,24 +76,20 @@
    logic [NUM_PORTS-1:0]           win0;
    logic [NUM_PORTS-1:0]           win1;
    logic                           any0;
-@@ -208,6 +215,9 @@ module allocator
+@@ -208,6 +212,8 @@
        .issue             (issue),
        .candidate0        (candidate0[i]),
        .candidate1        (candidate1[i]),
-+      .multicast0        (multicast0[i]),
-+      .multicast1        (multicast1[i]),
-+      .partial           (partial[i]),
++      .favored0          (favored0[i]),
++      .favored1          (favored1[i]),
        .win0              (win0[i]),
        .win1              (win1[i]),
        .gnt_valid         (gnt_valid[i]),
-@@ -217,16 +227,23 @@ module allocator
+@@ -217,16 +223,20 @@
      );
    end
  
-+  // partly served multicast heads outrank every other candidate; such an input
-+  // offers no unicast candidacy, so engine 1 never withholds it for one
-+  assign favored0 = candidate0 & multicast0 & partial;
-+  assign favored1 = candidate1 & multicast1 & partial;
++  // partly served multicast heads outrank every other candidate
 +  assign compete0 = (|favored0) ? favored0 : candidate0;
 +  assign compete1 = (|favored1) ? favored1 : candidate1;
 +
@@ -112,7 +110,7 @@
      .any     (any1)
 --- a/rtl/eider_pkg.sv
 +++ b/rtl/eider_pkg.sv
-@@ -25,6 +25,6 @@ package eider_pkg;
+@@ -25,6 +25,6 @@
  
    // register file
    localparam logic [31:0] BLOCK_ID = 32'h4558_4231;

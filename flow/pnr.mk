@@ -125,6 +125,7 @@ FINAL_SCRIPT ?= flow/final.tcl
 # A level may also fix timing on its routed wires, in a stage between the
 # detailed route and the final one, which then reads that stage's database.
 FIX_SCRIPT ?=
+FIX_FILES ?=
 FINAL_INPUT = $(if $(FIX_SCRIPT),6_fix,6_route)
 
 FLOORPLAN_VARIABLES = SDC_FILE DIE_AREA CORE_AREA MACRO_HALO PARTITIONS CHANNEL_WIDTH \
@@ -235,7 +236,7 @@ $(LEVEL_DIR)/6_route.odb: $(ROUTE_INPUT) $(LEVEL_DIR)/6_route.hash
 
 ifneq ($(FIX_SCRIPT),)
 $(LEVEL_DIR)/6_fix.hash: FORCE
-	$(call stamp,$(FIX_SCRIPT) flow/extract.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
+	$(call stamp,$(FIX_SCRIPT) $(FIX_FILES) flow/extract.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_fix.hash
 	$(call run,flow/extract.tcl,6_extract)

@@ -141,8 +141,21 @@ def read_netlist(path):
     return instances, ports, assigns
 
 
+# In the check's later passes each source is 1 with probability one
+# eighth, one half or seven eighths, drawn per source and pass, so that wide
+# decodes such as an address compare are also hit.
+PASS = 0
+
+
 def seeded(key):
-    return random.Random(zlib.crc32(key.encode())).getrandbits(WIDTH)
+    generator = random.Random(zlib.crc32(f"{key} {PASS}".encode()) if PASS else zlib.crc32(key.encode()))
+    value = generator.getrandbits(WIDTH)
+    bias = generator.randrange(3) if PASS else 1
+    if bias != 1:
+        value &= generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH)
+        if bias == 2:
+            value ^= MASK
+    return value
 
 
 # Every source takes a value seeded by its name, so that two netlists with
@@ -322,6 +335,18 @@ def points(netlist, liberty_dir, out_path, directions):
     test_mode = value["test_mode"]
     targets["rst"] = ((test_mode & ~value["rst_n"]) | (~test_mode & ~register("u_core_reset.sync_q"))) & MASK
 
+    # the register bus's read of the revision word
+    axi_reset = ((test_mode & ~value["aresetn"]) | (~test_mode & ~register("u_axi_reset.sync_q"))) & MASK
+    address = [value[f"s_axi_araddr[{k}]"] for k in range(12)]
+    read_base = MASK
+    for k in range(4, 12):
+        read_base &= ~address[k]
+    targets["read_accept"] = (value["s_axi_arvalid"] & ~register("u_axi_lite_slave.rvalid_q") & ~axi_reset
+                              & value["aresetn"]) & MASK
+    targets["read_base"] = read_base & MASK
+    targets["araddr2"] = address[2]
+    targets["araddr3"] = address[3]
+
     # every net's response, by value
     by_value = defaultdict(list)
     for net, bits in value.items():
@@ -362,16 +387,21 @@ def observed(value, registers, cells, ports, directions):
 
 
 def check(netlist, reference, liberty_dir, directions):
+    global PASS
     functions, sequential = read_liberty(liberty_dir)
-    changed = observed(*simulate(netlist, functions, sequential, directions))
-    expected = observed(*simulate(reference, functions, sequential, directions))
-    missing = sorted(set(expected) - set(changed))
-    differ = sorted(key for key in expected if key in changed and changed[key] != expected[key])
+    differ = set()
+    for PASS in range(8):
+        changed = observed(*simulate(netlist, functions, sequential, directions))
+        expected = observed(*simulate(reference, functions, sequential, directions))
+        missing = sorted(set(expected) - set(changed))
+        differ |= {key for key in expected if key in changed and changed[key] != expected[key]}
+    differ = sorted(differ)
     for key in missing[:20]:
         print("FAIL missing:", key)
     for key in differ[:50]:
         print("FAIL differs:", key)
-    print(f"{len(expected)} points compared, {len(missing)} missing, {len(differ)} differ")
+    print(f"{len(expected)} points compared on eight sets of states, {len(missing)} missing, "
+          f"{len(differ)} differ")
     if missing or differ:
         sys.exit(1)
     print("PASS")

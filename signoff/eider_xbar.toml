@@ -91,9 +91,6 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "responses are OKAY (00) or SLVERR (10) only, so bit 0 is always 0"
 
-[power]
-workload = "test=workload"
-
 # scan ports are timed in shift only
 [[timing.port]]
 name = "scan_*"

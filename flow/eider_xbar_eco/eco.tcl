@@ -101,6 +101,30 @@ proc tap {key polarity} {
   return [list [lindex $found 0] inverted]
 }
 
+# the net of a function, of its own polarity and driven by a cell, whose
+# driver is nearest the point
+proc nearest {key x y} {
+  set best ""
+  foreach point $::eco_point($key) {
+    lassign $point name polarity
+    set net [find_net $name]
+    set driver [$net getFirstOutput]
+    if {$polarity ne "true" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set distance [expr {abs([ord::dbu_to_microns $driver_x] - $x) + abs([ord::dbu_to_microns $driver_y] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no net of its own polarity for $key"
+  }
+  return $best
+}
+
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
@@ -110,9 +134,10 @@ proc new_net {name} {
 }
 
 # A new cell of the change, placed at the given point, with its inputs on
-# the given nets and its output on a new net.
+# the given nets and its output on a new net. The gates are SLVT, because
+# they lengthen paths of the allocator's one-cycle step.
 proc eco_cell {type name x y inputs {output Y}} {
-  set master [[ord::get_db] findMaster ${type}_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster ${type}_ASAP7_75t_SL]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
@@ -172,19 +197,16 @@ proc location {inst} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# per input: the flag, the residual's any-bit and the favored candidacy
+# The flags
+# Each is a new scan flop on the leaf of its input's hit0 register, just
+# ahead of it in its chain.
 set scan_added [dict create]
 for {set i 0} {$i < 8} {incr i} {
   set hit0 [register $i hit0]
   lassign [location $hit0] x y
-  lappend centre_x $x
-  lappend centre_y $y
-  set prefix eco_input$i
-
-  # The flag joins the leaf and scan chain of its input's hit0 register,
-  # just ahead of it in the chain.
-  set won_qn [new_net ${prefix}_won_qn]
-  set won_d [new_net ${prefix}_won_d]
+  set place($i) [list $x $y]
+  set won_qn [new_net eco_input${i}_won_qn]
+  set won_d [new_net eco_input${i}_won_d]
   set won [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] \
     "u_allocator.g_input\\\[$i\\\].u_input.won\$_SDFF_PP0_"]
   foreach {pin net} [list CLK [pin_net $hit0 CLK] SE [pin_net $hit0 SE] SI [pin_net $hit0 SI] \
@@ -198,65 +220,75 @@ for {set i 0} {$i < 8} {incr i} {
   dict set ::eco_cells [$won getName] 1
   dict set scan_added [string map {\\ {}} [$hit0 getName]] [$won getName]
 
-  foreach name {hit0 hit0_open hit1 unicast0 unicast1 request0 request0_open request1_open} {
-    set qn($name) [pin_net [register $i $name] QN]
+  foreach name {won hit0 hit0_open hit1 unicast0 unicast1 request0 request0_open request1_open} {
+    set qn($i,$name) [pin_net [register $i $name] QN]
   }
+}
+set x [expr {[tcl::mathop::+ {*}[lmap i {0 1 2 3 4 5 6 7} {lindex $place($i) 0}]] / 8.0}]
+set y [expr {[tcl::mathop::+ {*}[lmap i {0 1 2 3 4 5 6 7} {lindex $place($i) 1}]] / 8.0}]
+set slot_start [eco_cell BUFx4 eco_slot_start $x $y \
+  [list A [pin_net [$block findInst "u_allocator.slot_start\$_SDFF_PP0_"] QN]]]
+set slot_end [eco_cell INVx1 eco_slot_end $x $y \
+  [list A [pin_net [$block findInst "u_allocator.slot_end\$_SDFF_PP0_"] QN]]]
+
+# Partial and favored
+# An input is partial while its flag is set and its residual is not empty,
+# and favored in an engine while it is flagged with a multicast candidacy
+# there. The favored nets are low-true, so that each engine's any-favored
+# is one NAND of two AND4s, with one AND4 pair for each half of the inputs'
+# spread.
+for {set i 0} {$i < 8} {incr i} {
+  lassign $place($i) x y
+  set prefix eco_input$i
   for {set k 0} {$k < 8} {incr k} {
     set residual($k) [pin_net [register $i "residual\\\[$k\\\]"] QN]
   }
-
-  # not partial: flag clear or residual empty
   set low [eco_cell AND4x1 ${prefix}_empty_low $x $y \
     [list A $residual(0) B $residual(1) C $residual(2) D $residual(3)]]
   set high [eco_cell AND4x1 ${prefix}_empty_high $x $y \
     [list A $residual(4) B $residual(5) C $residual(6) D $residual(7)]]
-  set not_partial($i) [eco_cell AO21x1 ${prefix}_not_partial $x $y [list A1 $low A2 $high B $won_qn]]
+  set not_partial($i) [eco_cell AO21x1 ${prefix}_not_partial $x $y \
+    [list A1 $low A2 $high B $qn($i,won)]]
   set partial($i) [eco_cell INVx1 ${prefix}_partial $x $y [list A $not_partial($i)]]
-
-  # favored: partial, multicast hit and candidate in that engine
-  set hit0_both [eco_cell NOR3x1 ${prefix}_hit0_partial $x $y \
-    [list A $not_partial($i) B $qn(hit0_open) C $qn(hit0)]]
-  set favored(0,$i) [eco_cell AND2x2 ${prefix}_favored0 $x $y [list A $hit0_both B $qn(unicast0)]]
-  set hit1_both [eco_cell NOR2x1 ${prefix}_hit1_partial $x $y [list A $not_partial($i) B $qn(hit1)]]
-  set favored(1,$i) [eco_cell AND2x2 ${prefix}_favored1 $x $y [list A $hit1_both B $qn(unicast1)]]
-
-  set place($i) [list $x $y]
-  foreach name [array names qn] {
-    set frozen($i,$name) $qn($name)
+  set hits0 [eco_cell NOR3x1 ${prefix}_hits0 $x $y [list A $qn($i,won) B $qn($i,hit0_open) C $qn($i,hit0)]]
+  set not_favored(0,$i) [eco_cell NAND2x2 ${prefix}_not_favored0 $x $y [list A $hits0 B $qn($i,unicast0)]]
+  set hits1($i) [eco_cell NOR2x1 ${prefix}_hits1 $x $y [list A $qn($i,won) B $qn($i,hit1)]]
+  set not_favored(1,$i) [eco_cell NAND2x2 ${prefix}_not_favored1 $x $y [list A $hits1($i) B $qn($i,unicast1)]]
+}
+set order [lsort -real -index 1 [lmap i {0 1 2 3 4 5 6 7} {list $i [lindex $place($i) 0]}]]
+set halves [list [lmap entry [lrange $order 0 3] {lindex $entry 0}] [lmap entry [lrange $order 4 7] {lindex $entry 0}]]
+foreach half {0 1} {
+  set members [lindex $halves $half]
+  set x [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $place($i) 0}]] / 4.0}]
+  set y [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $place($i) 1}]] / 4.0}]
+  foreach engine {0 1} {
+    foreach part {low high} first {0 4} {
+      set inputs {}
+      foreach pin {A B C D} j {0 1 2 3} {
+        lappend inputs $pin $not_favored($engine,[expr {$first + $j}])
+      }
+      set none($engine,$part,$half) [eco_cell AND4x2 eco_none_favored${engine}_${part}_$half $x $y $inputs]
+    }
+  }
+  foreach i $members {
+    set half_of($i) $half
   }
 }
-
-# any favored candidate in each engine
-set x [expr {[tcl::mathop::+ {*}$centre_x] / 8.0}]
-set y [expr {[tcl::mathop::+ {*}$centre_y] / 8.0}]
-foreach engine {0 1} {
-  set low [eco_cell OR4x1 eco_favored${engine}_low $x $y \
-    [list A $favored($engine,0) B $favored($engine,1) C $favored($engine,2) D $favored($engine,3)]]
-  set high [eco_cell OR4x1 eco_favored${engine}_high $x $y \
-    [list A $favored($engine,4) B $favored($engine,5) C $favored($engine,6) D $favored($engine,7)]]
-  set any_favored($engine) [eco_cell OR2x2 eco_favored${engine}_any $x $y [list A $low B $high]]
-}
-
-set reset [tap rst true]
-if {[llength $reset] == 2} {
-  error "the core reset has no net of its own polarity"
-}
-set no_reset [eco_cell INVx1 eco_no_reset $x $y [list A $reset]]
-set slot_start_qn [pin_net [$block findInst "u_allocator.slot_start\$_SDFF_PP0_"] QN]
-set slot_end_qn [pin_net [$block findInst "u_allocator.slot_end\$_SDFF_PP0_"] QN]
 
 for {set i 0} {$i < 8} {incr i} {
   lassign $place($i) x y
   set prefix eco_input$i
 
-  # An input stays a candidate unless another input is favored and it is
-  # not (the arbiters then see only favored inputs).
-  set keep0 [eco_cell OAI21x1 ${prefix}_keep0 $x $y \
-    [list A1 $frozen($i,hit0) A2 $not_partial($i) B $any_favored(0)]]
-  set keep1 [eco_cell OAI21x1 ${prefix}_keep1 $x $y \
-    [list A1 $frozen($i,hit1) A2 $not_partial($i) B $any_favored(1)]]
-
-  set drop0 [eco_cell INVx1 ${prefix}_drop0 $x $y [list A $keep0]]
+  # Each input has its own copy of the any-favored nets. An input is
+  # excluded in an engine where another input is favored and it is not.
+  foreach engine {0 1} {
+    set favored($engine) [eco_cell NAND2x1 ${prefix}_any_favored$engine $x $y \
+      [list A $none($engine,low,$half_of($i)) B $none($engine,high,$half_of($i))]]
+  }
+  set exposed0 [eco_cell OR2x2 ${prefix}_exposed0 $x $y [list A $qn($i,hit0) B $qn($i,won)]]
+  set exposed1 [eco_cell INVx1 ${prefix}_exposed1 $x $y [list A $hits1($i)]]
+  set keep0 [eco_cell NAND2x1 ${prefix}_keep0 $x $y [list A $favored(0) B $exposed0]]
+  set drop0 [eco_cell AND2x2 ${prefix}_drop0 $x $y [list A $favored(0) B $exposed0]]
   foreach key {win0 win1 pop} {
     set value($key) [tap $key,$i true]
     if {[llength $value($key)] == 2} {
@@ -270,56 +302,76 @@ for {set i 0} {$i < 8} {incr i} {
   # change therefore masks the registers that the candidacy reads, and
   # corrects the few other readers of those registers. A partial head's
   # unicast requests read as absent (request0, request0_open,
-  # request1_open). An input that is not kept reads as unicast-taken in its
-  # engine (unicast0, unicast1) and as having no unicast request there.
-  set qn_unicast0 [eco_cell AND2x2 ${prefix}_unicast0 $x $y [list A $frozen($i,unicast0) B $keep0]]
-  move_loads $frozen($i,unicast0) $qn_unicast0
-  set open0 [eco_cell NOR2x1 ${prefix}_request0_kept $x $y \
-    [list A $frozen($i,request0_open) B $partial($i)]]
-  set request0_open [eco_cell NAND2x1 ${prefix}_request0_open $x $y [list A $open0 B $keep0]]
-  move_loads $frozen($i,request0_open) $request0_open
-  set request0 [eco_cell OR2x2 ${prefix}_request0 $x $y [list A $frozen($i,request0) B $partial($i)]]
-  move_loads $frozen($i,request0) $request0
-  set qn_unicast1 [eco_cell AND2x2 ${prefix}_unicast1 $x $y [list A $frozen($i,unicast1) B $keep1]]
-  move_loads $frozen($i,unicast1) $qn_unicast1
+  # request1_open). An excluded input reads as unicast-taken in its engine
+  # (unicast0, unicast1) and as having no unicast request there. request0
+  # only decides whether engine 1 withholds an input, which no longer
+  # matters while an input is favored in engine 1, so it then reads as
+  # absent too. The loads see the registers' inverted outputs, so each mask
+  # is built low-true.
+  set unicast0 [eco_cell INVx1 ${prefix}_unicast0_set $x $y [list A $qn($i,unicast0)]]
+  set unicast1 [eco_cell INVx1 ${prefix}_unicast1_set $x $y [list A $qn($i,unicast1)]]
+  set masked [eco_cell AOI21x1 ${prefix}_unicast0 $x $y [list A1 $favored(0) A2 $exposed0 B $unicast0]]
+  move_loads $qn($i,unicast0) $masked
+  set masked [eco_cell AOI21x1 ${prefix}_unicast1 $x $y [list A1 $favored(1) A2 $exposed1 B $unicast1]]
+  move_loads $qn($i,unicast1) $masked
+  set open0 [eco_cell OR2x2 ${prefix}_request0_open_partial $x $y \
+    [list A $qn($i,request0_open) B $partial($i)]]
+  set masked [eco_cell AO21x1 ${prefix}_request0_open $x $y [list A1 $favored(0) A2 $exposed0 B $open0]]
+  move_loads $qn($i,request0_open) $masked
+  set masked [eco_cell OR3x1 ${prefix}_request0 $x $y \
+    [list A $qn($i,request0) B $partial($i) C $favored(1)]]
+  move_loads $qn($i,request0) $masked
 
   # Engine 1 withholds an input that engine 0 may take as a unicast while
   # engine 0's multicast candidacy counts, also when the mask hides it from
   # engine 0. Such an input's unicast request is cleared for engine 1.
-  set hit0 [eco_cell INVx1 ${prefix}_hit0 $x $y [list A $frozen($i,hit0)]]
+  set hit0 [eco_cell INVx1 ${prefix}_hit0 $x $y [list A $qn($i,hit0)]]
   set withheld [eco_cell AND4x1 ${prefix}_withheld $x $y \
-    [list A $drop0 B $hit0 C $frozen($i,unicast0) D $slot_start_qn]]
-  set open1 [eco_cell NOR2x1 ${prefix}_request1_kept $x $y \
-    [list A $frozen($i,request1_open) B $partial($i)]]
-  set masked1 [eco_cell NAND2x1 ${prefix}_request1_masked $x $y [list A $open1 B $keep1]]
-  set request1_open [eco_cell OR2x2 ${prefix}_request1_open $x $y [list A $masked1 B $withheld]]
-  move_loads $frozen($i,request1_open) $request1_open
+    [list A $qn($i,won) B $hit0 C $qn($i,unicast0) D $slot_start]]
+  set open1 [eco_cell OR2x2 ${prefix}_request1_open_partial $x $y \
+    [list A $qn($i,request1_open) B $partial($i)]]
+  set masked [eco_cell AO221x1 ${prefix}_request1_open $x $y \
+    [list A1 $favored(1) A2 $exposed1 B1 $favored(0) B2 $withheld C $open1]]
+  move_loads $qn($i,request1_open) $masked
 
   # unicast0 and unicast1 take their next state from unicast0, which reads
-  # as set for an input that is not kept. Such an input cannot win in
-  # engine 0, so its next state is the frozen unicast0 or an engine 1
-  # unicast win.
-  set unicast0 [eco_cell INVx1 ${prefix}_unicast0_set $x $y [list A $frozen($i,unicast0)]]
+  # as set for an excluded input. Such an input cannot win in engine 0, so
+  # its next state is the frozen unicast0 or an engine 1 unicast win.
   set unicast_next [eco_cell AO31x2 ${prefix}_unicast_next $x $y \
-    [list A1 $value(win1) A2 $frozen($i,hit1) A3 $slot_start_qn B $unicast0]]
-  set unicast0_next [eco_cell AND3x1 ${prefix}_unicast0_next $x $y \
-    [list A $unicast_next B $slot_end_qn C $no_reset]]
-  foreach {name next} [list unicast0 $unicast0_next unicast1 $unicast_next] {
+    [list A1 $value(win1) A2 $qn($i,hit1) A3 $slot_start B $unicast0]]
+  set reset [nearest rst $x $y]
+  set drop_kept [eco_cell NOR3x1 ${prefix}_drop0_kept $x $y [list A $keep0 B $slot_end C $reset]]
+  foreach {name selected} [list unicast0 $drop_kept unicast1 $drop0] {
     set flop [register $i $name]
     set d [eco_cell AO22x1 ${prefix}_${name}_d $x $y \
-      [list A1 $keep0 A2 [pin_net $flop D] B1 $drop0 B2 $next]]
+      [list A1 $keep0 A2 [pin_net $flop D] B1 $selected B2 $unicast_next]]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect $d
   }
 
   # flag: set by a multicast win in either engine, cleared by the pop
-  set hit1 [eco_cell INVx1 ${prefix}_hit1 $x $y [list A $frozen($i,hit1)]]
+  set hit1 [eco_cell INVx1 ${prefix}_hit1 $x $y [list A $qn($i,hit1)]]
   set no_win [eco_cell AOI22x1 ${prefix}_no_win $x $y \
     [list A1 $value(win0) A2 $hit0 B1 $value(win1) B2 $hit1]]
-  set won [$block findInst "u_allocator.g_input\\\[$i\\\].u_input.won\$_SDFF_PP0_"]
+  set won [register $i won]
   eco_cell AOI211x1 ${prefix}_won_next $x $y \
-    [list A1 [pin_net $won QN] A2 $no_win B $reset C $value(pop) Y [pin_net $won D]] {}
+    [list A1 $qn($i,won) A2 $no_win B $reset C $value(pop) Y [pin_net $won D]] {}
 }
+
+# BLOCK_REVISION reads 0x00010001: bit 0 of the read data is also set when
+# the revision word is read.
+set flop [$block findInst "u_axi_lite_slave.rdata_q\\\[0\\\]\$_DFFE_PP_"]
+lassign [location $flop] x y
+set read_base_n [lindex [lsearch -index 1 -inline $::eco_point(read_base) inverted] 0]
+if {$read_base_n eq ""} {
+  error "no low-true net for the base words' address"
+}
+set revision_word [eco_cell NOR2x1 eco_revision_word $x $y \
+  [list A [find_net $read_base_n] B [nearest araddr3 $x $y]]]
+set d [eco_cell AO31x2 eco_revision_bit $x $y \
+  [list A1 [nearest read_accept $x $y] A2 $revision_word A3 [nearest araddr2 $x $y] B [pin_net $flop D]]]
+[$flop findITerm D] disconnect
+[$flop findITerm D] connect $d
 
 puts "[dict size $::eco_cells] cells added by the change"
 

@@ -10,16 +10,20 @@ $(LEVEL_DIR)/1_synth.hash: build/eco/rtl/.patched
 # The change starts from the base top's final database and replaces its
 # detailed route, with the nets that it taps found in the base netlist
 # (scripts/eco_points.py). The other stages are the base top's, and the
-# hold fix on the extracted wires runs again after the change.
+# fix on the extracted wires runs again after the change, for setup too.
 BASE_DIR = build/eider_xbar
 MACRO_LIBS = build/ingress/abstract/ingress_SS.lib build/crossbar/abstract/crossbar_SS.lib \
              $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 ROUTE_SCRIPT = flow/eider_xbar_eco/eco.tcl
 ROUTE_INPUT = $(BASE_DIR)/7_final.odb $(LEVEL_DIR)/eco_points.tcl $(LEVEL_DIR)/1_synth.v
 ROUTE_FILES = flow/eider_xbar_eco/place.tcl scripts/eco_points.py
+FIX_SCRIPT = flow/eider_xbar_eco/fix.tcl
+FIX_FILES = flow/eider_xbar/fix.tcl
 export MACRO_LIBS
 
-$(BASE_DIR)/7_final.odb $(BASE_DIR)/7_final.v: base-final ;
+# The base top is brought up to date first, but only a change of its final
+# database makes the ECO run again.
+$(BASE_DIR)/7_final.odb $(BASE_DIR)/7_final.v: | base-final
 
 base-final: FORCE
 	@$(MAKE) --no-print-directory LEVEL=eider_xbar final

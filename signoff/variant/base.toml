@@ -4,3 +4,6 @@ design = "designs/eider_xbar.json"
 synth = "build/eider_xbar/1_synth.v"
 odb = "build/eider_xbar/7_final.odb"
 gds = "build/eider_xbar/final.gds"
+
+[power]
+workload = "test=workload"

@@ -6,13 +6,15 @@ odb = "build/eider_xbar_eco/7_final.odb"
 gds = "build/eider_xbar_eco/final.gds"
 
 # The ECO starts from the base top's final database. The eight flags are
-# new sinks of the leaves of their inputs' hit0 registers, and the fill is
-# taken out around the new cells and put back at the final stage.
+# new sinks of the leaves of their inputs' hit0 registers.
 [frozen]
 start = "build/eider_xbar/7_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_allocator.g_input*.u_input.won*", "FILLER_*"]
-reason = "the flags join existing clock leaves as new sinks; filler cells are removed and placed again around the new cells"
+except = ["u_allocator.g_input*.u_input.won*"]
+reason = "the flags join existing clock leaves as new sinks"
+
+[power]
+workload = "test=workload,revision=eco"
 
 # at most 300 top-level cells added or moved
 [[goal]]
