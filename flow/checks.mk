@@ -179,6 +179,9 @@ ir-split: FORCE
 	@scripts/ir_split.py 0.7 1.5 $(IR_SPLIT_PARTITIONS) \
 	  VDD=$(IR_SPLIT_DIR)/VDD.voltage.csv VSS=$(IR_SPLIT_DIR)/VSS.voltage.csv
 
+ir-split-eco: FORCE
+	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar-eco/ir
+
 # The bad case has a top cell 3% under the supply and a line that is no
 # number, so this target succeeds only when both nets fail for those reasons.
 ir-split-case: FORCE
@@ -191,7 +194,7 @@ ir-split-case: FORCE
 	  echo "ir_split did not reject the bad case"; exit 1; \
 	fi
 
-.PHONY: ir-split ir-split-case
+.PHONY: ir-split ir-split-eco ir-split-case
 
 # every own check of the finished design, beside the sign-off runs; all run
 # even when one fails
@@ -201,7 +204,7 @@ own-checks: FORCE
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \
 	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_eco ingress crossbar'" \
-	    flat-timing flat-timing-eco ir-split; do \
+	    flat-timing flat-timing-eco ir-split ir-split-eco; do \
 	  eval $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
 	exit $$failed

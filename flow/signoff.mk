@@ -30,17 +30,19 @@ signoff: FORCE
 
 # hand-off views
 # GDS, LEF, Liberty at each corner, netlist, parasitics and constraints of
-# every level, collected in one folder.
+# every level and of the ECO revision, with the ECO's script and RTL patch,
+# collected in one folder.
 HANDOFF_DIR = build/handoff
 
 handoff: FORCE
-	@$(MAKE) --no-print-directory gds-eider_xbar abstract-ingress abstract-crossbar
+	@$(MAKE) --no-print-directory gds-eider_xbar gds-eider_xbar_eco abstract-ingress abstract-crossbar
 	@rm -rf $(HANDOFF_DIR)
-	@for level in ingress crossbar eider_xbar; do \
+	@for level in ingress crossbar eider_xbar eider_xbar_eco; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp build/$$level/final.gds build/$$level/7_final.v build/$$level/7_final*.spef \
-	    constraints/$$level.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	    constraints/$${level%_eco}.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
+	@cp eco/allocator_priority.patch flow/eider_xbar_eco/eco.tcl $(HANDOFF_DIR)/eider_xbar_eco/
 	@for level in ingress crossbar; do \
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib \
 	    $(HANDOFF_DIR)/$$level/ || exit 1; \

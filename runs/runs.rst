@@ -16,7 +16,9 @@ extracted on F2's views, as its final stage reads them (setup at SS, hold at
 FF, extracted parasitics, propagated clocks); T4 adds the partition-pin port
 buffers, the slew margin and the straps that reach the halo's edge rail.
 Run F3 is the crossbar repaired before routing and signed off, and T5 and
-T6 the top on F3's views, read as T3 and T4 are.
+T6 the top on F3's views, read as T3 and T4 are. T7 is T6 with its hold
+fixed on the routed wires, and E1 to E3 are the ECO revision on the base
+top's final database, each read as T3 is (E1 before its fix stage).
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -327,6 +329,54 @@ estimates.
      - 0
      - 57,586
      - 72.8%
+   * - T7
+     - 38b8bec
+     - ``eider_xbar``
+     - T6 with hold fixed on the routed wires by Vt swaps; sign-off open only on the ir tool row
+     - 33.2
+     - 0
+     - -
+     - 3.3
+     - 0
+     - 0
+     - 57,586
+     - 72.8%
+   * - E1
+     - e1e299f
+     - ``eider_xbar_eco``
+     - ECO on the first T7 database, routed; setup missed by the ECO's LVT gates
+     - -211.5
+     - -54,827
+     - -211.5
+     - 7.1
+     - 0
+     - 0
+     - 57,613
+     - 72.8%
+   * - E2
+     - ff51097, less the revision bit
+     - ``eider_xbar_eco``
+     - ECO on T7's database, routed, hold and setup fixed by Vt swaps, GDS; sign-off failed on the revision word
+     - 0.2
+     - 0
+     - 0.2
+     - 8.3
+     - 0
+     - 0
+     - 57,617
+     - 72.8%
+   * - E3
+     - ff51097
+     - ``eider_xbar_eco``
+     - E2 with the revision word's bit, routed, GDS
+     - 0.1
+     - 0
+     - 0.1
+     - 8.4
+     - 0
+     - 0
+     - 57,617
+     - 72.8%
 
 Records
 -------
@@ -351,6 +401,9 @@ Records
 * `2026-12-21-crossbar-closure.rst`_: the crossbar's slew, hold and port
   buffers repaired before routing (F3, SIGNOFF PASS), and the top on F3's
   views.
+* `2026-12-21-top-hold-and-eco.rst`_: the top's hold fixed on the routed
+  wires (T7), and the allocator ECO as a script on its final database (E1
+  to E3).
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
@@ -360,3 +413,4 @@ Records
 .. _2026-12-20-full-pass.rst: 2026-12-20-full-pass.rst
 .. _2026-12-20-top-signoff.rst: 2026-12-20-top-signoff.rst
 .. _2026-12-21-crossbar-closure.rst: 2026-12-21-crossbar-closure.rst
+.. _2026-12-21-top-hold-and-eco.rst: 2026-12-21-top-hold-and-eco.rst

@@ -27,6 +27,20 @@ eider_xbar-base,setup_slack_ns,0.033208
 eider_xbar-base,synth_cells,14693
 eider_xbar-base,timed_endpoints,15102
 eider_xbar-base,wire_length_um,180128
+eider_xbar-eco,bench_port_gbps,57.606
+eider_xbar-eco,cell_area_um2,2597.27
+eider_xbar-eco,core_area_um2,79130.6
+eider_xbar-eco,die_area_um2,80733.5
+eider_xbar-eco,excepted_endpoints,3926
+eider_xbar-eco,exceptions,5
+eider_xbar-eco,hold_slack_ns,0.008357
+eider_xbar-eco,max_delays_ns,3.333
+eider_xbar-eco,period_ns,1.111
+eider_xbar-eco,power_mw,240.792
+eider_xbar-eco,setup_slack_ns,5.8e-05
+eider_xbar-eco,synth_cells,14447
+eider_xbar-eco,timed_endpoints,15134
+eider_xbar-eco,wire_length_um,184529
 ingress,bench_port_gbps,57.606
 ingress,cell_area_um2,2973.42
 ingress,core_area_um2,9797.88

@@ -34,9 +34,9 @@ $(LEVEL_DIR)/eco_points.tcl: $(BASE_DIR)/7_final.v scripts/eco_points.py
 	  > $(LEVEL_DIR)/logs/eco_points.log || { cat $(LEVEL_DIR)/logs/eco_points.log; rm -f $@; exit 1; }
 
 # The flags join the chains of their inputs' hit0 registers, so the ECO's
-# chains are flushed on its final database with the lengths that the ECO
-# stage writes.
-SCAN_DB = $(LEVEL_DIR)/7_final.odb
+# chains are flushed on its routed database before fill, with the lengths
+# that the ECO stage writes.
+SCAN_DB = $(LEVEL_DIR)/6_fix.odb
 SCAN_REPORT = $(LEVEL_DIR)/reports/eco_scan.rpt
 
 .PHONY: base-final
