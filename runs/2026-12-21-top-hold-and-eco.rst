@@ -126,5 +126,23 @@ The scan flush of E3's routed database passes all 24 chains, the top's
 ``clk`` chains at 840, 838 and 836 flops. ``runs/img/eider_xbar_eco_final.png``
 is E3's routed top.
 
+E3's worst setup path at SS (flow's final report, the same 0.1 ps that
+sign-off reads as 0.058 ps), from an input's ``hit0`` through the new
+any-favored logic and ``request0_open``'s mask into the frozen arbiter::
+
+    129.6  514.3 ^ u_allocator.g_input[0].u_input.hit0$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     49.5  563.8 v eco_input0_hits0/Y (NOR3x1_ASAP7_75t_SL)
+     54.3  618.1 ^ eco_input0_not_favored0/Y (NAND2x2_ASAP7_75t_SL)
+     78.8  696.9 ^ eco_none_favored0_low_1/Y (AND4x2_ASAP7_75t_SL)
+     24.5  721.4 v eco_input4_any_favored0/Y (NAND2x1_ASAP7_75t_SL)
+     41.2  762.6 v eco_input4_request0_open/Y (AO21x1_ASAP7_75t_SL)
+     ...
+     13.3 1411.7 ^ _18364_/Y (OAI21x1_ASAP7_75t_R)
+                    0.1   slack (MET)   endpoint u_allocator.g_input[3].u_input.count[1][2]
+
+T7's worst setup path is the register bus's, ``s_axi_wvalid`` to
+``s_axi_wready`` (+33.2 ps), as in T6, and its worst hold path the one
+fixed above (+3.3 ps at FF).
+
 Not done: the ECO's setup margin is 0.06 ps, and no run rebuilt the ECO
 from a clean build folder.

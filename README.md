@@ -168,6 +168,6 @@ mutant checks, the ECO bench, coverage, the four-state reset and latency
 checks, the ingress partition through placement with its floorplan, scan
 flush and SLVT checks, the failing case of each project check, a bad
 allocator that the unicast bench must reject, and `signoff run --early` on
-every level. At commit d73e350,
-`.ci/run` from a clean clone with an empty HOME passed its 10 steps in
-7 min 9 s.
+every level, and the bad case of the ECO's check before routing. At commit
+48c249b, `.ci/run` from a clean clone with an empty HOME passed its 10
+steps in 7 min 32 s.
