@@ -732,7 +732,10 @@ arrival at SS. Every memory input needs 50 ps of hold and a read takes 218 ps,
 so the early clock saves hold cells on the write data and costs only write
 setup. Hold is repaired at both corners with 10 ps to spare, with the ``HB``
 delay cells allowed for it, and every port that would meet logic gets a
-buffer.
+buffer. After the top's detailed route, endpoints still under 10 ps of hold
+at FF on the extracted wires get slower Vt on their data-path cells
+(``flow/eider_xbar/fix.tcl``), which has the same footprint and pins, so no
+wire is routed again.
 
 
 Scan

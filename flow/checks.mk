@@ -202,6 +202,7 @@ own-checks: FORCE
 	@failed=0; \
 	for check in reset-known reset-known-eco latency latency-eco \
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar ingress crossbar,build/$(l)/7_final.v)'" \
+	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar_eco ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \
 	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_eco ingress crossbar'" \
 	    flat-timing flat-timing-eco ir-split ir-split-eco; do \

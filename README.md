@@ -96,8 +96,10 @@ Closed:
   its SIGNOFF PASS (F3).
 * Line and branch coverage of the benches in the landing checks.
 * The project's own checks of the four-state reset state and of the
-  grant-to-write latency, each run on the RTL in the landing checks; flat
-  timing and the IR split on the final databases (T7).
+  grant-to-write latency, each run on the RTL in the landing checks; the
+  four-state reset on the final netlists, flat timing, the IR split and the
+  SLVT share on the final databases of both revisions (`make own-checks`
+  on T7 and E3, every check passing).
 * The top's hold on the routed wires, fixed by Vt swaps that move no cell
   and change no wire (T7).
 * RTL freeze.
