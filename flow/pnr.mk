@@ -47,6 +47,19 @@ check-floorplan-case: FORCE
 	  echo "check_floorplan did not reject the bad case"; exit 1; \
 	fi
 
+# The bad top case places the partitions with the 12.096 um channels of the
+# first outline, so this target succeeds only when the channel item fails.
+check-floorplan-top-case: FORCE
+	@mkdir -p build/cases
+	@LEVEL=eider_xbar PLACED=tests/cases/floorplan_top_bad.def EXTRA_LEFS=tests/cases/floorplan_top_bad.lef \
+	  MACRO_HALO="1.08 0.54" MAX_ROUTING_LAYER=M7 PDN_PIN_LAYER=M7 openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > build/cases/check_floorplan_top.log 2>&1; \
+	status=$$?; grep '^FAIL' build/cases/check_floorplan_top.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL macro placement: .*channel west of u_ingress1 is 12.096 um' \
+	    build/cases/check_floorplan_top.log; then \
+	  echo "check_floorplan did not reject the 12.096 um channels"; exit 1; \
+	fi
+
 # The bad netlist keeps chain 0 whole and breaks chains 1 to 3 each in its own
 # way, so this target succeeds only when the flush fails exactly those three.
 scan-flush-case: FORCE

@@ -24,6 +24,11 @@ if {[file extension $placed] eq ".def"} {
   foreach macro {fakeram_256x128 fakeregfile_128x64} {
     read_lef $platform/lef/$macro.lef
   }
+  if {[info exists ::env(EXTRA_LEFS)]} {
+    foreach lef $::env(EXTRA_LEFS) {
+      read_lef $lef
+    }
+  }
   read_def $placed
 } else {
   read_db $placed
@@ -288,7 +293,7 @@ switch $level {
         set ok 0
         append detail ", u_ingress$n is [$inst getOrient] at [um $x0]"
       }
-      if {$previous ne "" && [um [expr {$x0 - $previous}]] > 12.1} {
+      if {$previous ne "" && $x0 - $previous > [ord::microns_to_dbu 12.0]} {
         set ok 0
         append detail ", channel west of u_ingress$n is [um [expr {$x0 - $previous}]] um"
       }

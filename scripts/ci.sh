@@ -27,7 +27,7 @@ step design-partitions bash -c 'signoff run signoff/ingress.toml --only lock,des
 step own-checks bash -c 'make reset-known && make reset-known-case && make latency && make latency-case && make utilization-case && make flat-timing-case && make scan-flush-top-case && make ir-split-case && make eco-check-case'
 
 # ingress partition through global placement, then its floorplan, scan flush, SLVT share and early checks
-step ingress bash -c 'make place-ingress && make check-floorplan-ingress && make check-floorplan-case && make scan-flush-ingress && make scan-flush-case && make utilization UTILIZATION_LEVELS=ingress && signoff run signoff/ingress.toml --early build/ingress/4_place.odb --out build/signoff/ci-ingress-early'
+step ingress bash -c 'make place-ingress && make check-floorplan-ingress && make check-floorplan-case && make check-floorplan-top-case && make scan-flush-ingress && make scan-flush-case && make utilization UTILIZATION_LEVELS=ingress && signoff run signoff/ingress.toml --early build/ingress/4_place.odb --out build/signoff/ci-ingress-early'
 
 # the GDS merge must refuse a cell that has no layout
 step gds-merge-case make gds-merge-case

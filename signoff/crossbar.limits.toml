@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline at RTL freeze, 314.496 x 48.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 15114.68

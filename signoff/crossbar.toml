@@ -64,8 +64,3 @@ input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-# die outline at RTL freeze, 314.496 x 48.06 um
-[[goal]]
-figure = "die_area_um2"
-max = 15114.68

@@ -57,3 +57,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_port_gbps"
 min = 57.6
+
+# outline at RTL freeze: the four ingress partitions and three channels of at
+# most 12 um across, 483.552 x 166.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 80685.49

@@ -116,9 +116,3 @@ output_ns = [0.0, 0.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-# die outline at RTL freeze, 483.84 x 166.86 um (80,733.5424 um2 exactly; the
-# goal first stood at 80,733.54, under the outline it names)
-[[goal]]
-figure = "die_area_um2"
-max = 80733.5424

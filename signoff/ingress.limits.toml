@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 6.0
+
+# outline at RTL freeze, 108.864 x 91.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 9934.93

@@ -14,15 +14,18 @@ SYNTH_VT = LVT RVT SLVT
 SYNTH_PLANNED_CELLS = 14000
 
 # floorplan
-# Four 108.864 um ingress partitions with 12.096 um channels and 6.048 um side
-# margins give a die 483.84 um wide. The spine between the rows is 18.9 um,
+# Four 108.864 um ingress partitions with 10.368 um channels and 6.048 um side
+# margins give a die 478.656 um wide. The channel is the widest under 12 um
+# that keeps the partition pitch (119.232 um) a multiple of both the 0.432 um
+# grid and the 0.064 um M7 track pitch, so that every ingress copy sees the
+# same M7 straps and feed points. The spine between the rows is 18.9 um,
 # which holds the allocator fence in about 140 um of width. The synthesized
 # allocator, its flops counted as the scan flops that replace them, fills 42%
 # of the fence, and global placement finds it 48% full with the spare cells
 # and taps, below the placement density of 55%. At 50% the fence was 58%
 # full, and the patched top missed by 238 ps.
 PARTITIONS = ingress crossbar
-CHANNEL_WIDTH = 12.096
+CHANNEL_WIDTH = 10.368
 EDGE_MARGIN = 6.048
 SPINE_HEIGHT = 19.44
 ROW_GAP = 2.16
@@ -30,11 +33,11 @@ MACRO_HALO = 1.08 0.54
 ALLOCATOR_DENSITY = 0.42
 
 # power grid
-# The M7 pitch divides the 120.96 um partition pitch, so every ingress copy
-# sees the same M7 crossings on its pins.
+# The M7 pitch divides the 119.232 um partition pitch (23 pitches), so every
+# ingress copy sees the same M7 crossings on its pins.
 PDN_PIN_LAYER = M7
 PDN_STRAP_PITCH = 5.4
-PDN_TOP_PITCH = 8.64
+PDN_TOP_PITCH = 5.184
 # The straps stop at half the partitions' halo, so that they reach the rail on
 # the edge of the last row beside a partition (flow/eider_xbar/pdn.tcl).
 PDN_SCRIPT = flow/eider_xbar/pdn.tcl
