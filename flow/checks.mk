@@ -169,32 +169,74 @@ flat-timing-case: FORCE
 
 # IR split (R14)
 # The top's share of the static drop, read from the top's sign-off run
-# (ir/NET.voltage.csv) over the top's own cells; each partition's share is its
-# own run's drop, fed at the top's M6-M7 vias. make signoff and the sign-off
-# command's own default both write the top's run to eider_xbar-base.
+# (ir/NET.voltage.csv) over the top's own cells, and at the top's M6-M7 vias
+# over each partition, where the partition's own run is fed (ir/NET.current.csv
+# and the layout the run exported). Each via's drop is added to the worst drop
+# of the partition's own run. make signoff and the sign-off command's own
+# default both write the top's run to eider_xbar-base.
 IR_SPLIT_DIR ?= build/signoff/eider_xbar-base/ir
+IR_SPLIT_DEF ?= $(IR_SPLIT_DIR)/../layout/final.def
+IR_SPLIT_VIAS ?= ingress=signoff/ingress.sources.toml crossbar=signoff/crossbar.sources.toml
+IR_SPLIT_OWN ?= ingress=build/signoff/ingress/ir crossbar=build/signoff/crossbar/ir
 IR_SPLIT_PARTITIONS = u_crossbar,u_ingress0,u_ingress1,u_ingress2,u_ingress3
 
 ir-split: FORCE
 	@scripts/ir_split.py 0.7 1.5 $(IR_SPLIT_PARTITIONS) \
-	  VDD=$(IR_SPLIT_DIR)/VDD.voltage.csv VSS=$(IR_SPLIT_DIR)/VSS.voltage.csv
+	  VDD=$(IR_SPLIT_DIR)/VDD.voltage.csv VSS=$(IR_SPLIT_DIR)/VSS.voltage.csv \
+	  --def $(IR_SPLIT_DEF) --total 3 $(addprefix --vias ,$(IR_SPLIT_VIAS)) $(addprefix --own ,$(IR_SPLIT_OWN))
 
 ir-split-eco: FORCE
 	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar-eco/ir
 
 # The bad case has a top cell 3% under the supply and a line that is no
-# number, so this target succeeds only when both nets fail for those reasons.
+# number, so the top's own cells fail on both nets. At the feed vias, one VDD
+# via carries 8 mA (1.56%, and 3.28% with the partition's own 12 mV), and one
+# VSS feed point has no via in the analysis.
+IR_SPLIT_CASE = tests/cases/ir_split_bad
+
 ir-split-case: FORCE
 	@mkdir -p build/cases
-	@scripts/ir_split.py 0.7 1.5 u_crossbar VDD=tests/cases/ir_split_bad/VDD.voltage.csv \
-	  VSS=tests/cases/ir_split_bad/VSS.voltage.csv > build/cases/ir_split.log 2>&1 || true; \
+	@scripts/ir_split.py 0.7 1.5 u_crossbar VDD=$(IR_SPLIT_CASE)/VDD.voltage.csv \
+	  VSS=$(IR_SPLIT_CASE)/VSS.voltage.csv --def $(IR_SPLIT_CASE)/final.def --total 3 \
+	  --vias crossbar=$(IR_SPLIT_CASE)/crossbar.sources.toml --own crossbar=$(IR_SPLIT_CASE)/own \
+	  > build/cases/ir_split.log 2>&1 || true; \
 	cat build/cases/ir_split.log; \
 	if ! grep -q '^FAIL ir VDD: worst drop .* 21.00 mV' build/cases/ir_split.log \
-	    || ! grep -q '^FAIL ir VSS: unparsed line 3' build/cases/ir_split.log; then \
+	    || ! grep -q '^FAIL ir VSS: unparsed line 3' build/cases/ir_split.log \
+	    || ! grep -q '^FAIL ir VDD u_crossbar: top.s drop at the feed vias worst 10.93 mV' build/cases/ir_split.log \
+	    || ! grep -q '^FAIL ir VDD u_crossbar: worst feed via and partition .* = 22.93 mV' build/cases/ir_split.log \
+	    || ! grep -q '^FAIL ir VSS u_crossbar: no via voltage at 1 of 2 feed points' build/cases/ir_split.log; then \
 	  echo "ir_split did not reject the bad case"; exit 1; \
 	fi
 
-.PHONY: ir-split ir-split-eco ir-split-case
+# how the top's analysis feeds each partition's node (scripts/ir_nodes.py),
+# with every pin point and its path in ir_nodes.detail
+IR_NODES_DIR ?= build/signoff/eider_xbar-base/ir
+IR_NODES_DEF ?= $(IR_NODES_DIR)/../layout/final.def
+IR_NODES_LEFS ?= ingress=build/ingress/abstract/ingress.lef crossbar=build/crossbar/abstract/crossbar.lef
+
+ir-nodes: FORCE
+	@mkdir -p $(CHECKS_DIR)
+	@scripts/ir_nodes.py $(IR_NODES_DIR) $(IR_NODES_DEF) $(IR_NODES_LEFS) $(addprefix --own ,$(IR_SPLIT_OWN)) \
+	  --detail $(CHECKS_DIR)/ir_nodes.detail
+
+# A current that is no number, a missing voltage file, and a node voltage
+# that the currents do not give must each fail.
+IR_NODES_CASE = tests/cases/ir_nodes_bad
+
+ir-nodes-case: FORCE
+	@mkdir -p build/cases
+	@for dir in ir mismatch; do \
+	  scripts/ir_nodes.py $(IR_NODES_CASE)/$$dir $(IR_NODES_CASE)/final.def block=$(IR_NODES_CASE)/block.lef; \
+	done > build/cases/ir_nodes.log 2>&1 || true; \
+	grep '^FAIL' build/cases/ir_nodes.log; \
+	if ! grep -q '^FAIL ir_nodes VDD: unparsed line 5 of' build/cases/ir_nodes.log \
+	    || ! grep -q '^FAIL ir_nodes VSS: cannot read .*/ir/VSS.voltage.csv' build/cases/ir_nodes.log \
+	    || ! grep -q '^FAIL ir_nodes VDD: u_block VDD: rebuilt node drop differs' build/cases/ir_nodes.log; then \
+	  echo "ir_nodes did not reject the bad case"; exit 1; \
+	fi
+
+.PHONY: ir-split ir-split-eco ir-split-case ir-nodes ir-nodes-case
 
 # every own check of the finished design, beside the sign-off runs; all run
 # even when one fails

@@ -154,7 +154,8 @@ Open:
     make utilization              # utilization and SLVT share of the placed levels
     make reset-known latency      # four-state reset state, grant-to-write latency
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
-    make ir-split                 # the top's own drop, from its sign-off run (R14)
+    make ir-split                 # the top's own drop and its feed vias, from its sign-off run (R14)
+    make ir-nodes                 # how the top's drop analysis feeds each partition's node
     make coverage                 # line and branch coverage of every bench
     make ci                       # the landing checks, as .ci/run calls them
 
