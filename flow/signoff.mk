@@ -1,32 +1,63 @@
 # sign-off of every level, from a clean checkout to GDS
-# Each level's run gets its own folder, since a run empties it. The top's
-# make rebuilds the partitions first through their views.
+# Each level's run gets its own folder, since a run empties it. Levels are
+# built side by side where their inputs allow: both partitions at once, the
+# top beside the partitions' sign-off runs, and the ECO beside the top's.
+# Stage thread counts stay as each level pins them, so that a run repeats.
 SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES_ingress ?= 4
+SIGNOFF_CORES_crossbar ?= 6
+SIGNOFF_CORES_eider_xbar ?= 6
+SIGNOFF_CORES_eider_xbar_eco ?= 10
+SIGNOFF_OUT_ingress = build/signoff/ingress
+SIGNOFF_OUT_crossbar = build/signoff/crossbar
+SIGNOFF_OUT_eider_xbar = build/signoff/eider_xbar-base
+SIGNOFF_OUT_eider_xbar_eco = build/signoff/eider_xbar-eco
+SIGNOFF_ARGS_eider_xbar_eco = -D variant=eco
+SIGNOFF_LOG = build/signoff/times.log
 
-signoff-ingress: FORCE
-	@$(MAKE) --no-print-directory gds-ingress abstract-ingress
-	signoff run signoff/ingress.toml --out build/signoff/ingress
+define stamp_time
+	@mkdir -p $(dir $(SIGNOFF_LOG)); echo "$(1) $$(date -u '+%F %T')" | tee -a $(SIGNOFF_LOG)
+endef
 
-signoff-crossbar: FORCE
-	@$(MAKE) --no-print-directory gds-crossbar abstract-crossbar
-	signoff run signoff/crossbar.toml --out build/signoff/crossbar
+build-ingress build-crossbar: FORCE
+	$(call stamp_time,$@ start)
+	@$(MAKE) --no-print-directory gds-$(@:build-%=%) abstract-$(@:build-%=%)
+	$(call stamp_time,$@ end)
 
-signoff-eider_xbar: FORCE
+build-eider_xbar: build-ingress build-crossbar
+	$(call stamp_time,$@ start)
 	@$(MAKE) --no-print-directory gds-eider_xbar
-	signoff run signoff/eider_xbar.toml --out build/signoff/eider_xbar-base
+	$(call stamp_time,$@ end)
 
-signoff-eider_xbar_eco: FORCE
+build-eider_xbar_eco: build-eider_xbar
+	$(call stamp_time,$@ start)
 	@$(MAKE) --no-print-directory gds-eider_xbar_eco
-	signoff run signoff/eider_xbar.toml -D variant=eco --out build/signoff/eider_xbar-eco
+	$(call stamp_time,$@ end)
 
-# The project's own measurements run after the levels are built.
+$(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%: build-%
+	$(call stamp_time,$@ start)
+	signoff run signoff/$(subst _eco,,$*).toml $(SIGNOFF_ARGS_$*) -j $(SIGNOFF_CORES_$*) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT_$*) > build/signoff/$*.log 2>&1; \
+	status=$$?; tail -n 40 build/signoff/$*.log; exit $$status
+	$(call stamp_time,$@ end)
+
+# The project's own measurements run after the levels are built, and every
+# part runs even when an earlier one fails.
 signoff: FORCE
-	@$(MAKE) --no-print-directory $(addprefix signoff-,$(SIGNOFF_RUNS))
-	@$(MAKE) --no-print-directory own-checks utilization partition-sources
-	@$(MAKE) --no-print-directory scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar \
-	  scan-flush-eider_xbar_eco
-	@git diff --exit-code signoff/*.sources.toml \
-	  || { echo "partition feed points changed: commit signoff/*.sources.toml"; exit 1; }
+	@rm -f $(SIGNOFF_LOG)
+	$(call stamp_time,signoff start)
+	@failed=0; \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-,$(SIGNOFF_RUNS)) || failed=1; \
+	for check in own-checks ir-nodes "utilization" partition-sources \
+	    check-floorplan-ingress check-floorplan-crossbar check-floorplan-eider_xbar \
+	    scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar scan-flush-eider_xbar_eco; do \
+	  eval $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \
+	done; \
+	git diff --exit-code signoff/*.sources.toml \
+	  || { echo "partition feed points changed: commit signoff/*.sources.toml"; failed=1; }; \
+	echo "signoff end $$(date -u '+%F %T')" | tee -a $(SIGNOFF_LOG); \
+	exit $$failed
 
 # hand-off views
 # GDS, LEF, Liberty at each corner, netlist, parasitics and constraints of
@@ -49,4 +80,4 @@ handoff: FORCE
 	done
 	@ls -R $(HANDOFF_DIR)
 
-.PHONY: signoff handoff $(addprefix signoff-,$(SIGNOFF_RUNS))
+.PHONY: signoff handoff $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix build-,$(SIGNOFF_RUNS))

@@ -148,7 +148,7 @@ Open:
     make gds-eider_xbar_eco       # the ECO revision, a script on the base top's final database
     make gds-ingress              # clock tree, routing, fill, extraction and GDS
     make signoff-ingress          # a level to GDS, then the sign-off command
-    make signoff                  # every level and the project's own checks
+    make signoff                  # every level side by side, sign-off --record, own checks, times in build/signoff/times.log
     make handoff                  # GDS, LEF, Liberty, netlist, SPEF and SDC
     make allocator-slack-eider_xbar
     make utilization              # utilization and SLVT share of the placed levels
