@@ -122,7 +122,7 @@ groups sit beneath the partitions as follows.
      - ``u_ingress3``
      - 425 to 480 um
 
-The 12 um channels between the partitions hold no pins, and the pin pitch
+The 10.368 um channels between the partitions hold no pins, and the pin pitch
 inside a group is about 0.39 um. The coordinates are estimates from the
 planned outline, and the LEF of each revision holds the final ones.
 

@@ -24,9 +24,10 @@ revision (``eco/``) is the one planned change after the freeze.
 
 At the freeze, sizes in this document are derived from the planned cell
 counts; the measured counts are in the README. The die outlines join the
-sign-off configurations as goals on ``die_area_um2`` (ingress 108.864 x
-91.26 um, crossbar 314.496 x 48.06 um, top 483.84 x 166.86 um), and line and
-branch coverage runs in the landing checks (``make coverage``).
+limits as goals on ``die_area_um2`` (ingress 108.864 x 91.26 um, crossbar
+314.496 x 48.06 um, top 483.552 x 166.86 um with channels of 12 um), and line
+and branch coverage runs in the landing checks (``make coverage``). The top's
+outline is 478.656 x 166.86 um, below its goal (see Floorplan).
 
 
 Levels and instances
@@ -559,6 +560,17 @@ the spine and into the north row beside the crossbar, where the AXI4-Lite slave
 and register file stand. Stacking 97, 15 and 50 um gives a die of about 480 by
 162 um, close to 3:1.
 
+The laid-out ingress partition is 108.864 um wide. A channel must be a
+multiple of 0.432 um, where sites and the M3 to M5 tracks of both levels
+coincide. The partition pitch must also be a multiple of the 0.064 um M7 track
+pitch, so that the top's M7 straps cross every ingress copy at the same places
+and the copies share one set of feed points. Channels that are multiples of
+1.728 um meet both, and the widest under the 12 um limit is 10.368 um. An
+11.664 um channel (27 x 0.432 um) would place the copies 1883.25 M7 tracks
+apart. With 6.048 um side margins the die is 4 x 108.864 + 3 x 10.368 + 2 x
+6.048 = 478.656 um wide. The top's M7 straps repeat every 5.184 um, 23 times
+in the 119.232 um partition pitch.
+
 
 Clocks and modes
 ----------------
@@ -633,7 +645,7 @@ Floorplan
    * - south
      - about 97 um
      - ``u_ingress0`` to ``u_ingress3``, west to east, ``u_ingress<n>`` above
-       pin groups 2n and 2n+1, with 12 um channels between them
+       pin groups 2n and 2n+1, with 10.368 um channels between them
 
 The partitions start at 54% (ingress) and 46% (crossbar) utilization. Plain
 channels are at most 12 um wide.
