@@ -2,7 +2,8 @@
 # Each level's run gets its own folder, since a run empties it. Levels are
 # built side by side where their inputs allow: both partitions at once, the
 # top beside the partitions' sign-off runs, and the ECO beside the top's.
-# Stage thread counts stay as each level pins them, so that a run repeats.
+# Stage thread counts stay as each level pins them, so that a run repeats, and
+# each level's own make runs one stage at a time, since its goals share stages.
 SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES_ingress ?= 4
@@ -22,17 +23,17 @@ endef
 
 build-ingress build-crossbar: FORCE
 	$(call stamp_time,$@ start)
-	@$(MAKE) --no-print-directory gds-$(@:build-%=%) abstract-$(@:build-%=%)
+	@$(MAKE) --no-print-directory -j 1 gds-$(@:build-%=%) abstract-$(@:build-%=%)
 	$(call stamp_time,$@ end)
 
 build-eider_xbar: build-ingress build-crossbar
 	$(call stamp_time,$@ start)
-	@$(MAKE) --no-print-directory gds-eider_xbar
+	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar
 	$(call stamp_time,$@ end)
 
 build-eider_xbar_eco: build-eider_xbar
 	$(call stamp_time,$@ start)
-	@$(MAKE) --no-print-directory gds-eider_xbar_eco
+	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar_eco
 	$(call stamp_time,$@ end)
 
 $(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%: build-%
