@@ -130,6 +130,17 @@ The north edge holds the 106 AXI4-Lite pins above the register file, and
 ``clk``, ``aclk``, ``rst_n`` and ``aresetn``. The west edge holds the 50 scan
 pins.
 
+The pin-order view of each revision is a CSV table written from its final
+database by ``make pin-order`` (``scripts/pin_table.tcl``). It lists the south
+edge from west to east, then the north edge from west to east and the west
+edge from south to north, followed by the shapes of the M7 supply pins. Each
+row gives the edge, the pin, its group and position in the group, the centre
+of the pin shape in um, its layer and its width along the edge. South pins are
+counted in groups of 142 from the west, and pins on the other edges are
+grouped by bus. The same target holds both tables to the order of *eider-xbar
+ports and registers*, section South-edge pin order, and to the sides above,
+and requires the two revisions' tables to be equal.
+
 
 Supplies
 --------
@@ -248,3 +259,44 @@ the block within a cycle: ``s_axi_awready`` and ``s_axi_wready`` depend on
 ``s_axi_awvalid`` and ``s_axi_wvalid`` in the same ``aclk`` cycle, which leaves
 222 ps inside the block for that path. The driving cell and load assumed at the
 ports are stated in the constraints.
+
+
+Hand-off reports
+----------------
+
+``make handoff-reports`` writes the timing, clock, slew and capacitance,
+IR-drop and power reports of each revision into
+``build/handoff-reports/REVISION/`` after ``make signoff``. They are read from
+the revision's sign-off run and the partitions' runs, and a missing file or an
+unreadable line stops the target. The ten worst setup and hold paths, the
+clock latency and the skew of every mode and corner come from a separate
+timing session per mode and corner on the final netlists and SPEF of all
+levels, with the partitions flattened into the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``timing.txt``
+     - setup and hold per mode (func, shift) and corner (SS, TT, FF): worst
+       and total negative slack, endpoints and failing endpoints, the worst
+       endpoint, in the sign-off view and in the flat view
+   * - ``paths/MODE_CORNER_setup.rpt``, ``paths/MODE_CORNER_hold.rpt``
+     - the ten worst paths, flat, with the clock paths expanded
+   * - ``clocks.txt``, ``paths/MODE_CORNER_clocks.rpt``
+     - insertion delay and skew per clock at the top's registers and at every
+       register of every level, port skew and clock slew
+   * - ``electrical.txt``
+     - worst slew and capacitance with their limits, and the pins over them
+   * - ``ir.txt``
+     - static drop per rail and level, with the bound through two levels
+   * - ``power.txt``
+     - power at the sustained workload, by component and by level
+   * - ``pins.csv``
+     - the pin-order view (``make pin-order``)
+
+The sign-off view times the top's own paths on the partitions' Liberty views,
+and the flat view also times every path inside the partitions, so the worst
+slacks of the two views can differ.

@@ -1,0 +1,75 @@
+ifndef LEVEL
+
+# hand-off reports
+# Read from the finished levels and their sign-off runs, after make signoff.
+# Nothing here rebuilds a stage. Revision base is build/eider_xbar with run
+# eider_xbar-base, revision eco is build/eider_xbar_eco with run eider_xbar-eco.
+HANDOFF_REPORTS_DIR ?= build/handoff-reports
+HANDOFF_PARTITION_RUNS = build/signoff/ingress,build/signoff/crossbar
+HANDOFF_PARTITIONS = u_crossbar,u_ingress0,u_ingress1,u_ingress2,u_ingress3
+handoff_level = $(if $(filter eco,$(1)),eider_xbar_eco,eider_xbar)
+
+# pin-order view of both revisions, held to the neighbor's order and to each
+# other
+pin-order: FORCE
+	@for revision in base eco; do \
+	  mkdir -p $(HANDOFF_REPORTS_DIR)/$$revision; \
+	  rm -f $(HANDOFF_REPORTS_DIR)/$$revision/pins.csv; \
+	  level=$$([ $$revision = eco ] && echo eider_xbar_eco || echo eider_xbar); \
+	  DATABASE=build/$$level/7_final.odb TABLE=$(HANDOFF_REPORTS_DIR)/$$revision/pins.csv \
+	    openroad -exit -no_init -threads 4 scripts/pin_table.tcl > $(HANDOFF_REPORTS_DIR)/$$revision/pins.log 2>&1; \
+	  status=$$?; tail -n 1 $(HANDOFF_REPORTS_DIR)/$$revision/pins.log; \
+	  if [ $$status -ne 0 ] || [ ! -s $(HANDOFF_REPORTS_DIR)/$$revision/pins.csv ]; then \
+	    echo "no pin table of $$revision"; exit 1; \
+	  fi; \
+	done
+	@tclsh scripts/pin_order_check.tcl $(HANDOFF_REPORTS_DIR)/base/pins.csv $(HANDOFF_REPORTS_DIR)/eco/pins.csv
+
+# The bad table is the ECO's with rx_valid[3] and tx_valid[4] swapped. It
+# must fail the neighbor's order at exactly those two places, and differ from
+# the base revision's table in exactly those two rows.
+pin-order-case: FORCE
+	@mkdir -p build/cases
+	@tclsh scripts/pin_order_check.tcl tests/cases/pin_order_bad.csv > build/cases/pin_order.log 2>&1; \
+	status=$$?; grep '^FAIL' build/cases/pin_order.log; \
+	if [ $$status -eq 0 ] || [ $$(grep -c '^FAIL' build/cases/pin_order.log) -ne 1 ] \
+	    || ! grep -q "^FAIL neighbor's order .* 2 off the rule .*position 136 .* holds tx_valid\[4\], expected rx_valid\[3\].*position 137 .* holds rx_valid\[3\], expected tx_valid\[4\]" build/cases/pin_order.log; then \
+	  echo "pin_order_check did not reject the swapped pins"; exit 1; \
+	fi
+	@DATABASE=build/eider_xbar/7_final.odb TABLE=build/cases/pin_order_base.csv \
+	  openroad -exit -no_init -threads 4 scripts/pin_table.tcl > build/cases/pin_table.log 2>&1 \
+	  || { tail -n 5 build/cases/pin_table.log; exit 1; }
+	@tclsh scripts/pin_order_check.tcl build/cases/pin_order_base.csv tests/cases/pin_order_bad.csv \
+	  > build/cases/pin_order_revisions.log 2>&1; \
+	status=$$?; grep '^FAIL' build/cases/pin_order_revisions.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL tests/cases/pin_order_bad.csv against .* 2 differ' build/cases/pin_order_revisions.log; then \
+	  echo "pin_order_check did not tell the revisions apart"; exit 1; \
+	fi
+
+# timing, clocks, slew and capacitance, IR drop and power of each revision
+handoff-reports: handoff-reports-base handoff-reports-eco
+
+handoff-reports-base handoff-reports-eco: handoff-reports-%: FORCE
+	@mkdir -p $(HANDOFF_REPORTS_DIR)/$*
+	@rm -f $(addprefix $(HANDOFF_REPORTS_DIR)/$*/,timing.txt clocks.txt electrical.txt ir.txt power.txt)
+	@scripts/handoff_timing.sh $* build/$(call handoff_level,$*) $(HANDOFF_REPORTS_DIR)/$*/paths
+	@scripts/handoff_reports.py --revision $* --run build/signoff/eider_xbar-$* \
+	  --partition-runs $(HANDOFF_PARTITION_RUNS) --partitions $(HANDOFF_PARTITIONS) \
+	  --paths $(HANDOFF_REPORTS_DIR)/$*/paths --out $(HANDOFF_REPORTS_DIR)/$*
+
+# The bad run's timing table stops before its end line, as a run cut short
+# leaves it, so no report may be written from it.
+handoff-reports-case: FORCE
+	@mkdir -p build/cases
+	@scripts/handoff_reports.py --revision bad --run tests/cases/handoff_reports_bad \
+	  --partition-runs tests/cases/handoff_reports_bad --partitions u_crossbar \
+	  --paths tests/cases/handoff_reports_bad --out build/cases/handoff_reports > build/cases/handoff_reports.log 2>&1; \
+	status=$$?; cat build/cases/handoff_reports.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL bad: .*sta.tsv ends early' build/cases/handoff_reports.log \
+	    || [ -e build/cases/handoff_reports/timing.txt ]; then \
+	  echo "handoff_reports did not reject the bad run"; exit 1; \
+	fi
+
+.PHONY: pin-order pin-order-case handoff-reports handoff-reports-base handoff-reports-eco handoff-reports-case
+
+endif

@@ -150,6 +150,8 @@ Open:
     make signoff-ingress          # a level to GDS, then the sign-off command
     make signoff                  # every level and the project's own checks
     make handoff                  # GDS, LEF, Liberty, netlist, SPEF and SDC
+    make pin-order                # pin-order view of both revisions, held to the neighbor's order
+    make handoff-reports          # timing, clock, slew, IR and power reports of both revisions
     make allocator-slack-eider_xbar
     make utilization              # utilization and SLVT share of the placed levels
     make reset-known latency      # four-state reset state, grant-to-write latency
