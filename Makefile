@@ -28,6 +28,7 @@ include flow/synth.mk
 -include flow/pnr.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/formal.mk
 
 clean-%:
 	rm -rf build/$*

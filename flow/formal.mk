@@ -1,0 +1,37 @@
+# mutant proofs
+# Each mutant is written from its description in formal/mutants/ by
+# formal/mutate.py. The partitions' proofs compare every output of the
+# original and the mutated partition from reset; the unit proof compares every
+# output of ingress_receive with all its inputs free.
+FORMAL_COPIES = formal/generated/crossbar12.sv formal/generated/ingress98.sv formal/generated/ingress98_unit.sv
+
+formal/generated/%.sv: formal/mutants/%.toml formal/mutate.py FORCE
+	@python3 formal/mutate.py $< $@
+
+formal-mutants: $(FORMAL_COPIES)
+	@status=0; \
+	scripts/formal_proof.sh crossbar_mutant12 crossbar.sby mutant12 pass || status=1; \
+	scripts/formal_proof.sh crossbar_mutant12_functional crossbar.sby functional pass || status=1; \
+	scripts/formal_proof.sh crossbar_mutant12_every_cycle crossbar.sby every_cycle fail || status=1; \
+	scripts/formal_proof.sh ingress_mutant98_unit ingress_unit.sby mutant98 pass || status=1; \
+	scripts/formal_proof.sh ingress_mutant98 ingress.sby mutant98 pass || status=1; \
+	exit $$status
+
+# The bad cases in tests/cases/formal_mutants_bad/ change an output (output 1
+# sends stale words of plane 1, and a dropped cell's entry is not handed on),
+# so each proof must end in a counterexample on a compared output.
+FORMAL_CASES = build/formal/cases/crossbar_read_low.sv build/formal/cases/ingress_held_never.sv \
+  build/formal/cases/ingress_held_never_unit.sv
+
+build/formal/cases/%.sv: tests/cases/formal_mutants_bad/%.toml formal/mutate.py FORCE
+	@python3 formal/mutate.py $< $@
+
+formal-mutants-case: $(FORMAL_CASES)
+	@status=0; \
+	scripts/formal_proof.sh crossbar_case crossbar.sby case fail || status=1; \
+	scripts/formal_proof.sh ingress_case ingress.sby case fail || status=1; \
+	scripts/formal_proof.sh ingress_unit_case ingress_unit.sby case fail || status=1; \
+	if [ $$status -ne 0 ]; then echo "a mutant proof did not reject its bad case"; fi; \
+	exit $$status
+
+.PHONY: formal-mutants formal-mutants-case
