@@ -61,7 +61,7 @@ this README.
 | grant to first beat in the output buffer, uncontended (R9) | at most 10 cycles | 8 cycles from the grant register on every output and plane; 9 to 17 from the engine's decision, by walk position | `make latency` |
 | control outputs after reset | never unknown | none unknown in a four-state run | `make reset-known` |
 | line and branch coverage | 90% | 100% and 100%, base and ECO tops and both partitions | `make coverage` |
-| mutants | every mutant killed | top 30 of 30 and 20 of 20 control mutants (landing checks); crossbar 29 of 30 and 20 of 20, ingress 30 of 30 and 19 of 20, after the tests for survivors 10, 24 and 28. Crossbar 12 (a buffer RAM's read held at 1) shows only on `tx_data` in shift mode while `tx_valid` is 0, where the data is undefined, and ingress 98 (the `held_q` clear inverted) leaves `allocate` unchanged in every cycle, so no test is written for them | `signoff run --only bench,mutants,coverage` at 4051f6e |
+| mutants | every mutant killed | top 30 of 30 and 20 of 20 control mutants (landing checks); crossbar 29 of 30 and 20 of 20, ingress 30 of 30 and 19 of 20, after the tests for survivors 10, 24 and 28. Crossbar 12 (a buffer RAM's read held at 1) changes `tx_data[127:64]` and `tx_par[7:4]` only in cycles in which `tx_valid[1]` is 0, after a cycle with `test_mode` at 1, and the specification leaves both undefined there: proved with data compared while valid and `test_mode` free, and with every output in every cycle in functional mode. Ingress 98 (the `held_q` clear on beats 1 to 7 instead of beat 0) changes no output of `ingress_receive` (proved). `held_q` hands a dropped cell's entry to the next cell when that cell's beat 0 comes after the one-cycle drop flag, and `allocate` reads it only at beat 0. The partition-level proof of ingress 98 is undecided after 20 min. No test is written for either | `signoff run --only bench,mutants,coverage` at 4051f6e; `make formal-mutants` at e0ac6a5 (runs/2026-12-21-mutant-proofs.rst) |
 
 Runs: P4 is placement at commit 7340f44 (runs/runs.rst); F2 is the
 partitions built from a clean build folder at commits f8963fc (ingress)
@@ -139,6 +139,7 @@ Open:
 | signoff/ | sign-off configuration per level, locked limits, pending list |
 | doc/ | specification (plan.rst, interface.rst), integration notes, design review |
 | runs/ | run table and records, with pictures |
+| formal/ | mutant proofs: views, array models, mutant descriptions and generated copies |
 | tests/cases/ | inputs that the checks must reject |
 
 ## Use
@@ -156,6 +157,7 @@ Open:
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
     make ir-split                 # the top's own drop, from its sign-off run (R14)
     make coverage                 # line and branch coverage of every bench
+    make formal-mutants           # proofs for the surviving mutants (formal/)
     make ci                       # the landing checks, as .ci/run calls them
 
 `build/` is made by the flow and not kept in git.
