@@ -1,5 +1,5 @@
 // The arrays are black boxes whose pins become outputs of each copy and whose
-// read word becomes an input shared by both. Equal pins in every cycle give
+// read word becomes one input of both copies. Equal pins in every cycle give
 // equal contents, so the proof needs no array state. The read registers stay,
 // with the enables of the kit models.
 

@@ -21,16 +21,16 @@ generate loop is mutated only where the description's condition holds
 
 Each partition is wrapped in a view (formal/crossbar_view.sv,
 formal/ingress_view.sv) that holds ``rst_n`` low for the first four cycles
-and then leaves it free. Yosys builds a miter of the two views, so every
-input is shared and every output of the partition is compared in every
+and then leaves it free. Yosys builds a miter of the two views, so both
+copies see the same inputs and every output of the partition is compared in every
 cycle. ``test_mode``, ``scan_en`` and ``scan_in`` are free inputs. Both
 copies start with every flop at 0. The clock gates use the project's cell
 model (tb/scan_cells.v) and are turned into enables by
 ``formalff -declockgate``, and the run stops if a latch is left. The SRAM
 arrays are black boxes (formal/memories.v): their pins become compared
-outputs, and the word at the read address becomes an input shared by both
-copies. Equal pins in every cycle give equal contents, so the shared word is
-exact, while each macro's read register stays in its copy with the enable of
+outputs, and the word at the read address becomes one input of both
+copies. Equal pins in every cycle give equal contents, so that common word
+is exact, while each macro's read register stays in its copy with the enable of
 the kit model. The engine is ABC's signal correspondence followed by PDR
 (``abc &get; &scorr; &put; pdr`` in SymbiYosys).
 
