@@ -29,6 +29,7 @@ include flow/synth.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/handoff_reports.mk
+include flow/formal.mk
 
 clean-%:
 	rm -rf build/$*
