@@ -28,6 +28,7 @@ include flow/synth.mk
 -include flow/pnr.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 clean-%:
 	rm -rf build/$*

@@ -6,8 +6,9 @@ south edge, its AXI4-Lite, clock and reset pins on the north edge and its scan
 pins on the west edge. The east edge has no pins. The chip places 16 of these
 blocks as independent fabric planes. Both revisions, base and ECO, have the
 same outline, pins and supply grid, and the ``REVISION`` register tells them
-apart. Each revision is delivered as GDS, LEF, Liberty at SS and FF, a netlist,
-SPEF and SDC, with a pin-order view for the neighbouring block.
+apart. Each revision is delivered as GDS, LEF, Liberty at SS, TT and FF, a
+netlist, SPEF and SDC for each mode and corner, with a pin-order view for the
+neighbouring block.
 
 
 Clocks
@@ -248,3 +249,115 @@ the block within a cycle: ``s_axi_awready`` and ``s_axi_wready`` depend on
 ``s_axi_awvalid`` and ``s_axi_wvalid`` in the same ``aclk`` cycle, which leaves
 222 ps inside the block for that path. The driving cell and load assumed at the
 ports are stated in the constraints.
+
+
+Views
+-----
+
+Each revision is handed off as the cell ``eider_xbar``, in the views below,
+written from its final database after sign-off by ``make handoff-views`` and
+``make handoff-sdc``. They are in ``build/handoff-views/eider_xbar/`` and
+``build/handoff-views/eider_xbar_eco/``. The partitions' SDC is written the
+same way, into a folder of each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - View
+     - Files
+     - Contents
+   * - Abstract
+     - ``eider_xbar.lef``
+     - The 483.84 x 166.86 um outline, the 1,296 signal pins with their
+       layers, the ``VDD`` and ``VSS`` straps on M7 as supply pins, and an
+       obstruction on M1 to M7
+   * - Timing model
+     - ``eider_xbar_SS.lib``, ``eider_xbar_TT.lib``, ``eider_xbar_FF.lib``
+     - Setup and hold at the inputs, clock to output, the paths through the
+       block from the resets, ``test_mode``, ``s_axi_awvalid`` and
+       ``s_axi_wvalid``, and the insertion delay of both clock trees
+   * - Constraints
+     - ``eider_xbar_MODE_CORNER.sdc``, for ``func`` and ``shift`` at SS, TT
+       and FF
+     - The block's constraints as plain SDC, in ps and fF
+
+The port pins on the south edge and the AXI4-Lite, ``aclk`` and ``aresetn``
+pins on the north edge are on M5, the scan and test pins on the west edge on
+M4, and ``clk`` and ``rst_n`` on M7. The obstruction covers the outline but a
+strip of 0.108 um at the east edge, which holds no shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Corner
+     - Cell libraries
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - setup target, hold
+   * - TT
+     - 0.70 V, 25 C
+     - power and IR drop, setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - hold target, setup
+
+Sign-off times both modes at all three corners, with 5% derates and
+parasitics from one set of extraction rules.
+
+Each timing model is written by OpenROAD's ``write_timing_model`` in a session
+that holds the libraries of its corner alone, because with several corners
+loaded the fast model gets the slow clock-to-output. The session reads the
+routed database, its extracted parasitics and the partitions' models of the
+same corner. The constraints are read with the clock tree built, both clocks
+at their functional periods and ``test_mode`` and ``scan_en`` free, so the
+model holds the scan ports' arcs as well as the functional ones. The driving
+cell of the inputs is left out, because the writer counts the clock pin's
+driver into every arc. The clock source latency is zero, and the chip adds
+its own. ``VDD`` and ``VSS`` appear in the Liberty as inputs without
+capacitance, and the LEF gives their connection.
+
+Both revisions name the cell ``eider_xbar``, and their libraries are
+``eider_xbar_CORNER`` and ``eider_xbar_eco_CORNER``. ``make
+handoff-views-check`` requires the two LEFs to be equal in every line, and the
+two Liberty files of each corner to have the same pins and the same timing
+arcs (related pin, timing type and sense). Only the tables differ: on T7 and
+E3 the LEFs have 10,761 equal lines, and each corner has 1,317 pins and buses
+and 1,933 arcs in both.
+
+The SDC files are written by OpenSTA's ``write_sdc`` from the block's own
+constraints, read as sign-off reads them, after the clock tree and with
+propagated clocks. Every value is written out, and no file reads a variable,
+the environment or another file. The first line sets on-chip-variation
+analysis for the derates. The input and output delays name as their
+``-reference_pin`` the register whose clock arrival is nearest the mean, so
+that the budgets count from the block's own tree. That register differs from
+corner to corner, hence one file for each mode and corner. The files of one
+mode differ in nothing else.
+
+Sign-off also times recovery, removal and clock gating checks, which are
+settings of the timer, not constraints. In shift mode ``test_mode`` holds the
+clock gates open through their ``SE`` pin, and OpenSTA then passes only the
+falling clock edge through a gate, because the gate's Liberty arcs for that
+state are fall only. A session that is to time the registers behind the gates
+in shift must make those pins don't-care (``set_logic_dc``).
+
+``make handoff-sdc-check`` reads each file in a fresh OpenSTA session with the
+level's final netlist and SPEF, the partitions by their models at the top. It
+requires that no constraint matches nothing, that ``check_setup`` finds no
+unconstrained endpoint or unclocked register other than the reset paths
+bounded by ``set_max_delay``, the tied clock pins of the top's 16 spare flops
+and the enables of the open gates, and that the worst setup and hold slack
+equal sign-off's within 1 ps.
+
+The memories inside the partitions (``fakeram_256x128`` in each ingress
+partition, ``fakeregfile_128x64`` in the crossbar) have typical-only Liberty
+models from the kit, used at every corner with a 10% derate each way. Every
+port meets a register next to its pin, and no path joins a port to a memory
+pin in either partition, so neither these views nor the partitions' own
+models hold a memory delay. What rests on the memory models is the internal
+timing that the views take as met: the SS and FF slack of the paths through
+the memories, which sign-off reports, is an estimate, and so is the power of
+the memories.

@@ -1,0 +1,162 @@
+# hand-off views of the slice
+# The chip reads the slice, either revision, through an abstract LEF, Liberty
+# at SS, TT and FF and a standalone SDC for each mode and corner. These
+# targets read the finished levels and their sign-off runs and never rebuild a
+# stage, so they run after make signoff. A missing input fails them.
+HANDOFF_VIEWS_DIR = build/handoff-views
+HANDOFF_VIEW_LEVELS = eider_xbar eider_xbar_eco
+HANDOFF_SDC_LEVELS = ingress crossbar eider_xbar eider_xbar_eco
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+SIGNOFF_DIR ?= build/signoff
+HANDOFF_SDC_CASE = tests/cases/handoff_sdc_bad
+
+ifndef LEVEL
+
+handoff-views: FORCE
+	@for level in $(HANDOFF_VIEW_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-views-level || exit 1; \
+	done
+
+# The two revisions must show the chip the same block.
+handoff-views-check: FORCE
+	@scripts/compare_views.py eider_xbar $(foreach l,$(HANDOFF_VIEW_LEVELS),$(HANDOFF_VIEWS_DIR)/$(l)) \
+	  $(HANDOFF_CORNERS)
+
+# The bad ECO views (written by tests/cases/handoff_views_bad/write_views.py)
+# move one pin, drop its clock arc and flip the sense of the reset arc to
+# another pin, so this target succeeds only when the check finds exactly those
+# changes, and passes the base views against themselves.
+HANDOFF_VIEWS_CASE = tests/cases/handoff_views_bad
+
+handoff-views-case: FORCE
+	@mkdir -p build/cases
+	@scripts/compare_views.py eider_xbar $(HANDOFF_VIEWS_CASE)/base $(HANDOFF_VIEWS_CASE)/base SS \
+	  > build/cases/handoff_views_same.log 2>&1 \
+	  || { cat build/cases/handoff_views_same.log; echo "compare_views rejected equal views"; exit 1; }
+	@scripts/compare_views.py eider_xbar $(HANDOFF_VIEWS_CASE)/base $(HANDOFF_VIEWS_CASE)/eco SS \
+	  > build/cases/handoff_views.log 2>&1; \
+	status=$$?; log=build/cases/handoff_views.log; grep '^FAIL' $$log; \
+	if [ $$status -eq 0 ] || [ $$(grep -c '^FAIL' $$log) -ne 4 ] \
+	    || ! grep -q '^FAIL lef: pin tx_data\[1\] differs' $$log \
+	    || ! grep -q '^FAIL SS: arc missing in .*: pin tx_data\[1\] related clk rising_edge' $$log \
+	    || ! grep -q '^FAIL SS: arc missing in .*: pin tx_valid\[0\] related rst_n combinational positive_unate' $$log \
+	    || ! grep -q '^FAIL SS: arc not in .*: pin tx_valid\[0\] related rst_n combinational negative_unate' $$log; then \
+	  echo "compare_views did not reject the bad case"; exit 1; \
+	fi
+
+handoff-sdc: FORCE
+	@for level in $(HANDOFF_SDC_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-sdc-level || exit 1; \
+	done
+
+# Every level is checked, even after one fails.
+handoff-sdc-check: FORCE
+	@failed=0; \
+	for level in $(HANDOFF_SDC_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-sdc-check-level || failed=1; \
+	done; \
+	exit $$failed
+
+# The bad SDCs are the top's functional SDC at SS with aclk removed, with
+# both clock periods 0.45% too long, and with the sign-off command's SDC
+# procedures sourced and a load read from the environment. The first must fail on constraints that
+# match nothing and on unclocked registers, the second on its setup slack
+# alone, the third as no plain SDC. All are made from the SDC that
+# handoff-sdc writes.
+handoff-sdc-case: FORCE
+	@$(MAKE) --no-print-directory LEVEL=eider_xbar handoff-sdc-case-level
+
+.PHONY: handoff-views handoff-views-check handoff-views-case handoff-sdc handoff-sdc-check handoff-sdc-case
+
+else
+
+HANDOFF_LEVEL_DIR = $(HANDOFF_VIEWS_DIR)/$(LEVEL)
+HANDOFF_PARTITION_VIEWS = $(foreach p,$(PARTITIONS),$(foreach c,$(HANDOFF_CORNERS),\
+                            $(dir $(LEVEL_DIR))$(p)/abstract/$(p)_$(c).lib))
+HANDOFF_INPUTS = $(LEVEL_DIR)/7_final.odb $(LEVEL_DIR)/7_final.spef $(LEVEL_DIR)/7_final.v \
+                 $(HANDOFF_PARTITION_VIEWS)
+SIGNOFF_RUN = $(SIGNOFF_DIR)/$(patsubst eider_xbar_eco,eider_xbar-eco,$(patsubst eider_xbar,eider_xbar-base,$(LEVEL)))
+
+handoff-inputs: FORCE
+	@for file in $(HANDOFF_INPUTS); do \
+	  [ -s $$file ] || { echo "FAIL $(LEVEL): missing $$file"; exit 1; }; \
+	done
+
+# Each corner is written in a session of its own, because with several loaded
+# the fast view gets the slow clock-to-output. Both revisions name the cell
+# after the top, since the chip instantiates either one as eider_xbar.
+handoff-views-level: handoff-inputs
+	@mkdir -p $(HANDOFF_LEVEL_DIR)/logs
+	@rm -f $(HANDOFF_LEVEL_DIR)/$(DESIGN).lef
+	@for corner in $(HANDOFF_CORNERS); do \
+	  rm -f $(HANDOFF_LEVEL_DIR)/$(DESIGN)_$$corner.lib; \
+	  start=$$(date +%s); \
+	  VIEW_DIR=$(HANDOFF_LEVEL_DIR) LIBRARY=$(LEVEL) CORNER=$$corner \
+	    $(OPENROAD) flow/handoff_views.tcl > $(HANDOFF_LEVEL_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LEVEL_DIR)/logs/views_$$corner.log; exit 1; }; \
+	  [ -s $(HANDOFF_LEVEL_DIR)/$(DESIGN)_$$corner.lib ] \
+	    || { echo "FAIL $(LEVEL): no $$corner Liberty"; exit 1; }; \
+	  echo "$(LEVEL) $$corner views written in $$(( $$(date +%s) - start )) s"; \
+	done
+	@[ -s $(HANDOFF_LEVEL_DIR)/$(DESIGN).lef ] || { echo "FAIL $(LEVEL): no LEF"; exit 1; }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is another register at each corner, so the SDC is written for each
+# mode and corner, in a session with that corner alone as sign-off reads it.
+handoff-sdc-level: handoff-inputs
+	@mkdir -p $(HANDOFF_LEVEL_DIR)/logs
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    start=$$(date +%s); \
+	    sdc=$(HANDOFF_LEVEL_DIR)/$(DESIGN)_$${mode}_$$corner.sdc; \
+	    rm -f $$sdc; \
+	    MODE=$$mode CORNER=$$corner OUT=$$sdc \
+	      $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LEVEL_DIR)/logs/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF_LEVEL_DIR)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    echo "$(LEVEL) $$mode $$corner SDC written in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done
+
+handoff-sdc-check-level: handoff-inputs
+	@scripts/check_sdc.py --level $(LEVEL) --design $(DESIGN) --sdc $(HANDOFF_LEVEL_DIR) \
+	  --signoff $(SIGNOFF_RUN) --out $(HANDOFF_LEVEL_DIR)/sdc_check
+
+handoff-sdc-case-level: handoff-inputs
+	@[ -s $(HANDOFF_LEVEL_DIR)/$(DESIGN)_func_SS.sdc ] \
+	  || { echo "missing $(HANDOFF_LEVEL_DIR)/$(DESIGN)_func_SS.sdc: run make handoff-sdc first"; exit 1; }
+	@mkdir -p build/cases/handoff_sdc
+	@for case in $(HANDOFF_SDC_CASE)/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  mkdir -p build/cases/handoff_sdc/$$name; \
+	  sed -f $$case $(HANDOFF_LEVEL_DIR)/$(DESIGN)_func_SS.sdc \
+	    > build/cases/handoff_sdc/$$name/$(DESIGN)_func_SS.sdc || exit 1; \
+	  if cmp -s $(HANDOFF_LEVEL_DIR)/$(DESIGN)_func_SS.sdc build/cases/handoff_sdc/$$name/$(DESIGN)_func_SS.sdc; then \
+	    echo "$$case changed nothing"; exit 1; \
+	  fi; \
+	done
+	@for name in no_aclk long_period sourced; do \
+	  scripts/check_sdc.py --level $(LEVEL) --design $(DESIGN) --sdc build/cases/handoff_sdc/$$name \
+	    --signoff $(SIGNOFF_RUN) --out build/cases/handoff_sdc/$$name/check --modes func --corners SS \
+	    > build/cases/handoff_sdc/$$name.log 2>&1; \
+	  echo "$$? $$name" > build/cases/handoff_sdc/$$name.status; \
+	done
+	@log=build/cases/handoff_sdc/no_aclk.log; grep '^FAIL' $$log | head -n 4; \
+	if grep -q '^0 ' build/cases/handoff_sdc/no_aclk.status || ! grep -q '^FAIL func SS: constraint warning' $$log \
+	    || ! grep -q '^FAIL func SS: rejected: unclocked register/latch pins' $$log; then \
+	  echo "check_sdc did not reject the SDC without aclk"; exit 1; \
+	fi
+	@log=build/cases/handoff_sdc/long_period.log; grep '^FAIL' $$log; \
+	if grep -q '^0 ' build/cases/handoff_sdc/long_period.status || [ $$(grep -c '^FAIL' $$log) -ne 1 ] \
+	    || ! grep -q '^FAIL func SS: setup slack' $$log; then \
+	  echo "check_sdc did not reject the SDC with the long periods"; exit 1; \
+	fi
+	@log=build/cases/handoff_sdc/sourced.log; grep '^FAIL' $$log | head -n 3; \
+	if grep -q '^0 ' build/cases/handoff_sdc/sourced.status || ! grep -q '^FAIL func SS: .*: source is no SDC command' $$log \
+	    || ! grep -q '^FAIL func SS: .*: reads a variable' $$log; then \
+	  echo "check_sdc did not reject the SDC that sources a file"; exit 1; \
+	fi
+
+.PHONY: handoff-inputs handoff-views-level handoff-sdc-level handoff-sdc-check-level handoff-sdc-case-level
+
+endif

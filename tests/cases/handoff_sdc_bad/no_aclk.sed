@@ -1,0 +1,2 @@
+# the register bus clock is left out
+/^create_clock -name aclk /d
