@@ -61,24 +61,36 @@ signoff: FORCE
 	exit $$failed
 
 # hand-off views
-# GDS, LEF, Liberty at each corner, netlist, parasitics and constraints of
-# every level and of the ECO revision, with the ECO's script and RTL patch,
-# collected in one folder.
+# GDS, LEF, Liberty at each corner, netlist, parasitics and standalone SDC of
+# every level and of the ECO revision, the slice's own views and reports, and
+# the ECO's script and RTL patch, collected in one folder. It reads the levels
+# and sign-off runs that make signoff left, and rebuilds no stage.
 HANDOFF_DIR = build/handoff
 
 handoff: FORCE
-	@$(MAKE) --no-print-directory gds-eider_xbar gds-eider_xbar_eco abstract-ingress abstract-crossbar
+	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar gds-eider_xbar_eco abstract-ingress abstract-crossbar
+	@failed=0; \
+	for target in handoff-views handoff-views-check handoff-sdc handoff-sdc-check pin-order handoff-reports; do \
+	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; failed=1; }; \
+	done; \
+	exit $$failed
 	@rm -rf $(HANDOFF_DIR)
 	@for level in ingress crossbar eider_xbar eider_xbar_eco; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp build/$$level/final.gds build/$$level/7_final.v build/$$level/7_final*.spef \
-	    constraints/$${level%_eco}.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	    $(HANDOFF_VIEWS_DIR)/$$level/*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
 	@cp eco/allocator_priority.patch flow/eider_xbar_eco/eco.tcl $(HANDOFF_DIR)/eider_xbar_eco/
 	@for level in ingress crossbar; do \
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib \
 	    $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
+	@for level in eider_xbar eider_xbar_eco; do \
+	  cp $(HANDOFF_VIEWS_DIR)/$$level/eider_xbar.lef $(HANDOFF_VIEWS_DIR)/$$level/eider_xbar_*.lib \
+	    $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	@cp -r build/handoff-reports/base $(HANDOFF_DIR)/eider_xbar/reports
+	@cp -r build/handoff-reports/eco $(HANDOFF_DIR)/eider_xbar_eco/reports
 	@ls -R $(HANDOFF_DIR)
 
 .PHONY: signoff handoff $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix build-,$(SIGNOFF_RUNS))

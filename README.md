@@ -150,7 +150,7 @@ Open:
     make gds-ingress              # clock tree, routing, fill, extraction and GDS
     make signoff-ingress          # a level to GDS, then the sign-off command
     make signoff                  # every level side by side, sign-off --record, own checks, times in build/signoff/times.log
-    make handoff                  # GDS, LEF, Liberty, netlist, SPEF and SDC
+    make handoff                  # hand-off views, standalone SDC, pin order and reports of both revisions, after make signoff
     make pin-order                # pin-order view of both revisions, held to the neighbor's order
     make handoff-reports          # timing, clock, slew, IR and power reports of both revisions
     make allocator-slack-eider_xbar
