@@ -131,6 +131,7 @@ ABSTRACT_SOURCE ?= 7_final
 # A level may wrap a stage script in one of its own.
 PDN_SCRIPT ?= flow/pdn.tcl
 GRT_SCRIPT ?= flow/grt.tcl
+GRT_FILES ?=
 ROUTE_SCRIPT ?= flow/route.tcl
 ROUTE_INPUT ?= $(LEVEL_DIR)/5_grt.odb
 ROUTE_FILES ?=
@@ -233,7 +234,7 @@ $(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/5_cts.hash
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/5_cts.rpt
 
 $(LEVEL_DIR)/5_grt.hash: FORCE
-	$(call stamp,$(sort flow/grt.tcl $(GRT_SCRIPT)) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(GRT_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/grt.tcl $(GRT_SCRIPT)) $(GRT_FILES) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(GRT_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/5_grt.odb: $(LEVEL_DIR)/5_cts.odb $(LEVEL_DIR)/5_grt.hash
 	$(call run,$(GRT_SCRIPT),5_grt)

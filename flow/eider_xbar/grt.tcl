@@ -136,4 +136,5 @@ proc repair_design {args} {
 # that drives its sinks in 69 ps. The tree stage keeps its 10 ps.
 set ::env(HOLD_MARGIN) 30
 
+source flow/eider_xbar/gcells.tcl
 source flow/grt.tcl

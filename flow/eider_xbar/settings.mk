@@ -64,6 +64,9 @@ CLOCK_BALANCE = aclk:clk
 # 9 for the wide V7 via. A quarter held back left 3, and the clock root, which
 # takes 2 under its rule, went 25 um aside to pass the crossbar.
 GRT_SCRIPT = flow/eider_xbar/grt.tcl
+# The global-route grid starts half a gcell east of the die's corner, since
+# the crossbar's west edge falls on a gcell edge (flow/eider_xbar/gcells.tcl).
+GRT_FILES = flow/eider_xbar/gcells.tcl
 # The detailed route runs on 8 threads (flow/route_8.tcl).
 ROUTE_SCRIPT = flow/route_8.tcl
 ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0

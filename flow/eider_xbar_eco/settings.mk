@@ -16,7 +16,7 @@ MACRO_LIBS = build/ingress/abstract/ingress_SS.lib build/crossbar/abstract/cross
              $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 ROUTE_SCRIPT = flow/eider_xbar_eco/eco.tcl
 ROUTE_INPUT = $(BASE_DIR)/7_final.odb $(LEVEL_DIR)/eco_points.tcl $(LEVEL_DIR)/1_synth.v
-ROUTE_FILES = flow/eider_xbar_eco/place.tcl scripts/eco_points.py
+ROUTE_FILES = flow/eider_xbar_eco/place.tcl scripts/eco_points.py flow/eider_xbar/gcells.tcl
 FIX_SCRIPT = flow/eider_xbar_eco/fix.tcl
 FIX_FILES = flow/eider_xbar/fix.tcl
 export MACRO_LIBS
