@@ -15,18 +15,19 @@ proc global_route {args} {
   check_partition_pin_gcells
 }
 
-# Every partition pin's gcell must reach at least a quarter gcell beyond the
-# partition, so that a via stack to the pin fits outside its obstructions.
+# No guide of a net that reaches a partition pin may lie wholly inside the
+# partition on a layer that the partition obstructs.
 proc check_partition_pin_gcells {} {
   set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set columns [$grid getGridX]
-  set rows [$grid getGridY]
-  set margin [expr {([lindex $columns 1] - [lindex $columns 0]) / 4}]
   set failed 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(PARTITIONS)} {
+    set master [$inst getMaster]
+    if {[$master getName] ni $::env(PARTITIONS)} {
       continue
+    }
+    set obstructed {}
+    foreach box [$master getObstructions] {
+      lappend obstructed [[$box getTechLayer] getName]
     }
     set outline [$inst getBBox]
     foreach iterm [$inst getITerms] {
@@ -34,27 +35,22 @@ proc check_partition_pin_gcells {} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set column [expr {[lsearch -integer -sorted -bisect $columns $x]}]
-      set row [expr {[lsearch -integer -sorted -bisect $rows $y]}]
-      set x0 [lindex $columns $column]
-      set x1 [expr {$column + 1 < [llength $columns] ? [lindex $columns $column+1] : [[$block getDieArea] xMax]}]
-      set y0 [lindex $rows $row]
-      set y1 [expr {$row + 1 < [llength $rows] ? [lindex $rows $row+1] : [[$block getDieArea] yMax]}]
-      set outside [expr {max([$outline xMin] - $x0, $x1 - [$outline xMax],
-                             [$outline yMin] - $y0, $y1 - [$outline yMax])}]
-      if {$outside < $margin} {
-        incr failed
-        if {$failed <= 10} {
-          puts "pin [$inst getName]/[[$iterm getMTerm] getName]: its gcell reaches [ord::dbu_to_microns $outside] um beyond the partition"
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] in $obstructed
+            && [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
+            && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+          incr failed
+          if {$failed <= 10} {
+            puts "net [$net getName] to [$inst getName]/[[$iterm getMTerm] getName]:\
+              [[$guide getLayer] getName] guide inside the partition"
+          }
         }
       }
     }
   }
   if {$failed > 0} {
-    error "$failed partition pins have gcells within the partition's obstructions"
+    error "$failed guides of partition pins' nets lie inside the partitions' obstructions"
   }
-  puts "partition pin gcells: every gcell reaches a quarter gcell beyond its partition"
+  puts "partition pins: no guide lies inside a partition's obstructions"
 }
