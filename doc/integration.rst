@@ -1,7 +1,7 @@
 eider-xbar integration notes
 ============================
 
-eider-xbar is a hard block of about 480 by 160 um with its port pins on the
+eider-xbar is a hard block of 478.656 by 166.86 um with its port pins on the
 south edge, its AXI4-Lite, clock and reset pins on the north edge and its scan
 pins on the west edge. The east edge has no pins. The chip places 16 of these
 blocks as independent fabric planes. Both revisions, base and ECO, have the
@@ -9,6 +9,11 @@ same outline, pins and supply grid, and the ``REVISION`` register tells them
 apart. Each revision is delivered as GDS, LEF, Liberty at SS, TT and FF, a
 netlist, SPEF and SDC for each mode and corner, with a pin-order view for the
 neighbouring block.
+
+Runs T7 (base) and E3 (ECO) were built on an earlier outline, 483.84 um wide,
+with 12.096 um channels and an 8.64 um pitch of the M7 straps. Their figures
+below that depend on the layout (drop, slack, and the positions and counts of
+shapes) are those of that outline.
 
 
 Clocks
@@ -32,12 +37,20 @@ Clocks
      - AXI4-Lite slave and register file
 
 ``aclk`` must be divided from ``clk`` outside the block, and the two must reach
-the block's pins with their rising edges aligned. The block has no synchronizer
-between them, and paths between the two clocks are timed as synchronous paths.
-The timing views assume that the rising edges coincide at the pins, so any skew
-that the chip leaves between them has to be budgeted by the chip. Inside, the
-``aclk`` tree is balanced to ``clk`` at the register file. Both clock pins are
-on the north edge, ``clk`` at the centre line.
+the block's pins with their rising edges aligned. In functional mode ``aclk``
+is ``clk`` divided by two with a 50% duty cycle, so it rises with every other
+rising edge of ``clk`` and falls with the one between (the constraints give it
+a 2.222 ns period with its falling edge at 1.111 ns). Which of the two ``clk``
+edges it rises with does not matter, because the block has no phase input and
+takes the phase from ``aclk`` itself. In shift mode both pins carry the
+tester's 100 MHz clock, again with rising edges aligned.
+
+The block has no synchronizer between the two clocks, and paths between them
+are timed as synchronous paths. The timing views assume that the rising edges
+coincide at the pins, so any skew that the chip leaves between them has to be
+budgeted by the chip. Inside, the ``aclk`` tree is balanced to ``clk`` at the
+registers that exchange paths with the register file. Both clock pins are on
+the north edge, ``clk`` at the centre line.
 
 
 Resets
@@ -54,12 +67,68 @@ ready and valid outputs in the cycle in which ``aresetn`` falls.
 reset the sender that feeds each rx link and the receiver behind each tx link
 with the same ``rst_n``. While it is low, a sender holds no credits and a
 receiver returns none. After it, each sender receives its credits from the
-block, and each receiver returns the credits of its buffer. Neither side sends
-a credit before cycle 16 after ``rst_n`` rises, and each partner's own reset
+block, and each receiver returns the credits of its buffer. Cycles count from
+cycle 0, the first ``clk`` cycle whose ending edge samples ``rst_n`` at 1.
+Neither side sends a credit before cycle 16, and each partner's own reset
 synchronizer must release it by cycle 15, so that no credit pulse meets a
-counter still in reset. The cycles and
-limits of both credit links are given in *eider-xbar ports and registers*,
-sections Credits and Resets. The AXI4-Lite master is reset with ``aresetn``.
+counter still in reset. The cycles and limits of both credit links are given
+in *eider-xbar ports and registers*, sections Credits and Resets. The
+AXI4-Lite master is reset with ``aresetn``.
+
+Either reset can be asserted alone. A core reset empties the switch and keeps
+``CONTROL`` and ``PORT_ENABLE``, and an AXI reset keeps the traffic running and
+returns ``CONTROL`` and ``PORT_ENABLE`` to 0 and 0xFF, as *eider-xbar ports and
+registers*, section Each reset alone, lists in full.
+
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Direction
+     - Made of
+     - Size
+   * - across
+     - 2 x 6.048 um side margins, 4 x 108.864 um ingress partitions,
+       3 x 10.368 um channels
+     - 478.656 um
+   * - up
+     - 6.48 um port strip, 91.26 um ingress row, 18.9 um spine, 48.06 um
+       crossbar, 2.16 um margin
+     - 166.86 um
+
+The figures are those of the floorplan settings and scripts of the three
+levels (``flow/eider_xbar/``, ``flow/ingress/`` and ``flow/crossbar/``). The
+channel is the widest under 12 um that keeps the 119.232 um partition pitch on
+both the 0.432 um placement grid and the 0.064 um M7 track pitch, so that every
+ingress copy sees the same M7 straps.
+
+Every copy is placed in R0. The abstract, as OpenROAD's ``write_abstract_lef``
+writes it, has no ``SYMMETRY`` statement and so declares no other
+orientation. The pin order allows no other either. The south-edge groups run
+from west to east in the neighbour's order, so a copy mirrored about the y
+axis (MY) would reverse them, and R180 or MX would turn the port pins to the
+north. The neighbour therefore sits south of each copy, facing its south edge.
+
+The origin of every copy must lie on a multiple of 1.728 um in x and 2.16 um
+in y from the chip's origin. The top places its partitions on the grid where
+sites, rows and the M4 and M5 tracks coincide (0.432 um across, 2.16 um up),
+and 1.728 um is also 27 M7 tracks. On this grid the slice's pins lie on the
+chip's M4, M5 and M7 tracks, as the kit's ``make_tracks.tcl`` lays them out
+from the origin, and every M7 strap of the slice lies centred on an M7 track
+of the chip.
+
+The block needs no halo. Its rows and rails stop 0.108 um inside the side
+edges, 1.08 um above the south edge and 2.16 um below the north edge, and its
+obstruction on M1 to M7 covers the outline but a strip of 0.108 um at the east
+edge, which holds no shapes. The east edge has no pins and can abut another
+block. The chip must leave room to route to the pins on the other three edges,
+so two copies side by side need a channel between them for the scan pins on
+the west edge of the eastern copy. M8 and above are free over the whole
+outline for the chip's wires and grid.
 
 
 Pin placement
@@ -81,55 +150,62 @@ groups sit beneath the partitions as follows.
      - Ingress port
      - Egress port
      - Beneath
-     - About, from the west edge
+     - From the west edge, um
    * - 0
      - 0
      - 7
      - ``u_ingress0``
-     - 0 to 56 um
+     - 6.5 to 60.5
    * - 1
      - 1
      - 6
      - ``u_ingress0``
-     - 56 to 111 um
+     - 60.5 to 114.4
    * - 2
      - 2
      - 5
      - ``u_ingress1``
-     - 123 to 179 um
+     - 125.8 to 179.7
    * - 3
      - 3
      - 4
      - ``u_ingress1``
-     - 179 to 234 um
+     - 179.7 to 233.6
    * - 4
      - 4
      - 3
      - ``u_ingress2``
-     - 246 to 302 um
+     - 245.0 to 298.9
    * - 5
      - 5
      - 2
      - ``u_ingress2``
-     - 302 to 357 um
+     - 298.9 to 352.9
    * - 6
      - 6
      - 1
      - ``u_ingress3``
-     - 369 to 425 um
+     - 364.2 to 418.2
    * - 7
      - 7
      - 0
      - ``u_ingress3``
-     - 425 to 480 um
+     - 418.2 to 472.1
 
-The 10.368 um channels between the partitions hold no pins, and the pin pitch
-inside a group is about 0.39 um. The coordinates are estimates from the
-planned outline, and the LEF of each revision holds the final ones.
+The port pins are on M5. The 10.368 um channels between the partitions hold
+no pins, and the pin pitch inside a group is about 0.38 um, since an ingress
+partition spreads its 284 port pins over 107.864 um of its south edge
+(``flow/ingress/floorplan.tcl``). The coordinates above follow from the
+floorplan scripts, and the pin-order view of each revision holds the final
+centres.
 
-The north edge holds the 106 AXI4-Lite pins above the register file, and
-``clk``, ``aclk``, ``rst_n`` and ``aresetn``. The west edge holds the 50 scan
-pins.
+On the north edge, ``aclk``, ``aresetn`` and then the 106 AXI4-Lite pins,
+sorted by name, lie on M5 between 6.05 and 81.0 um from the west edge, west of
+the crossbar and above the register file. ``clk`` and ``rst_n`` are on M7, at
+the centre line (239.33 um) and 1.28 um east of it. The west edge holds the 50
+scan pins on M4 along the spine, between 98.28 and 116.10 um from the south
+edge, with ``scan_en`` and ``test_mode`` lowest and then ``scan_in[n]`` and
+``scan_out[n]`` for chains 0 to 23.
 
 The pin-order view of each revision is a CSV table written from its final
 database by ``make pin-order`` (``scripts/pin_table.tcl``). It lists the south
@@ -146,17 +222,93 @@ and requires the two revisions' tables to be equal.
 Supplies
 --------
 
-The supply nets are ``VDD`` and ``VSS``. The partitions route to M6 and have M6
-straps as supply pins. The top routes to M7, and its M7 straps, which reach the
-partition straps, are also the block's supply pins. The chip connects to them
-from the layers above.
+The supply nets are ``VDD`` and ``VSS``, at 0.7 V for the drop analysis at
+TT. The partitions route to M6 and have M6 straps as supply pins. The top
+routes to M7, and its M7 straps, which reach the partition straps through V6
+vias, are also the block's supply pins. They run the full height of the
+outline in pairs, one pair every 5.184 um, each strap 0.544 um wide with
+0.096 um between the two (``flow/pdn.tcl``, with the pitch in
+``flow/eider_xbar/settings.mk``). The 2.16 um offset and the snap to M7 tracks
+centre the ``VSS`` straps at 2.256 + 5.184k um from the west edge and each
+``VDD`` strap 0.64 um east of its ``VSS`` strap. The feed points that
+``make partition-sources`` writes from the current grid show these places, and
+E3's pin-order view shows the same order at its 8.64 um pitch.
+
+The chip connects to the straps from M8 and above. The block's analysis holds
+every M7 pin shape at the supply over its whole length, so the chip's grid must
+feed every strap, and the drop along the straps and in the chip's grid above
+them is not in the block's 3% and must be counted by the chip. At TT the
+slice draws 240.8 mW on the sustained workload in T7 and in E3. That figure is
+an estimate, because it assumes 6 mW per ``fakeram_256x128`` (8 in the block)
+and 3 mW per ``fakeregfile_128x64`` (16), with standard-cell power from the
+activity of the workload.
 
 The static IR-drop limit is 3% per rail inside the block, shared as 1.5% in the
-top grid and 1.5% in each partition grid. The block's analysis takes ideal
-supply at its M7 pins, so the drop in the chip's grid above them belongs to the
-chip's budget. The analysis assumes 6 mW per ``fakeram_256x128`` (8 in the
-block) and 3 mW per ``fakeregfile_128x64`` (16), with standard-cell power from
-the activity of the sustained workload.
+top grid and 1.5% in each partition grid, since the drops of the two levels
+add. Each partition's own run is fed at the top's M6 to M7 vias over it. On the
+current grid these are 357 a rail over each ingress copy and 540 (``VDD``) and
+549 (``VSS``) over the crossbar (``make partition-sources``), where T7 had 204,
+221 and 324. ``make ir-split`` (``scripts/ir_split.py``) reads sign-off's drop
+analysis of the top and checks each rail in three ways. The worst drop at the
+top's own cells and the top's worst drop at the feed vias over each partition
+must each stay within 1.5%, and that via drop plus the partition's own worst
+drop within 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 12 12 22
+
+   * - Drop
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - top's own cells
+     - 1.5%
+     - 0.39%
+     - 0.35%
+     - T7, ``make ir-split``
+   * - top at the feed vias over ``u_crossbar``
+     - 1.5%
+     - 1.47%
+     - 1.64%
+     - T7, ``make ir-split``
+   * - top at the feed vias over an ingress copy
+     - 1.5%
+     - 0.13%
+     - 0.21%
+     - T7, ``make ir-split``
+   * - crossbar, own run
+     - 1.5%
+     - 1.27%
+     - 0.83%
+     - F3
+   * - ingress, own run
+     - 1.5%
+     - 0.77%
+     - 0.65%
+     - F2
+   * - worst feed via and the crossbar's own drop
+     - 3%
+     - 2.73%
+     - 2.46%
+     - T7 and F3
+   * - worst feed via and the ingress's own drop
+     - 3%
+     - 0.90%
+     - 0.86%
+     - T7 and F2
+
+On E3, ``make ir-split-eco`` gives the same feed-via figures and 0.41% and
+0.38% at the top's own cells, so the ``VSS`` line at the crossbar's feed vias
+fails in both revisions. Sign-off's own drop check reads 6.01% (``VDD``) and
+5.58% (``VSS``) at the crossbar in T7 and E3 and stays open as a tool row in
+``signoff/pending``, because its analysis ties each partition's whole current
+to one node joined to the middle and both ends of every pin rectangle, so the
+crossbar's 203.9 mA enters at only 27 points of its M6 straps. The same
+crowding puts 8.38 mA into the ``VSS`` via that fails above. Under the
+crossbar's own feed currents, at most 1.89 mA a via, no feed via drops more
+than 0.37% (T7, run record *Drop analysis at the partitions' nodes*).
 
 
 Scan
@@ -166,14 +318,19 @@ Scan has one mode, shift, in which the tester drives both clock pins at 100
 MHz with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` at 1 also bypasses
 the reset synchronizers and enables the clock gates. In functional operation
 both pins are 0. Each chain runs on one clock only, with lockup latches where
-it crosses between clock leaves of different skew.
+it crosses between clock leaves of different skew. In shift the scan ports
+have input and output delays of 3 ns, on ``clk`` for chains 0 to 22 and on
+``aclk`` for chain 23.
 
 A chain's length is its number of scan flops, since a lockup latch adds no
 shift. The scan flop has only an inverting output, so a chain of odd length
-returns its pattern inverted. The lengths below are those of the placed
-netlists. The ECO revision adds its 8 flags to the top's ``clk`` chains, each
-just ahead of the ``hit0`` register of its input, and its partitions are
-those of the base revision.
+returns its pattern inverted. The ECO revision adds its 8 flags to the top's
+``clk`` chains, each just ahead of the ``hit0`` register of its input, and its
+partitions are those of the base revision. The partitions' lengths are those
+of their scan insertion in run P2. The ECO top's are from the scan flush on
+E3's routed database. The base top's follow from the 2,506 ``clk`` registers
+in T7's hand-off clock report (2,514 in E3's, the sum of its chains), since
+the chains of one clock differ in length by at most one flop.
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +364,12 @@ those of the base revision.
    * - 16 to 19
      - ``u_crossbar``
      - ``clk``
-     - 744, 745, 744, 745
-     - 744, 745, 744, 745
+     - 744 or 745 each
+     - 744 or 745 each
    * - 20 to 22
      - top
      - ``clk``
-     - 835, 835, 836
+     - 835 or 836 each
      - 840, 838, 836
    * - 23
      - top
@@ -224,7 +381,7 @@ those of the base revision.
 Port timing budgets
 -------------------
 
-The budgets below hold in functional mode at both corners. The minimum delay
+The budgets below hold in functional mode at every corner. The minimum delay
 for hold is 0 ps on all ports.
 
 .. list-table::
@@ -258,8 +415,10 @@ uncertainty. Each port and credit pin connects to a register in the ingress
 partition directly above it, through at most the reset gate. One path crosses
 the block within a cycle: ``s_axi_awready`` and ``s_axi_wready`` depend on
 ``s_axi_awvalid`` and ``s_axi_wvalid`` in the same ``aclk`` cycle, which leaves
-222 ps inside the block for that path. The driving cell and load assumed at the
-ports are stated in the constraints.
+222 ps inside the block for that path. In T7 it is the block's worst path at
+SS, with 33.2 ps of slack. The constraints drive every input from a
+``BUFx4_ASAP7_75t_L`` and load every output with 4 fF, for a neighbour's
+register or port buffer close by.
 
 
 Views
@@ -292,11 +451,6 @@ same way, into a folder of each partition.
      - ``eider_xbar_MODE_CORNER.sdc``, for ``func`` and ``shift`` at SS, TT
        and FF
      - The block's constraints as plain SDC, in ps and fF
-
-The port pins on the south edge and the AXI4-Lite, ``aclk`` and ``aresetn``
-pins on the north edge are on M5, the scan and test pins on the west edge on
-M4, and ``clk`` and ``rst_n`` on M7. The obstruction covers the outline but a
-strip of 0.108 um at the east edge, which holds no shapes.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +523,7 @@ models from the kit, used at every corner with a 10% derate each way. Every
 port meets a register next to its pin, and no path joins a port to a memory
 pin in either partition, so neither these views nor the partitions' own
 models hold a memory delay. What rests on the memory models is the internal
-timing that the views take as met: the SS and FF slack of the paths through
+timing that the views take as met. The SS and FF slack of the paths through
 the memories, which sign-off reports, is an estimate, and so is the power of
 the memories.
 
@@ -413,3 +567,40 @@ levels, with the partitions flattened into the top.
 The sign-off view times the top's own paths on the partitions' Liberty views,
 and the flat view also times every path inside the partitions, so the worst
 slacks of the two views can differ.
+
+
+Revisions
+---------
+
+The ECO revision changes one rule of the allocator. A multicast cell that has
+won some but not all of its outputs outranks unicast requests, and multicast
+heads that have won nothing, at its remaining outputs in both engines, as
+*eider-xbar ports and registers*, section ECO revision, specifies. Software
+tells the revisions apart by the ``REVISION`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Revision
+     - ``REVISION`` (0x004)
+     - Allocator
+   * - base
+     - 0x00010000
+     - round robin, as *eider-xbar ports and registers*, section
+       Allocation, specifies
+   * - ECO
+     - 0x00010001
+     - partly served multicast heads first, then round robin
+
+The values are ``BLOCK_REVISION`` in ``rtl/eider_pkg.sv`` and in the patch
+``eco/allocator_priority.patch``. The ECO is a script on the base top's final
+database (``flow/eider_xbar_eco/eco.tcl``), and the patched RTL serves as the
+reference for equivalence. In E3 it added 277 cells (8 flags and 269 SLVT
+gates), resized 18 and moved none. The partitions, the floorplan, the pins,
+the supply grid and the clock tree are those of the base revision, and the
+checks under Pin placement and Views hold the two pin tables and the two LEFs
+equal, so either revision can stand at any of the 16 places. Only the tables
+of the Liberty views differ. The ECO's worst setup path lies inside the
+allocator step, with 0.06 ps of slack at SS in E3, where the base
+revision's worst is the AXI4-Lite path with 33.2 ps in T7.
