@@ -64,8 +64,8 @@ CLOCK_BALANCE = aclk:clk
 # 9 for the wide V7 via. A quarter held back left 3, and the clock root, which
 # takes 2 under its rule, went 25 um aside to pass the crossbar.
 GRT_SCRIPT = flow/eider_xbar/grt.tcl
-# The global-route grid starts half a gcell east of the die's corner, since
-# the crossbar's west edge falls on a gcell edge (flow/eider_xbar/gcells.tcl).
+# The crossbar's west edge falls on a gcell edge, so the guides of its pins'
+# nets are copied out of its obstructions (flow/eider_xbar/gcells.tcl).
 GRT_FILES = flow/eider_xbar/gcells.tcl
 # The detailed route runs on 8 threads (flow/route_8.tcl).
 ROUTE_SCRIPT = flow/route_8.tcl

@@ -21,7 +21,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_global_routing_layer_adjustment M8 1.0
-# and the same grid origin, away from the crossbar's west edge
+# and the same copies of the guides at the crossbar's west edge
 source flow/eider_xbar/gcells.tcl
 
 # nets of the frozen netlist that the change taps (scripts/eco_points.py)
