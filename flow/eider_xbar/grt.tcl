@@ -28,9 +28,11 @@ proc set_routing_layers {args} {
 # pin with nothing between (sign-off, electrical:port_buffers). Sign-off sees
 # no further than the pin, so each such port gets a buffer of its own here,
 # ahead of the first repair.
-# Long nets also read up to 5% slower in slew once extracted than with the
-# global route's estimate (3 pins over the kit's limit after routing, worst
-# 335.4 ps), so the top repairs slew and capacitance with 10% to spare.
+# Long nets read slower in slew once routed and extracted than with the
+# global route's estimate: up to 5% in run T4, and with the 10.368 um
+# channels 28% and 34% on two spine nets of over 100 um (place1043/A 281.9
+# to 359.9 ps, place736/A 251.0 to 335.3 ps), so the top repairs slew with
+# 30% to spare and capacitance with 10%.
 proc buffer_partition_ports {} {
   set block [ord::get_db_block]
   set primary [string map {SLVT SL LVT L RVT R} [lindex $::env(SYNTH_VT) 0]]
@@ -126,7 +128,7 @@ proc repair_design {args} {
     global_route -end_incremental
     estimate_parasitics -global_routing
   }
-  repair_design_default -slew_margin 10 -cap_margin 10 {*}$args
+  repair_design_default -slew_margin 30 -cap_margin 10 {*}$args
 }
 
 # Hold margin at global route
