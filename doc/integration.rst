@@ -10,11 +10,6 @@ apart. Each revision is delivered as GDS, LEF, Liberty at SS, TT and FF, a
 netlist, SPEF and SDC for each mode and corner, with a pin-order view for the
 neighbouring block.
 
-Runs T7 (base) and E3 (ECO) were built on an earlier outline, 483.84 um wide,
-with 12.096 um channels and an 8.64 um pitch of the M7 straps. Their figures
-below that depend on the layout (drop, slack, and the positions and counts of
-shapes) are those of that outline.
-
 
 Clocks
 ------
@@ -231,14 +226,13 @@ outline in pairs, one pair every 5.184 um, each strap 0.544 um wide with
 ``flow/eider_xbar/settings.mk``). The 2.16 um offset and the snap to M7 tracks
 centre the ``VSS`` straps at 2.256 + 5.184k um from the west edge and each
 ``VDD`` strap 0.64 um east of its ``VSS`` strap. The feed points that
-``make partition-sources`` writes from the current grid show these places, and
-E3's pin-order view shows the same order at its 8.64 um pitch.
+``make partition-sources`` writes from the grid show these places.
 
 The chip connects to the straps from M8 and above. The block's analysis holds
 every M7 pin shape at the supply over its whole length, so the chip's grid must
 feed every strap, and the drop along the straps and in the chip's grid above
 them is not in the block's 3% and must be counted by the chip. At TT the
-slice draws 240.8 mW on the sustained workload in T7 and in E3. That figure is
+slice draws 240.7 mW on the sustained workload in both revisions (run C1). That figure is
 an estimate, because it assumes 6 mW per ``fakeram_256x128`` (8 in the block)
 and 3 mW per ``fakeregfile_128x64`` (16), with standard-cell power from the
 activity of the workload.
@@ -246,9 +240,8 @@ activity of the workload.
 The static IR-drop limit is 3% per rail inside the block, shared as 1.5% in the
 top grid and 1.5% in each partition grid, since the drops of the two levels
 add. Each partition's own run is fed at the top's M6 to M7 vias over it. On the
-current grid these are 357 a rail over each ingress copy and 540 (``VDD``) and
-549 (``VSS``) over the crossbar (``make partition-sources``), where T7 had 204,
-221 and 324. ``make ir-split`` (``scripts/ir_split.py``) reads sign-off's drop
+grid these are 357 a rail over each ingress copy and 540 (``VDD``) and 549
+(``VSS``) over the crossbar (``make partition-sources``). ``make ir-split`` (``scripts/ir_split.py``) reads sign-off's drop
 analysis of the top and checks each rail in three ways. The worst drop at the
 top's own cells and the top's worst drop at the feed vias over each partition
 must each stay within 1.5%, and that via drop plus the partition's own worst
@@ -266,49 +259,49 @@ drop within 3%.
    * - top's own cells
      - 1.5%
      - 0.39%
-     - 0.35%
-     - T7, ``make ir-split``
+     - 0.46%
+     - C1, ``make ir-split``
    * - top at the feed vias over ``u_crossbar``
      - 1.5%
-     - 1.47%
-     - 1.64%
-     - T7, ``make ir-split``
+     - 1.32%
+     - 2.10%
+     - C1, ``make ir-split``
    * - top at the feed vias over an ingress copy
      - 1.5%
-     - 0.13%
-     - 0.21%
-     - T7, ``make ir-split``
+     - 0.15%
+     - 0.11%
+     - C1, ``make ir-split``
    * - crossbar, own run
      - 1.5%
-     - 1.27%
-     - 0.83%
-     - F3
+     - 1.25%
+     - 0.82%
+     - C1
    * - ingress, own run
      - 1.5%
-     - 0.77%
-     - 0.65%
-     - F2
+     - 0.76%
+     - 0.64%
+     - C1
    * - worst feed via and the crossbar's own drop
      - 3%
-     - 2.73%
-     - 2.46%
-     - T7 and F3
+     - 2.57%
+     - 2.92%
+     - C1
    * - worst feed via and the ingress's own drop
      - 3%
-     - 0.90%
-     - 0.86%
-     - T7 and F2
+     - 0.91%
+     - 0.75%
+     - C1
 
-On E3, ``make ir-split-eco`` gives the same feed-via figures and 0.41% and
-0.38% at the top's own cells, so the ``VSS`` line at the crossbar's feed vias
-fails in both revisions. Sign-off's own drop check reads 6.01% (``VDD``) and
-5.58% (``VSS``) at the crossbar in T7 and E3 and stays open as a tool row in
+On the ECO revision ``make ir-split-eco`` gives the same feed-via figures and
+0.40% and 0.46% at the top's own cells, so the ``VSS`` line at the crossbar's
+feed vias fails in both revisions. Sign-off's own drop check reads 4.36%
+(``VDD``) and 2.10% (``VSS``) at the crossbar in both and stays open as a tool row in
 ``signoff/pending``, because its analysis ties each partition's whole current
 to one node joined to the middle and both ends of every pin rectangle, so the
 crossbar's 203.9 mA enters at only 27 points of its M6 straps. The same
-crowding puts 8.38 mA into the ``VSS`` via that fails above. Under the
-crossbar's own feed currents, at most 1.89 mA a via, no feed via drops more
-than 0.37% (T7, run record *Drop analysis at the partitions' nodes*).
+crowding puts 10.75 mA into the ``VSS`` via that fails above. Under the
+crossbar's own feed currents, at most 1.56 mA a via, no feed via drops more
+than 0.30% (C1, ``make ir-split`` and ``make ir-nodes``).
 
 
 Scan
@@ -326,11 +319,8 @@ A chain's length is its number of scan flops, since a lockup latch adds no
 shift. The scan flop has only an inverting output, so a chain of odd length
 returns its pattern inverted. The ECO revision adds its 8 flags to the top's
 ``clk`` chains, each just ahead of the ``hit0`` register of its input, and its
-partitions are those of the base revision. The partitions' lengths are those
-of their scan insertion in run P2. The ECO top's are from the scan flush on
-E3's routed database. The base top's follow from the 2,506 ``clk`` registers
-in T7's hand-off clock report (2,514 in E3's, the sum of its chains), since
-the chains of one clock differ in length by at most one flop.
+partitions are those of the base revision. The lengths are those of the scan
+flush of every level's final database in run C1.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +354,13 @@ the chains of one clock differ in length by at most one flop.
    * - 16 to 19
      - ``u_crossbar``
      - ``clk``
-     - 744 or 745 each
-     - 744 or 745 each
+     - 744, 745, 744, 745
+     - 744, 745, 744, 745
    * - 20 to 22
      - top
      - ``clk``
-     - 835 or 836 each
-     - 840, 838, 836
+     - 835, 835, 836
+     - 838, 840, 836
    * - 23
      - top
      - ``aclk``
@@ -415,8 +405,8 @@ uncertainty. Each port and credit pin connects to a register in the ingress
 partition directly above it, through at most the reset gate. One path crosses
 the block within a cycle: ``s_axi_awready`` and ``s_axi_wready`` depend on
 ``s_axi_awvalid`` and ``s_axi_wvalid`` in the same ``aclk`` cycle, which leaves
-222 ps inside the block for that path. In T7 it is the block's worst path at
-SS, with 33.2 ps of slack. The constraints drive every input from a
+222 ps inside the block for that path. In run C1 it is the base revision's
+worst path at SS, with 39.4 ps of slack. The constraints drive every input from a
 ``BUFx4_ASAP7_75t_L`` and load every output with 4 fF, for a neighbour's
 register or port buffer close by.
 
@@ -488,8 +478,8 @@ Both revisions name the cell ``eider_xbar``, and their libraries are
 ``eider_xbar_CORNER`` and ``eider_xbar_eco_CORNER``. ``make
 handoff-views-check`` requires the two LEFs to be equal in every line, and the
 two Liberty files of each corner to have the same pins and the same timing
-arcs (related pin, timing type and sense). Only the tables differ: on T7 and
-E3 the LEFs had 10,761 equal lines, and each corner has 1,317 pins and buses
+arcs (related pin, timing type and sense). Only the tables differ: in run C1
+the LEFs have 10,974 equal lines, and each corner has 1,317 pins and buses
 and 1,933 arcs in both.
 
 The SDC files are written by OpenSTA's ``write_sdc`` from the block's own
@@ -596,11 +586,11 @@ tells the revisions apart by the ``REVISION`` register.
 The values are ``BLOCK_REVISION`` in ``rtl/eider_pkg.sv`` and in the patch
 ``eco/allocator_priority.patch``. The ECO is a script on the base top's final
 database (``flow/eider_xbar_eco/eco.tcl``), and the patched RTL serves as the
-reference for equivalence. In E3 it added 277 cells (8 flags and 269 SLVT
-gates), resized 18 and moved none. The partitions, the floorplan, the pins,
+reference for equivalence. In run C1 it added 277 cells (8 flags and 269 SLVT
+gates), resized 27 by Vt swaps and moved none. The partitions, the floorplan, the pins,
 the supply grid and the clock tree are those of the base revision, and the
 checks under Pin placement and Views hold the two pin tables and the two LEFs
 equal, so either revision can stand at any of the 16 places. Only the tables
 of the Liberty views differ. The ECO's worst setup path lies inside the
-allocator step, with 0.06 ps of slack at SS in E3, where the base
-revision's worst is the AXI4-Lite path with 33.2 ps in T7.
+allocator step, with 3.6 ps of slack at SS in C1, where the base
+revision's worst is the AXI4-Lite path with 39.4 ps.

@@ -18,7 +18,9 @@ buffers, the slew margin and the straps that reach the halo's edge rail.
 Run F3 is the crossbar repaired before routing and signed off, and T5 and
 T6 the top on F3's views, read as T3 and T4 are. T7 is T6 with its hold
 fixed on the routed wires, and E1 to E3 are the ECO revision on the base
-top's final database, each read as T3 is (E1 before its fix stage).
+top's final database, each read as T3 is (E1 before its fix stage). C1 is
+one clean ``make signoff`` of every level, read as sign-off reads it (setup
+at SS, hold at FF, extracted, propagated clocks).
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -377,6 +379,54 @@ estimates.
      - 0
      - 57,617
      - 72.8%
+   * - C1
+     - 623d31e
+     - ``ingress``
+     - clean ``make signoff``: RTL to GDS (built at 294477c, same stamps), SIGNOFF PASS
+     - 68.2
+     - 0
+     - -
+     - 6.0
+     - 0
+     - 0
+     - 5,812
+     - 59.3%
+   * - C1
+     - 623d31e
+     - ``crossbar``
+     - clean ``make signoff``: RTL to GDS (built at 294477c, same stamps), SIGNOFF PASS
+     - 1.1
+     - 0
+     - -
+     - 15.6
+     - 0
+     - 0
+     - 7,953
+     - 53.9%
+   * - C1
+     - 623d31e
+     - ``eider_xbar``
+     - clean ``make signoff`` on the 10.368 um channels, guides copied out of the crossbar, slew margin 30%; open only on the ir tool row
+     - 39.4
+     - 0
+     - -
+     - 17.9
+     - 0
+     - 0
+     - 57,584
+     - 73.6%
+   * - C1
+     - 623d31e
+     - ``eider_xbar_eco``
+     - ECO on C1's base top, 25 setup and 2 hold Vt swaps; open only on the ir tool row
+     - 3.6
+     - 0
+     - -
+     - 10.9
+     - 0
+     - 0
+     - 57,615
+     - 73.6%
 
 Records
 -------
@@ -404,6 +454,12 @@ Records
 * `2026-12-21-top-hold-and-eco.rst`_: the top's hold fixed on the routed
   wires (T7), and the allocator ECO as a script on its final database (E1
   to E3).
+* `2026-12-21-ir-nodes.rst`_: how the top's drop analysis feeds each
+  partition's single node, and the top's drop at the feed vias.
+* `2026-12-21-mutant-proofs.rst`_: formal proofs for the two surviving
+  mutants.
+* `2026-12-21-clean-signoff.rst`_: one clean ``make signoff`` of every level
+  on the 10.368 um channels (C1), with the top's route and slew fixed.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
@@ -414,3 +470,6 @@ Records
 .. _2026-12-20-top-signoff.rst: 2026-12-20-top-signoff.rst
 .. _2026-12-21-crossbar-closure.rst: 2026-12-21-crossbar-closure.rst
 .. _2026-12-21-top-hold-and-eco.rst: 2026-12-21-top-hold-and-eco.rst
+.. _2026-12-21-ir-nodes.rst: 2026-12-21-ir-nodes.rst
+.. _2026-12-21-mutant-proofs.rst: 2026-12-21-mutant-proofs.rst
+.. _2026-12-21-clean-signoff.rst: 2026-12-21-clean-signoff.rst
