@@ -78,7 +78,7 @@ handoff: FORCE
 	@for level in ingress crossbar eider_xbar eider_xbar_eco; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp build/$$level/final.gds build/$$level/7_final.v build/$$level/7_final*.spef \
-	    $(HANDOFF_VIEWS_DIR)/$$level/*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	    $(HANDOFF_VIEWS_DIR)/$$level/*_func_*.sdc $(HANDOFF_VIEWS_DIR)/$$level/*_shift_*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
 	@cp eco/allocator_priority.patch flow/eider_xbar_eco/eco.tcl $(HANDOFF_DIR)/eider_xbar_eco/
 	@for level in ingress crossbar; do \
