@@ -345,6 +345,21 @@ Every check below ran in ``make signoff`` at 623d31e:
    * - scan flush
      - ingress 4 of 4 chains (919 shifts), crossbar 4 of 4 (744 and 745), top 24 of 24 (835, 835, 836 and 47 for the top's own), ECO 24 of 24 (838, 840, 836 and 47)
 
+Release runs
+------------
+
+``signoff run --release`` on C1's build from the working checkout at commit
+8a5f49d, where ``lock`` compares the committed limits with their source::
+
+    SIGNOFF PASS ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crossbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL eider_xbar-base (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL eider_xbar-eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+A release admits no open item, so the tool row fails the top's release in
+both revisions. ``make handoff`` on the same build took 35 min 57 s, and
+every check in it passed (runs/handoff/c1-base.rst, c1-eco.rst).
+
 Not run or not judged
 ---------------------
 

@@ -460,6 +460,9 @@ Records
   mutants.
 * `2026-12-21-clean-signoff.rst`_: one clean ``make signoff`` of every level
   on the 10.368 um channels (C1), with the top's route and slew fixed.
+* handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
+  reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
+  and handoff/e3-eco.rst are those of T7 and E3.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst

@@ -121,7 +121,46 @@ Open:
   and engine beyond the one flag the change allows.
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided (above).
-* Release 1.0 and the hand-off from C1 (`make handoff`).
+* The top's release bar: `signoff run --release` fails on both revisions of
+  the top, on the ir tool row alone (section Release 1.0).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
+those of run C1 (commit 623d31e); the commits after it change documents,
+run records, the pending list and which SDC files `make handoff` collects.
+`make handoff` after `make signoff` builds the hand-off in `build/handoff/`
+(36 min on C1's build, every check passing: the views of both revisions
+equal in pins and arcs, the standalone SDC within 1 ps of sign-off at every
+mode and corner of every level, and the pin-order view in the neighbor's
+order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst).
+
+| Revision or level | Deliverables in build/handoff |
+|---|---|
+| `eider_xbar`, base | final.gds, 7_final.v, 7_final.spef, eider_xbar.lef, eider_xbar_SS/TT/FF.lib, eider_xbar_func_SS/TT/FF.sdc and eider_xbar_shift_SS/TT/FF.sdc, reports/ (timing and the ten worst paths per mode and corner, clocks, slew and capacitance, IR drop, power, pins.csv) |
+| `eider_xbar`, ECO | the same files for the ECO revision, with allocator_priority.patch and eco.tcl |
+| `ingress`, `crossbar` | final.gds, 7_final.v, 7_final.spef, LEF, Liberty at SS, TT and FF, SDC per mode and corner |
+
+`signoff run --release` on C1's build, at commit 8a5f49d (the release
+commit differs from it only in documents, records and the files that
+`make handoff` collects):
+
+| Level | Outcome |
+|---|---|
+| `ingress` | SIGNOFF PASS, 29 passed (lock included) |
+| `crossbar` | SIGNOFF PASS, 29 passed (lock included) |
+| `eider_xbar`, base | SIGNOFF FAIL, 29 passed, failed: ir (the tool row; a release admits no open item) |
+| `eider_xbar`, ECO | SIGNOFF FAIL, 30 passed, failed: ir (the same row) |
+
+Not signed off: both revisions of the top. Sign-off's drop analysis ties
+each partition's whole current to a single node, which reads 4.36% (VDD)
+and 2.10% (VSS) at the crossbar, over the top's 1.5%; it is a tool row in
+signoff/pending, and a release admits no open item. The project's split of
+the drop passes at the top's own cells (0.39% and 0.46%) and fails at one
+VSS feed via of the crossbar (2.10%), where the same single node crowds the
+current; under the crossbar's own feed currents that via drops 0.28%. The
+memory views are typical only, so paths through the SRAMs and the macros'
+power are estimates (doc/integration.rst, section Views).
 
 ## Layout of the repository
 
@@ -166,7 +205,7 @@ Open:
 ## Tools
 
 The project needs OpenROAD, Yosys (with read_slang), Verilator, Icarus
-Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
+Verilog, KLayout, SymbiYosys, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
 and the installed `signoff` command, which is the project's sign-off. The test
 command is `make ci` (run by `.ci/run`). It runs the lock, design, bench and
 mutant checks, the ECO bench, coverage, the four-state reset and latency
@@ -174,5 +213,5 @@ checks, the ingress partition through placement with its floorplan, scan
 flush and SLVT checks, the failing case of each project check, a bad
 allocator that the unicast bench must reject, and `signoff run --early` on
 every level, and the bad case of the ECO's check before routing. At commit
-48c249b, `.ci/run` from a clean clone with an empty HOME passed its 10
-steps in 7 min 32 s.
+8a5f49d, `.ci/run` from a clean clone with an empty HOME passed its 11
+steps in 4 min 8 s.
