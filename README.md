@@ -128,9 +128,10 @@ Open:
 
 Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
 those of run C1 (commit 623d31e); the commits after it change documents,
-run records, the pending list and which SDC files `make handoff` collects.
+run records, the pending list, the pin-order bad case and which SDC files
+`make handoff` collects.
 `make handoff` after `make signoff` builds the hand-off in `build/handoff/`
-(36 min on C1's build, every check passing: the views of both revisions
+(32 to 36 min on C1's build, every check passing: the views of both revisions
 equal in pins and arcs, the standalone SDC within 1 ps of sign-off at every
 mode and corner of every level, and the pin-order view in the neighbor's
 order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst).
@@ -142,8 +143,8 @@ order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst).
 | `ingress`, `crossbar` | final.gds, 7_final.v, 7_final.spef, LEF, Liberty at SS, TT and FF, SDC per mode and corner |
 
 `signoff run --release` on C1's build, at commit 8a5f49d (the release
-commit differs from it only in documents, records and the files that
-`make handoff` collects):
+commit differs from it only in documents, records, the pin-order bad case
+and the files that `make handoff` collects):
 
 | Level | Outcome |
 |---|---|
