@@ -11,6 +11,15 @@ if {$mode ni {func shift flow}} {
   error "eider_xbar.sdc: unknown mode $mode"
 }
 
+# clock period of the speed grade: 1111 ps for the 900 MHz grade unless a
+# grade file (constraints/*_1ghz.sdc) has set clk_period before sourcing this
+if {![info exists clk_period]} {
+  set clk_period 1111
+}
+if {$clk_period ni {1111 1000}} {
+  error "eider_xbar.sdc: no speed grade with a period of $clk_period ps"
+}
+
 # clk and aclk
 # aclk is divided from the core clock outside the block, so both are declared
 # with rising edges aligned and every path between them is timed as synchronous.
@@ -18,8 +27,8 @@ if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name aclk -period 10000 [get_ports aclk]
 } else {
-  create_clock -name clk -period 1111 [get_ports clk]
-  create_clock -name aclk -period 2222 -waveform {0 1111} [get_ports aclk]
+  create_clock -name clk -period $clk_period [get_ports clk]
+  create_clock -name aclk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports aclk]
 }
 set_clock_uncertainty -setup 35 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk aclk}]
@@ -110,7 +119,7 @@ set_output_delay {*}$register_bus -min 0 [get_ports {scan_out[23]}]
 # output that cycle includes its output budget. At a partition the view's
 # setup time on rst_n carries the partition's own share of the cycle. Hold is
 # not checked, because neither pin is sampled by a clock.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 

@@ -11,11 +11,20 @@ if {$mode ni {func shift flow}} {
   error "ingress.sdc: unknown mode $mode"
 }
 
+# clock period of the speed grade: 1111 ps for the 900 MHz grade unless a
+# grade file (constraints/*_1ghz.sdc) has set clk_period before sourcing this
+if {![info exists clk_period]} {
+  set clk_period 1111
+}
+if {$clk_period ni {1111 1000}} {
+  error "ingress.sdc: no speed grade with a period of $clk_period ps"
+}
+
 # clk
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name clk -period $clk_period [get_ports clk]
 }
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -50,6 +59,7 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set boundary_budget [expr {round(0.6 * $clk_period)}]
 
 # port interfaces, south edge
 # The top's own budgets (450 ps, 500 ps for credits) plus 50 ps for its port
@@ -70,16 +80,17 @@ set_output_delay {*}$outside -min 0 [get_ports {rx_credit[*]}]
 # spine and crossbar nets, north edge
 # Every partition port is registered next to its pin. A register-to-register
 # path across the boundary gets 40% of the period on each side and 20% for the
-# top-level wire, so 667 ps lies outside either end.
+# top-level wire, so 60% of the period (667 ps at 900 MHz, 600 ps at
+# 1.0 GHz) lies outside either end.
 set north_inputs [get_ports {gnt_valid[*] gnt_mcast[*] gnt_last[*] gnt_output[*] port_enable[*]
                              eg_data[*] eg_par[*] eg_valid[*] eg_sop[*]}]
-set_input_delay {*}$outside -max 667 $north_inputs
+set_input_delay {*}$outside -max $boundary_budget $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 
 set north_outputs [get_ports {req_valid[*] req_mcast[*] req_output[*] req_bitmap[*]
                               cell_data[*] cell_valid[*] eg_credit[*]
                               ev_cell_in[*] ev_par_drop[*] ev_bitmap_drop[*]}]
-set_output_delay {*}$outside -max 667 $north_outputs
+set_output_delay {*}$outside -max $boundary_budget $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # scan, west edge
@@ -100,8 +111,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # rst_n is asynchronous at the pin and reaches the synchronizer, the test-mode
 # bypass and the AND gates on tx_valid, tx_sop and rx_credit. Of one core cycle
 # from the top's pin, 250 ps go to the top's distribution, so every path from
-# this pin is bounded to 850 ps. For the gated outputs that bound includes
+# this pin is bounded to the period less 250 ps (850 ps at 900 MHz, 750 ps
+# at 1.0 GHz). For the gated outputs that bound includes
 # their 500 or 550 ps output budget, which leaves the gate 300 to 350 ps. Hold
 # is not checked, because the pin is not sampled by clk.
-set_max_delay 850 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$clk_period - 250}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

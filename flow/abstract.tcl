@@ -21,19 +21,10 @@ foreach macro $::env(SYNTH_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
-# write_timing_model counts the driving cell of the clock port into every arc,
-# so the views are written from a copy of the constraints without it.
+# views are written from the constraints without set_driving_cell (flow/sdc_copy.tcl)
+source [file join [file dirname [info script]] sdc_copy.tcl]
 file mkdir $level_dir/abstract
-set channel [open $::env(SDC_FILE)]
-set constraints [read $channel]
-close $channel
-set channel [open $level_dir/abstract/views_$corner.sdc w]
-foreach line [split $constraints \n] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    puts $channel $line
-  }
-}
-close $channel
+copy_constraints_without_driving_cell $::env(SDC_FILE) $level_dir/abstract/views_$corner.sdc
 
 set mode flow
 set ::clock_tree_built [expr {[scan $source %d] >= 5}]

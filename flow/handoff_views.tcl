@@ -23,19 +23,10 @@ foreach partition $::env(PARTITIONS) {
 
 read_db $level_dir/7_final.odb
 
-# write_timing_model counts the driving cell of the clock port into every arc,
-# so the views are written from a copy of the constraints without it.
+# views are written from the constraints without set_driving_cell (flow/sdc_copy.tcl)
+source [file join [file dirname [info script]] sdc_copy.tcl]
 file mkdir $view_dir
-set channel [open $::env(SDC_FILE)]
-set constraints [read $channel]
-close $channel
-set channel [open $view_dir/views_$corner.sdc w]
-foreach line [split $constraints \n] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    puts $channel $line
-  }
-}
-close $channel
+copy_constraints_without_driving_cell $::env(SDC_FILE) $view_dir/views_$corner.sdc
 
 read_spef $level_dir/7_final.spef
 set mode flow

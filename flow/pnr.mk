@@ -121,7 +121,11 @@ ifdef LEVEL
 
 OPENROAD = openroad -exit -no_init -threads 4
 OPENROAD_VERSION := $(shell openroad -version)
-SDC_FILE = constraints/$(DESIGN).sdc
+# The layout of every level is built to the constraints of the 1.0 GHz grade,
+# which source the level's own constraints (constraints/LEVEL.sdc) with a
+# 1000 ps period; the same layout is signed off under both grades.
+SDC_FILE = constraints/$(DESIGN)_1ghz.sdc
+SDC_FILES = $(SDC_FILE) constraints/$(DESIGN).sdc
 VIEW_DIR = $(LEVEL_DIR)/abstract
 PARTITION_LEFS = $(foreach p,$(PARTITIONS),$(dir $(LEVEL_DIR))$(p)/abstract/$(p).lef)
 PARTITION_VIEWS = $(PARTITION_LEFS) \
@@ -206,7 +210,7 @@ partition-gds: FORCE
 endif
 
 $(LEVEL_DIR)/2_floorplan.hash: FORCE
-	$(call stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl $(SDC_FILE) $(PARTITION_VIEWS),$(OPENROAD_VERSION) $(foreach v,$(FLOORPLAN_VARIABLES),$v=$($v)))
+	$(call stamp,flow/floorplan.tcl flow/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl $(SDC_FILES) $(PARTITION_VIEWS),$(OPENROAD_VERSION) $(foreach v,$(FLOORPLAN_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/1_synth.v $(LEVEL_DIR)/2_floorplan.hash
 	$(call run,flow/floorplan.tcl,2_floorplan)
@@ -219,7 +223,7 @@ $(LEVEL_DIR)/3_pdn.odb: $(LEVEL_DIR)/2_floorplan.odb $(LEVEL_DIR)/3_pdn.hash
 	$(call run,$(PDN_SCRIPT),3_pdn)
 
 $(LEVEL_DIR)/4_place.hash: FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(PLACE_VARIABLES),$v=$($v)))
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(PLACE_VARIABLES),$v=$($v)))
 
 # The placement picture needs the GUI, which runs without a display.
 $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/3_pdn.odb $(LEVEL_DIR)/4_place.hash
@@ -227,14 +231,14 @@ $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/3_pdn.odb $(LEVEL_DIR)/4_place.hash
 	@cat $(LEVEL_DIR)/reports/4_place.rpt
 
 $(LEVEL_DIR)/5_cts.hash: FORCE
-	$(call stamp,flow/cts.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(CTS_VARIABLES),$v=$($v)))
+	$(call stamp,flow/cts.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILES) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(CTS_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/4_place.odb $(LEVEL_DIR)/5_cts.hash
 	$(call run,flow/cts.tcl,5_cts)
 	@sed -n '1,/^Design area/p' $(LEVEL_DIR)/reports/5_cts.rpt
 
 $(LEVEL_DIR)/5_grt.hash: FORCE
-	$(call stamp,$(sort flow/grt.tcl $(GRT_SCRIPT)) $(GRT_FILES) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(GRT_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/grt.tcl $(GRT_SCRIPT)) $(GRT_FILES) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILES) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(GRT_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/5_grt.odb: $(LEVEL_DIR)/5_cts.odb $(LEVEL_DIR)/5_grt.hash
 	$(call run,$(GRT_SCRIPT),5_grt)
@@ -250,7 +254,7 @@ $(LEVEL_DIR)/6_route.odb: $(ROUTE_INPUT) $(LEVEL_DIR)/6_route.hash
 
 ifneq ($(FIX_SCRIPT),)
 $(LEVEL_DIR)/6_fix.hash: FORCE
-	$(call stamp,$(FIX_SCRIPT) $(FIX_FILES) flow/extract.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
+	$(call stamp,$(FIX_SCRIPT) $(FIX_FILES) flow/extract.tcl flow/libraries.tcl flow/stage_report.tcl $(SDC_FILES) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FIX_VARIABLES),$v=$($v)))
 
 $(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_fix.hash
 	$(call run,flow/extract.tcl,6_extract)
@@ -260,7 +264,7 @@ $(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_fix.hash
 endif
 
 $(LEVEL_DIR)/7_final.hash: FORCE
-	$(call stamp,$(sort flow/final.tcl $(FINAL_SCRIPT)) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILE) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FINAL_VARIABLES),$v=$($v)))
+	$(call stamp,$(sort flow/final.tcl $(FINAL_SCRIPT)) flow/libraries.tcl flow/stage_report.tcl $(SDC_FILES) $(filter %.lib,$(PARTITION_VIEWS)),$(OPENROAD_VERSION) $(foreach v,$(FINAL_VARIABLES),$v=$($v)))
 
 # The layout picture needs the GUI, which runs without a display.
 $(LEVEL_DIR)/7_final.odb: $(LEVEL_DIR)/$(FINAL_INPUT).odb $(LEVEL_DIR)/7_final.hash
@@ -296,7 +300,7 @@ $(VIEW_DIR)/source.hash: FORCE
 
 # Each corner is written in a session of its own, because with both loaded the
 # fast view gets the slow clock-to-output.
-VIEW_INPUTS = $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(VIEW_DIR)/source.hash flow/abstract.tcl $(SDC_FILE)
+VIEW_INPUTS = $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(VIEW_DIR)/source.hash flow/abstract.tcl flow/sdc_copy.tcl $(SDC_FILES)
 
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_SS.lib &: $(VIEW_INPUTS)
 	$(call run,flow/abstract.tcl,abstract_SS,CORNER=SS)

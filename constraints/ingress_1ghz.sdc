@@ -1,0 +1,6 @@
+# ingress at the 1.0 GHz speed grade: the constraints of ingress.sdc with a
+# 1000 ps core clock (and a 2000 ps aclk at the top). The layout is built to
+# these, and signed off under both grades.
+set clk_period 1000
+source [file join [file dirname [info script]] ingress.sdc]
+unset clk_period
