@@ -763,11 +763,13 @@ The slave runs on ``aclk``. A write and a read may proceed at once,
 independently. A transfer is accepted at the ``aclk`` edge that ends the cycle
 of its handshake, and x below is the ``clk`` cycle that begins at that edge.
 
-* Write. ``s_axi_awready`` and ``s_axi_wready`` are 1 together, only in an
-  ``aclk`` cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1
-  and no write response is pending (``s_axi_bvalid`` at 0). AW and W are
-  therefore accepted together. ``s_axi_bvalid`` rises in the next ``aclk``
-  cycle and stays at 1 up to and including the cycle in which
+* Write. ``s_axi_awready`` and ``s_axi_wready`` are 1 in each ``aclk``
+  cycle out of reset in which no write response is pending (``s_axi_bvalid``
+  at 0), so neither depends on a valid input in the same cycle. AW and W can
+  be taken in one cycle or in different cycles. A channel taken ahead of the
+  other is held, with its ready at 0, and the write is accepted at the edge
+  that takes the later of the two. ``s_axi_bvalid`` rises in the next
+  ``aclk`` cycle and stays at 1 up to and including the cycle in which
   ``s_axi_bready`` is 1.
 * Read. ``s_axi_arready`` is 1 in each ``aclk`` cycle out of reset in which no
   read data is pending (``s_axi_rvalid`` at 0). ``s_axi_rvalid`` rises in the

@@ -40,6 +40,17 @@ module axi_lite_slave
   localparam logic [1:0] WORD_CONTROL = 2'd2;
   localparam logic [1:0] WORD_PORT_ENABLE = 2'd3;
 
+  logic        write_open;
+  logic        address_taken;
+  logic        data_taken;
+  logic        address_held_q;
+  logic        data_held_q;
+  logic [11:2] awaddr_q;
+  logic [7:0]  wdata_q;
+  logic        wstrb_q;
+  logic [11:2] write_address;
+  logic [7:0]  write_data;
+  logic        write_strobe;
   logic        write_accept;
   logic        write_base;
   logic        write_counter;
@@ -58,15 +69,49 @@ module axi_lite_slave
   logic [7:0]  port_enable_q;
   logic        clear_q;
 
+  // write channels
+  // The readies follow registered state only, so that no path runs from an
+  // AXI4-Lite input to an output within the cycle. AW and W are taken as they
+  // come, and one that arrives ahead of the other is held until its partner
+  // is taken; the write then lands at that edge, as if both had been taken
+  // together. The raw pin gates the readies as well, because a transfer held
+  // valid as aresetn falls would otherwise be taken in the two cycles before
+  // the synchronized reset takes the slave.
+  assign write_open = ~bvalid_q & ~rst & aresetn;
+  assign address_taken = s_axi_awvalid & write_open & ~address_held_q;
+  assign data_taken = s_axi_wvalid & write_open & ~data_held_q;
+  assign write_accept = (address_taken | address_held_q) & (data_taken | data_held_q);
+
+  always_ff @(posedge aclk) begin
+    if (rst | write_accept) begin
+      address_held_q <= 1'b0;
+      data_held_q <= 1'b0;
+    end
+    else begin
+      address_held_q <= address_held_q | address_taken;
+      data_held_q <= data_held_q | data_taken;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (address_taken) begin
+      awaddr_q <= s_axi_awaddr[11:2];
+    end
+    if (data_taken) begin
+      wdata_q <= s_axi_wdata[7:0];
+      wstrb_q <= s_axi_wstrb[0];
+    end
+  end
+
+  assign write_address = address_held_q ? awaddr_q : s_axi_awaddr[11:2];
+  assign write_data = data_held_q ? wdata_q : s_axi_wdata[7:0];
+  assign write_strobe = data_held_q ? wstrb_q : s_axi_wstrb[0];
+
   // address map, bits [1:0] ignored
-  assign write_base = s_axi_awaddr[11:4] == 8'h00;
-  assign write_counter = s_axi_awaddr[11:7] == 5'b00010;
+  assign write_base = write_address[11:4] == 8'h00;
+  assign write_counter = write_address[11:7] == 5'b00010;
   assign read_base = s_axi_araddr[11:4] == 8'h00;
   assign read_counter = s_axi_araddr[11:7] == 5'b00010;
-
-  // the raw pin gates the accepts as well, because a transfer held valid as aresetn
-  // falls would otherwise land in the two cycles before the synchronized reset
-  assign write_accept = s_axi_awvalid & s_axi_wvalid & ~bvalid_q & ~rst & aresetn;
 
   always_ff @(posedge aclk) begin
     if (rst) begin
@@ -89,10 +134,10 @@ module axi_lite_slave
       clear_q <= 1'b0;
     end
     else begin
-      if (write_accept & write_base & (s_axi_awaddr[3:2] == WORD_PORT_ENABLE) & s_axi_wstrb[0]) begin
-        port_enable_q <= s_axi_wdata[7:0];
+      if (write_accept & write_base & (write_address[3:2] == WORD_PORT_ENABLE) & write_strobe) begin
+        port_enable_q <= write_data;
       end
-      clear_q <= write_accept & write_base & (s_axi_awaddr[3:2] == WORD_CONTROL) & s_axi_wstrb[0] & s_axi_wdata[0];
+      clear_q <= write_accept & write_base & (write_address[3:2] == WORD_CONTROL) & write_strobe & write_data[0];
     end
   end
 
@@ -139,8 +184,8 @@ module axi_lite_slave
   end
 
   // handshake outputs fall with the reset pin
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
+  assign s_axi_awready = write_open & ~address_held_q;
+  assign s_axi_wready = write_open & ~data_held_q;
   assign s_axi_bvalid = bvalid_q & aresetn;
   assign s_axi_arready = read_ready;
   assign s_axi_rvalid = rvalid_q & aresetn;

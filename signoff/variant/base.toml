@@ -1,4 +1,4 @@
-design = "designs/eider_xbar.json"
+design = "designs/eider_xbar$grade.json"
 
 [files]
 synth = "build/eider_xbar/1_synth.v"
@@ -6,4 +6,4 @@ odb = "build/eider_xbar/7_final.odb"
 gds = "build/eider_xbar/final.gds"
 
 [power]
-workload = "test=workload"
+workload = "test=workload$period_arg"

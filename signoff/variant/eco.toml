@@ -1,4 +1,4 @@
-design = "designs/eider_xbar-eco.json"
+design = "designs/eider_xbar$grade-eco.json"
 
 [files]
 synth = "build/eider_xbar_eco/1_synth.v"
@@ -14,7 +14,7 @@ except = ["u_allocator.g_input*.u_input.won*"]
 reason = "the flags join existing clock leaves as new sinks"
 
 [power]
-workload = "test=workload,revision=eco"
+workload = "test=workload,revision=eco$period_arg"
 
 # at most 300 top-level cells added or moved
 [[goal]]

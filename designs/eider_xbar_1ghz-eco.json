@@ -1,0 +1,91 @@
+{
+  "top": "eider_xbar",
+  "files": [
+    "build/eco/rtl/eider_pkg.sv",
+    "build/eco/rtl/reset_sync.sv",
+    "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/sram_sp_256x128.sv",
+    "build/eco/rtl/sram_1r1w_128x64.sv",
+    "build/eco/rtl/alloc*.sv",
+    "build/eco/rtl/ingress*.sv",
+    "build/eco/rtl/xbar_*.sv",
+    "build/eco/rtl/crossbar.sv",
+    "build/eco/rtl/axi*.sv",
+    "build/eco/rtl/event_counters.sv",
+    "build/eco/rtl/eider_xbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eider_xbar_tb",
+    "files": [
+      "tb/eider_model.sv",
+      "tb/eider_links.sv",
+      "tb/eider_xbar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +revision=eco +period_ns=1.0",
+      "+test=unicast +revision=eco +period_ns=1.0",
+      "+test=multicast +revision=eco +period_ns=1.0",
+      "+test=backpressure +revision=eco +period_ns=1.0",
+      "+test=errors +revision=eco +period_ns=1.0",
+      "+test=reset +revision=eco +period_ns=1.0",
+      "+test=starvation +revision=eco +period_ns=1.0",
+      "+test=partners +revision=eco +period_ns=1.0",
+      "+test=shared +revision=eco +period_ns=1.0",
+      "+test=priority +revision=eco +period_ns=1.0"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/eider_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "ingress",
+    "crossbar"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/eider_xbar/settings.mk",
+    "sdc": [
+      "constraints/eider_xbar_1ghz.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scalable Broadcast Switch Architecture",
+      "Implementation of a B-Link Interface Logic for a SCI Interconnect"
+    ]
+  }
+}

@@ -1,0 +1,73 @@
+{
+  "top": "ingress",
+  "files": [
+    "rtl/eider_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_sp_256x128.sv",
+    "rtl/ingress*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "eider_xbar_tb",
+    "files": [
+      "rtl/sram_1r1w_128x64.sv",
+      "rtl/alloc*.sv",
+      "rtl/xbar_*.sv",
+      "rtl/crossbar.sv",
+      "rtl/axi*.sv",
+      "rtl/event_counters.sv",
+      "rtl/eider_xbar.sv",
+      "tb/eider_model.sv",
+      "tb/eider_links.sv",
+      "tb/eider_xbar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_ingress0",
+    "plusargs": [
+      "+test=workload +period_ns=1.0",
+      "+test=unicast +period_ns=1.0",
+      "+test=multicast +period_ns=1.0",
+      "+test=backpressure +period_ns=1.0",
+      "+test=errors +period_ns=1.0",
+      "+test=reset +period_ns=1.0"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/eider_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ingress/settings.mk",
+    "sdc": [
+      "constraints/ingress_1ghz.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scalable Broadcast Switch Architecture",
+      "Implementation of a B-Link Interface Logic for a SCI Interconnect"
+    ]
+  }
+}

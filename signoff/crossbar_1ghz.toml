@@ -1,0 +1,21 @@
+include = ["signoff/crossbar_1ghz.limits.toml", "signoff/crossbar.sources.toml", "signoff/crossbar.common.toml"]
+design = "designs/crossbar_1ghz.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crossbar_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crossbar_1ghz.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# the workload runs at the period of this grade
+[power]
+workload = "test=workload,period_ns=1.0"
