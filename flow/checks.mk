@@ -115,15 +115,24 @@ FLAT_CROSSBAR_SPEF ?= build/crossbar/$(FLAT_SOURCE).spef
 FLAT_VIEWS = $(CHECKS_DIR)/flat_timing/views
 
 FLAT_OUT ?= $(CHECKS_DIR)/flat_timing
+FLAT_SDC ?= constraints/eider_xbar.sdc
 
 flat-timing: FORCE
-	@FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_INGRESS_NETLIST=$(FLAT_INGRESS_NETLIST) \
+	@FLAT_SDC=$(FLAT_SDC) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_INGRESS_NETLIST=$(FLAT_INGRESS_NETLIST) \
 	  FLAT_CROSSBAR_NETLIST=$(FLAT_CROSSBAR_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_INGRESS_SPEF=$(FLAT_INGRESS_SPEF) FLAT_CROSSBAR_SPEF=$(FLAT_CROSSBAR_SPEF) CLOCK_TREE_BUILT=1 \
 	  scripts/flat_timing.sh $(FLAT_OUT)
 
 flat-timing-eco: FORCE
 	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_eco \
+	  FLAT_TOP_NETLIST=build/eider_xbar_eco/$(FLAT_SOURCE).v FLAT_TOP_SPEF=build/eider_xbar_eco/$(FLAT_SOURCE).spef
+
+# the same layouts under the constraints of the 1.0 GHz grade
+flat-timing-1ghz: FORCE
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_1ghz FLAT_SDC=constraints/eider_xbar_1ghz.sdc
+
+flat-timing-1ghz-eco: FORCE
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_1ghz_eco FLAT_SDC=constraints/eider_xbar_1ghz.sdc \
 	  FLAT_TOP_NETLIST=build/eider_xbar_eco/$(FLAT_SOURCE).v FLAT_TOP_SPEF=build/eider_xbar_eco/$(FLAT_SOURCE).spef
 
 flat-timing-placed: FORCE
@@ -138,7 +147,7 @@ flat-timing-placed: FORCE
 	  FLAT_INGRESS_SPEF=$(FLAT_VIEWS)/ingress.spef FLAT_CROSSBAR_SPEF=$(FLAT_VIEWS)/crossbar.spef CLOCK_TREE_BUILT=0 \
 	  scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing_placed
 
-.PHONY: flat-timing flat-timing-eco flat-timing-placed
+.PHONY: flat-timing flat-timing-eco flat-timing-1ghz flat-timing-1ghz-eco flat-timing-placed
 
 # The small case links u_crossbar to a netlist whose module has another name,
 # then runs with a missing parasitics file and with a netlist that sta cannot
@@ -247,7 +256,7 @@ own-checks: FORCE
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar_eco ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \
 	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_eco ingress crossbar'" \
-	    flat-timing flat-timing-eco ir-split ir-split-eco; do \
+	    flat-timing flat-timing-eco flat-timing-1ghz flat-timing-1ghz-eco ir-split ir-split-eco; do \
 	  eval $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -4,17 +4,29 @@
 # top beside the partitions' sign-off runs, and the ECO beside the top's.
 # Stage thread counts stay as each level pins them, so that a run repeats, and
 # each level's own make runs one stage at a time, since its goals share stages.
-SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco
+# Both speed grades sign off the same layout, so each level is built once
+# and judged under both configurations.
+SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco \
+               ingress_1ghz crossbar_1ghz eider_xbar_1ghz eider_xbar_1ghz_eco
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CORES_ingress ?= 4
-SIGNOFF_CORES_crossbar ?= 6
-SIGNOFF_CORES_eider_xbar ?= 6
-SIGNOFF_CORES_eider_xbar_eco ?= 10
+SIGNOFF_CORES_ingress ?= 3
+SIGNOFF_CORES_crossbar ?= 4
+SIGNOFF_CORES_eider_xbar ?= 5
+SIGNOFF_CORES_eider_xbar_eco ?= 5
+SIGNOFF_CORES_ingress_1ghz ?= 3
+SIGNOFF_CORES_crossbar_1ghz ?= 4
+SIGNOFF_CORES_eider_xbar_1ghz ?= 5
+SIGNOFF_CORES_eider_xbar_1ghz_eco ?= 5
 SIGNOFF_OUT_ingress = build/signoff/ingress
 SIGNOFF_OUT_crossbar = build/signoff/crossbar
 SIGNOFF_OUT_eider_xbar = build/signoff/eider_xbar-base
 SIGNOFF_OUT_eider_xbar_eco = build/signoff/eider_xbar-eco
+SIGNOFF_OUT_ingress_1ghz = build/signoff/ingress_1ghz
+SIGNOFF_OUT_crossbar_1ghz = build/signoff/crossbar_1ghz
+SIGNOFF_OUT_eider_xbar_1ghz = build/signoff/eider_xbar_1ghz-base
+SIGNOFF_OUT_eider_xbar_1ghz_eco = build/signoff/eider_xbar_1ghz-eco
 SIGNOFF_ARGS_eider_xbar_eco = -D variant=eco
+SIGNOFF_ARGS_eider_xbar_1ghz_eco = -D variant=eco
 SIGNOFF_LOG = build/signoff/times.log
 
 define stamp_time
@@ -36,7 +48,12 @@ build-eider_xbar_eco: build-eider_xbar
 	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar_eco
 	$(call stamp_time,$@ end)
 
-$(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%: build-%
+signoff-ingress signoff-ingress_1ghz: build-ingress
+signoff-crossbar signoff-crossbar_1ghz: build-crossbar
+signoff-eider_xbar signoff-eider_xbar_1ghz: build-eider_xbar
+signoff-eider_xbar_eco signoff-eider_xbar_1ghz_eco: build-eider_xbar_eco
+
+$(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%:
 	$(call stamp_time,$@ start)
 	signoff run signoff/$(subst _eco,,$*).toml $(SIGNOFF_ARGS_$*) -j $(SIGNOFF_CORES_$*) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT_$*) > build/signoff/$*.log 2>&1; \
@@ -49,7 +66,7 @@ signoff: FORCE
 	@rm -f $(SIGNOFF_LOG)
 	$(call stamp_time,signoff start)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-,$(SIGNOFF_RUNS)) || failed=1; \
+	$(MAKE) --no-print-directory -k -j 5 $(addprefix signoff-,$(SIGNOFF_RUNS)) || failed=1; \
 	for check in own-checks ir-nodes "utilization" partition-sources \
 	    check-floorplan-ingress check-floorplan-crossbar check-floorplan-eider_xbar \
 	    scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar scan-flush-eider_xbar_eco; do \

@@ -19,8 +19,10 @@ make eco-rtl > "$out/eco-rtl.log" 2>&1 || { cat "$out/eco-rtl.log"; exit 1; }
 # function: lock, design, bench and mutants at the top, ECO bench on the patched copy
 step function signoff run signoff/eider_xbar.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-eider_xbar
 step function-eco bash -c 'make reset-known-eco latency-eco && signoff run signoff/eider_xbar.toml -D variant=eco --only design,bench -j 2 --out build/signoff/ci-eider_xbar-eco'
+# the 1.0 GHz grade: lock, design and bench (run at its period) of both revisions
+step function-1ghz bash -c 'signoff run signoff/eider_xbar_1ghz.toml --only lock,design,bench -j 6 --out build/signoff/ci-eider_xbar_1ghz && signoff run signoff/eider_xbar_1ghz.toml -D variant=eco --only design,bench -j 2 --out build/signoff/ci-eider_xbar_1ghz-eco'
 step coverage bash -c 'scripts/coverage.sh && make coverage-case'
-step design-partitions bash -c 'signoff run signoff/ingress.toml --only lock,design --out build/signoff/ci-ingress && signoff run signoff/crossbar.toml --only lock,design --out build/signoff/ci-crossbar'
+step design-partitions bash -c 'signoff run signoff/ingress.toml --only lock,design --out build/signoff/ci-ingress && signoff run signoff/crossbar.toml --only lock,design --out build/signoff/ci-crossbar && signoff run signoff/ingress_1ghz.toml --only lock,design --out build/signoff/ci-ingress_1ghz && signoff run signoff/crossbar_1ghz.toml --only lock,design --out build/signoff/ci-crossbar_1ghz'
 
 # four-state reset and grant latency on the RTL, and the bad cases of the SLVT, flat timing, top scan flush,
 # IR split, IR nodes and ECO checks

@@ -2,10 +2,12 @@
 # Flat timing of the top with the four ingress copies and the crossbar in
 # place, in both modes: setup at SS, hold at SS and FF.
 # usage: scripts/flat_timing.sh OUT
-# The environment names the netlists (FLAT_TOP_NETLIST, FLAT_INGRESS_NETLIST,
+# The environment names the constraints (FLAT_SDC) and the netlists (FLAT_TOP_NETLIST, FLAT_INGRESS_NETLIST,
 # FLAT_CROSSBAR_NETLIST), the parasitics (FLAT_TOP_SPEF, FLAT_INGRESS_SPEF,
 # FLAT_CROSSBAR_SPEF, where CORNER stands for SS or FF) and CLOCK_TREE_BUILT.
 set -uo pipefail
+# constraints of the 900 MHz grade unless FLAT_SDC names a grade file
+export FLAT_SDC=${FLAT_SDC:-constraints/eider_xbar.sdc}
 cd "$(dirname "$0")/.."
 out=$1
 mkdir -p "$out"

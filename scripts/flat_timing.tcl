@@ -68,7 +68,7 @@ puts "partially unannotated drivers $partial"
 
 # constraints of the mode, as sign-off reads them
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
-read_sdc constraints/eider_xbar.sdc
+read_sdc $::env(FLAT_SDC)
 
 # The partitions' own constraints derate the typical-only memory views by 10%.
 # The top's constraints have no such cells, so the same derates are set here.
@@ -87,5 +87,10 @@ foreach side $sides {
   report_tns -$side -digits 3
   report_checks -path_delay $side -group_path_count 10 -digits 3 -fields {slew cap fanout} \
     > $out/$::env(SIGNOFF_MODE)_${corner}_$side.rpt
+}
+# the hundred worst setup endpoints, for grouping by cause (scripts/path_groups.py)
+if {$corner eq "SS"} {
+  source [file join [file dirname [info script]] path_list.tcl]
+  write_path_list $out/$::env(SIGNOFF_MODE)_SS_paths.tsv 100
 }
 puts "flat timing done"
