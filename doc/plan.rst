@@ -805,6 +805,18 @@ succeeds only when the check rejects it.
        cycle than Pipeline and latency gives, counted from the grant
        register or from the engine's decision
      - ``latency-case``: one more register ahead of the buffer
+   * - ``axi-split``
+     - an Icarus run of the AXI4-Lite slave alone, behind its reset
+       synchronizer, differs in any ``aclk`` cycle from a model of the
+       rules in *eider-xbar ports and registers*, section AXI4-Lite, or a
+       directed check fails. The bench takes AW and W in one cycle and
+       either one up to five cycles ahead, holds responses back with
+       ``s_axi_bready`` and ``s_axi_rready`` at 0, presents the next AW
+       or W while a write is open, and drops ``aresetn`` with one channel
+       held and with both responses pending. The run fails when it
+       completes fewer than its 13 scenarios.
+     - ``axi-split-case``: the live ``s_axi_awaddr`` decoded in place of
+       the held address
    * - ``utilization``
      - SLVT cells exceed 32% of the logic cells of a level or of the block,
        each ingress copy counted. The table also gives SLVT by area and the

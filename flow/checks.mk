@@ -242,7 +242,7 @@ ir-nodes-case: FORCE
 # even when one fails
 own-checks: FORCE
 	@failed=0; \
-	for check in reset-known reset-known-eco latency latency-eco \
+	for check in reset-known reset-known-eco latency latency-eco axi-split \
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar ingress crossbar,build/$(l)/7_final.v)'" \
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar_eco ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \

@@ -194,6 +194,7 @@ power are estimates (doc/integration.rst, section Views).
     make allocator-slack-eider_xbar
     make utilization              # utilization and SLVT share of the placed levels
     make reset-known latency      # four-state reset state, grant-to-write latency
+    make axi-split                # AXI4-Lite slave with AW and W taken apart
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
     make ir-split                 # the top's own drop and its feed vias, from its sign-off run (R14)
     make ir-nodes                 # how the top's drop analysis feeds each partition's node
@@ -209,8 +210,8 @@ The project needs OpenROAD, Yosys (with read_slang), Verilator, Icarus
 Verilog, KLayout, SymbiYosys, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
 and the installed `signoff` command, which is the project's sign-off. The test
 command is `make ci` (run by `.ci/run`). It runs the lock, design, bench and
-mutant checks, the ECO bench, coverage, the four-state reset and latency
-checks, the ingress partition through placement with its floorplan, scan
+mutant checks, the ECO bench, coverage, the four-state reset, latency and
+AXI4-Lite split-write checks, the ingress partition through placement with its floorplan, scan
 flush and SLVT checks, the failing case of each project check, a bad
 allocator that the unicast bench must reject, and `signoff run --early` on
 every level, and the bad case of the ECO's check before routing. At commit
