@@ -241,11 +241,14 @@ The static IR-drop limit is 3% per rail inside the block, shared as 1.5% in the
 top grid and 1.5% in each partition grid, since the drops of the two levels
 add. Each partition's own run is fed at the top's M6 to M7 vias over it. On the
 grid these are 357 a rail over each ingress copy and 540 (``VDD``) and 549
-(``VSS``) over the crossbar (``make partition-sources``). ``make ir-split`` (``scripts/ir_split.py``) reads sign-off's drop
-analysis of the top and checks each rail in three ways. The worst drop at the
-top's own cells and the top's worst drop at the feed vias over each partition
-must each stay within 1.5%, and that via drop plus the partition's own worst
-drop within 3%.
+(``VSS``) over the crossbar (``make partition-sources``). ``make ir-split``
+(``scripts/ir_split.py``) reads sign-off's drop analysis of the top and the
+partitions' own runs, and checks each rail in three ways. The worst drop at the
+top's own cells must stay within 1.5%. At each feed via the top's drop is the
+current that the partition's own run draws at that feed point times the via's
+resistance in the top's analysis (1.367 Ohm for six ``V6`` cuts), added to the
+drop at the via's M7 end. The worst feed via must stay within 1.5%, and within
+3% with the partition's own worst drop.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +266,13 @@ drop within 3%.
      - C1, ``make ir-split``
    * - top at the feed vias over ``u_crossbar``
      - 1.5%
-     - 1.32%
-     - 2.10%
+     - 0.30%
+     - 0.28%
      - C1, ``make ir-split``
    * - top at the feed vias over an ingress copy
      - 1.5%
-     - 0.15%
-     - 0.11%
+     - 0.09%
+     - 0.10%
      - C1, ``make ir-split``
    * - crossbar, own run
      - 1.5%
@@ -283,26 +286,25 @@ drop within 3%.
      - C1
    * - worst feed via and the crossbar's own drop
      - 3%
-     - 2.57%
-     - 2.92%
-     - C1
+     - 1.56%
+     - 1.10%
+     - C1, ``make ir-split``
    * - worst feed via and the ingress's own drop
      - 3%
-     - 0.91%
-     - 0.75%
-     - C1
+     - 0.85%
+     - 0.73%
+     - C1, ``make ir-split``
 
 On the ECO revision ``make ir-split-eco`` gives the same feed-via figures and
-0.40% and 0.46% at the top's own cells, so the ``VSS`` line at the crossbar's
-feed vias fails in both revisions. Sign-off's own drop check reads 4.36%
-(``VDD``) and 2.10% (``VSS``) at the crossbar in both and stays open as a tool row in
-``signoff/pending``, because its analysis ties each partition's whole current
-to one node joined to the middle and both ends of every pin rectangle, so the
-crossbar's 203.9 mA enters at only 27 points of its M6 straps. The same
-crowding puts 10.75 mA into the ``VSS`` via that fails above. Under the
-crossbar's own feed currents, at most 1.56 mA a via, no feed via drops more
-than 0.30% (C1, ``make ir-split`` and ``make ir-nodes``).
-
+0.40% and 0.46% at the top's own cells, so both revisions pass. Sign-off's own
+drop check reads 4.36% (``VDD``) and 2.10% (``VSS``) at the crossbar in both
+and stays open as a tool row in ``signoff/pending``, because its analysis ties
+each partition's whole current to one node joined to the middle and both ends
+of every pin rectangle, so the crossbar's 203.9 mA enters at only 27 points of
+its M6 straps. The same crowding puts 10.75 mA through one ``VSS`` feed via
+(14.69 mV, 2.10%), where the crossbar's own run draws 0.34 mA. ``make
+ir-split`` prints these figures of the top's analysis beside its own and does
+not judge them (C1, runs/2026-12-21-feed-via-currents.rst).
 
 Scan
 ----

@@ -170,10 +170,13 @@ flat-timing-case: FORCE
 # IR split (R14)
 # The top's share of the static drop, read from the top's sign-off run
 # (ir/NET.voltage.csv) over the top's own cells, and at the top's M6-M7 vias
-# over each partition, where the partition's own run is fed (ir/NET.current.csv
-# and the layout the run exported). Each via's drop is added to the worst drop
-# of the partition's own run. make signoff and the sign-off command's own
-# default both write the top's run to eider_xbar-base.
+# over each partition, where the partition's own run is fed. A feed via's drop
+# is the current that the partition's own run draws at that feed point through
+# the via's resistance in the top's analysis (ir/NET.current.csv, NET.tcl and
+# the layout the run exported), and is added to the worst drop of the
+# partition's own run. The current that the top's analysis crowds into each via
+# from its single node is printed beside it, not judged. make signoff and the
+# sign-off command's own default both write the top's run to eider_xbar-base.
 IR_SPLIT_DIR ?= build/signoff/eider_xbar-base/ir
 IR_SPLIT_DEF ?= $(IR_SPLIT_DIR)/../layout/final.def
 IR_SPLIT_VIAS ?= ingress=signoff/ingress.sources.toml crossbar=signoff/crossbar.sources.toml
@@ -189,9 +192,10 @@ ir-split-eco: FORCE
 	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar-eco/ir
 
 # The bad case has a top cell 3% under the supply and a line that is no
-# number, so the top's own cells fail on both nets. At the feed vias, one VDD
-# via carries 8 mA (1.56%, and 3.28% with the partition's own 12 mV), and one
-# VSS feed point has no via in the analysis.
+# number, so the top's own cells fail on both nets. At the feed vias, the
+# partition's own run draws 10 mA at one VDD feed point (1.95% through its
+# via, and 3.67% with the partition's own 12 mV), and one VSS feed point has
+# no via in the analysis.
 IR_SPLIT_CASE = tests/cases/ir_split_bad
 
 ir-split-case: FORCE
@@ -203,8 +207,9 @@ ir-split-case: FORCE
 	cat build/cases/ir_split.log; \
 	if ! grep -q '^FAIL ir VDD: worst drop .* 21.00 mV' build/cases/ir_split.log \
 	    || ! grep -q '^FAIL ir VSS: unparsed line 3' build/cases/ir_split.log \
-	    || ! grep -q '^FAIL ir VDD u_crossbar: top.s drop at the feed vias worst 10.93 mV' build/cases/ir_split.log \
-	    || ! grep -q '^FAIL ir VDD u_crossbar: worst feed via and partition .* = 22.93 mV' build/cases/ir_split.log \
+	    || ! grep -q '^FAIL ir VDD u_crossbar: top.s drop at the feed vias under the partition.s own currents worst 13.67 mV' build/cases/ir_split.log \
+	    || ! grep -q '^FAIL ir VDD u_crossbar: worst feed via and partition .* = 25.67 mV' build/cases/ir_split.log \
+	    || ! grep -q '^note ir VDD u_crossbar: sign-off.s single node .* puts 8.00 mA' build/cases/ir_split.log \
 	    || ! grep -q '^FAIL ir VSS u_crossbar: no via voltage at 1 of 2 feed points' build/cases/ir_split.log; then \
 	  echo "ir_split did not reject the bad case"; exit 1; \
 	fi

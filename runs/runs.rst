@@ -460,6 +460,9 @@ Records
   mutants.
 * `2026-12-21-clean-signoff.rst`_: one clean ``make signoff`` of every level
   on the 10.368 um channels (C1), with the top's route and slew fixed.
+* `2026-12-21-feed-via-currents.rst`_: ``make ir-split`` with the top's
+  drop at each feed via taken at the partition's own feed current, on C1's
+  output.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -476,3 +479,4 @@ Records
 .. _2026-12-21-ir-nodes.rst: 2026-12-21-ir-nodes.rst
 .. _2026-12-21-mutant-proofs.rst: 2026-12-21-mutant-proofs.rst
 .. _2026-12-21-clean-signoff.rst: 2026-12-21-clean-signoff.rst
+.. _2026-12-21-feed-via-currents.rst: 2026-12-21-feed-via-currents.rst

@@ -8,14 +8,18 @@ to its M6 pins, so the reading at that node is not the top grid's drop to the
 partition (scripts/ir_nodes.py shows how that node is fed). This check reads
 every other instance terminal, that is, the top's own cells, and the top's
 M6-M7 vias over each partition, where the partition's own run is fed as from
-an ideal supply. A via's drop is its M7 end's drop plus its current times its
-resistance. Each partition's worst via drop is added to the worst drop of its
-own run. The check fails when a drop passes its limit, or when a file is
-missing, empty or holds a line that it cannot read, or a listed via has no
-voltage.
+an ideal supply. A via's drop is its M7 end's drop in the top's analysis plus
+the current that the partition's own run draws at that feed point times the
+via's resistance as the analysis reads it (the cut layer's resistance in
+NET.tcl over the via's cuts in the DEF). Each partition's worst via drop is
+added to the worst drop of its own run. The current that the top's analysis
+puts through each via from its single node is printed beside it, not judged.
+The check fails when a drop passes its limit, or when a file is missing,
+empty or holds a line that it cannot read, a listed via has no voltage, or a
+listed via and a feed box of the partition's run do not pair one to one.
 
 usage: ir_split.py SUPPLY_V LIMIT_PCT PARTITIONS NET=CSV [NET=CSV ...]
-                   [--def DEF --vias MASTER=TOML ... [--own MASTER=IR_DIR ...] --total PCT]
+                   [--def DEF --vias MASTER=TOML ... --own MASTER=IR_DIR ... --total PCT]
   PARTITIONS is a comma-separated list of instance names left out.
   A net named VSS (or GND) is a ground: its drop is the node voltage.
   --def    the layout the analysis ran on, for the partitions' origins and
@@ -121,7 +125,11 @@ def feed_vias(net, ir_dir, supply, limit, total, partitions, design, vias, own, 
             raise GridError(f"no feed points given for {master} ({instance})")
         if net not in vias[master]:
             raise GridError(f"the feed points of {master} list no {net}")
-        drops = []
+        if master not in own:
+            raise GridError(f"no own sign-off run given for {master} ({instance})")
+
+        # the top's via at every feed point
+        found = []
         missing = []
         for layer, px, py in vias[master][net]:
             point = (layer, px + x, py + y)
@@ -129,51 +137,68 @@ def feed_vias(net, ir_dir, supply, limit, total, partitions, design, vias, own, 
             if index is None or upper not in drop:
                 missing.append(point)
                 continue
-            _, _, amps = grid.edges[index]
-            drops.append((drop[upper] + amps * grid.ohms(index), point, (layer, px, py), drop[upper], grid.ohms(index)))
+            found.append({"point": point, "own": (layer, px, py), "above": drop[upper],
+                          "ohms": grid.ohms(index), "tool": grid.edges[index][2]})
         if missing:
             ok = False
             lines.append(f"FAIL ir {net} {instance}: no via voltage at {len(missing)} of "
                          f"{len(vias[master][net])} feed points, first {describe(missing[0])}")
             continue
-        worst = max(drops)
-        mean = sum(item[0] for item in drops) / len(drops)
-        pct = 100 * worst[0] / supply
+
+        # the partition's own feed currents, one feed box to one via
+        if (own[master], net, "feeds") not in cache:
+            cache[(own[master], net, "feeds")] = own_feed_currents(own[master], net)
+        feeds = cache[(own[master], net, "feeds")]
+        for (layer, x0, y0, x1, y1), amps in feeds.items():
+            inside = [via for via in found
+                      if via["own"][0] == layer and x0 <= via["own"][1] <= x1 and y0 <= via["own"][2] <= y1]
+            if len(inside) != 1:
+                raise GridError(f"feed box {describe((layer, x0, y0))} of {own[master]}/{net}.tcl "
+                                f"holds {len(inside)} of the listed feed points, not one")
+            if "amps" in inside[0]:
+                raise GridError(f"feed point {describe(inside[0]['own'])} of {master} lies in two feed boxes "
+                                f"of {own[master]}/{net}.tcl")
+            inside[0]["amps"] = amps
+        unfed = [via for via in found if "amps" not in via]
+        if unfed:
+            raise GridError(f"{len(unfed)} of {len(found)} feed points of {master} lie in no feed box of "
+                            f"{own[master]}/{net}.tcl, first {describe(unfed[0]['own'])}")
+
+        # top's drop at each via under the partition's own current
+        for via in found:
+            via["drop"] = via["above"] + via["amps"] * via["ohms"]
+            via["tool_drop"] = via["above"] + via["tool"] * via["ohms"]
+        worst = max(found, key=lambda via: (via["drop"], via["point"]))
+        mean = sum(via["drop"] for via in found) / len(found)
+        drawn = sum(via["amps"] for via in found)
+        pct = 100 * worst["drop"] / supply
         verdict = "PASS" if pct <= limit else "FAIL"
         ok = ok and verdict == "PASS"
-        lines.append(f"{verdict} ir {net} {instance}: top's drop at the feed vias worst {worst[0] * 1000:.2f} mV "
-                     f"({pct:.2f}%, at most {limit}%) at {describe(worst[1])}, mean {mean * 1000:.2f} mV "
-                     f"({100 * mean / supply:.2f}%), over {len(drops)} vias")
-        if master in own:
-            own_drop, where, path = own_worst(net, own[master], supply, cache)
-            both = worst[0] + own_drop
-            pct = 100 * both / supply
-            verdict = "PASS" if pct <= total else "FAIL"
-            ok = ok and verdict == "PASS"
-            lines.append(f"{verdict} ir {net} {instance}: worst feed via and partition {worst[0] * 1000:.2f} + "
-                         f"{own_drop * 1000:.2f} mV = {both * 1000:.2f} mV ({pct:.2f}%, at most {total}%), "
-                         f"the partition's at {where} in {path}")
+        lines.append(f"{verdict} ir {net} {instance}: top's drop at the feed vias under the partition's own "
+                     f"currents worst {worst['drop'] * 1000:.2f} mV ({pct:.2f}%, at most {limit}%) at "
+                     f"{describe(worst['point'])}, {worst['amps'] * 1000:.2f} mA x {worst['ohms']:.3f} Ohm "
+                     f"+ {worst['above'] * 1000:.2f} mV above, mean {mean * 1000:.2f} mV "
+                     f"({100 * mean / supply:.2f}%), over {len(found)} vias drawing {drawn * 1000:.2f} mA")
 
-            # The analysis draws a partition's current at the centre and ends
-            # of each pin rectangle, so the vias next to them carry more than
-            # the partition's own cells would draw there.
-            if (own[master], net, "feeds") not in cache:
-                cache[(own[master], net, "feeds")] = own_feed_currents(own[master], net)
-            feeds = cache[(own[master], net, "feeds")]
-            estimates = []
-            for (layer, x0, y0, x1, y1), amps in feeds.items():
-                inside = [item for item in drops
-                          if item[2][0] == layer and x0 <= item[2][1] <= x1 and y0 <= item[2][2] <= y1]
-                if len(inside) != 1:
-                    raise GridError(f"feed box {describe((layer, x0, y0))} of {own[master]}/{net}.tcl "
-                                    f"holds {len(inside)} of the listed feed points, not one")
-                _, point, _, above, ohms = inside[0]
-                estimates.append((above + amps * ohms, amps, point))
-            likely = max(estimates)
-            lines.append(f"note ir {net} {instance}: under the partition's own feed currents (largest "
-                         f"{likely[1] * 1000:.2f} mA) the worst feed via drops {likely[0] * 1000:.2f} mV "
-                         f"({100 * likely[0] / supply:.2f}%) at {describe(likely[2])}, mean "
-                         f"{sum(item[0] for item in estimates) / len(estimates) * 1000:.2f} mV")
+        own_drop, where, path = own_worst(net, own[master], supply, cache)
+        both = worst["drop"] + own_drop
+        pct = 100 * both / supply
+        verdict = "PASS" if pct <= total else "FAIL"
+        ok = ok and verdict == "PASS"
+        lines.append(f"{verdict} ir {net} {instance}: worst feed via and partition {worst['drop'] * 1000:.2f} + "
+                     f"{own_drop * 1000:.2f} mV = {both * 1000:.2f} mV ({pct:.2f}%, at most {total}%), "
+                     f"the partition's at {where} in {path}")
+
+        # Sign-off's analysis draws the partition's whole current from one
+        # node tied to its pin rectangles, so the vias next to those ties
+        # carry several times what the cells draw there. Shown, not judged.
+        crowded = max(found, key=lambda via: (via["tool_drop"], via["point"]))
+        lines.append(f"note ir {net} {instance}: sign-off's single node (tool row eider_xbar:ir) puts "
+                     f"{crowded['tool'] * 1000:.2f} mA through the via at {describe(crowded['point'])}, "
+                     f"{crowded['tool_drop'] * 1000:.2f} mV ({100 * crowded['tool_drop'] / supply:.2f}%), "
+                     f"where the partition's own run draws {crowded['amps'] * 1000:.3f} mA; "
+                     f"mean {sum(via['tool_drop'] for via in found) / len(found) * 1000:.2f} mV, "
+                     f"{sum(via['tool'] for via in found) * 1000:.2f} mA over the vias")
     return lines, ok
 
 
@@ -200,11 +225,11 @@ def main(argv):
         print("\n".join(lines))
         ok = ok and passed
 
-    if not (args.def_path or args.vias or args.own):
+    if not (args.def_path or args.vias or args.own or args.total is not None):
         return 0 if ok else 1
     try:
-        if not args.def_path or not args.vias or args.total is None:
-            raise GridError("the feed vias need --def, --vias and --total together")
+        if not args.def_path or not args.vias or not args.own or args.total is None:
+            raise GridError("the feed vias need --def, --vias, --own and --total together")
         vias = {}
         for item in args.vias:
             master, _, path = item.partition("=")

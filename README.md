@@ -27,13 +27,13 @@ at commit 623d31e, where the partitions' stage stamps are the same. Both
 partitions give SIGNOFF PASS. The top and the ECO revision give SIGNOFF
 OPEN: every check passes but the drop analysis, whose single node inside
 each partition is a tool row (signoff/pending), for which `make ir-split`
-stands in. That stand-in fails on one line (VSS at the crossbar's feed vias,
-2.10% against 1.5%, row `ir-split` in signoff/pending), which comes from the
-same single node. The design is therefore not signed off. The ECO revision
-is a script on the base top's final database (doc/plan.rst, section ECO
-implementation): it adds 277 cells and moves none. Figures below name their
-run (runs/runs.rst); the function figures come from the landing checks of
-the commit that carries this README.
+stands in. The stand-in takes the top's drop at each feed via at the current
+that the partition's own run draws there, and passes in both revisions
+(runs/2026-12-21-feed-via-currents.rst). The design is therefore not signed
+off. The ECO revision is a script on the base top's final database
+(doc/plan.rst, section ECO implementation): it adds 277 cells and moves
+none. Figures below name their run (runs/runs.rst); the function figures
+come from the landing checks of the commit that carries this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ the commit that carries this README.
 | slew, routed | 320 ps (kit) | none over at any level (top worst 307.0 ps, ECO 278.7 ps, ingress 292.4 ps, crossbar 254.8 ps, all at SS) | C1 |
 | global route overflow | 0 | ingress 0, crossbar 0, top 0 | C1 |
 | router and DRC violations | 0 | 0 and 0 at every level and in the ECO (deck's judged rules, on the windows that sign-off draws; 62,177 stock markers at the top in rules not judged) | C1 |
-| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.76%, VSS 0.64%; crossbar VDD 1.25%, VSS 0.82%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.39%, VSS 0.46%; top at the feed vias VDD 1.32%, VSS 2.10% at one via of the crossbar, 2.92% with the crossbar's own drop (`make ir-split`, row `ir-split`); sign-off's check reads 4.36% and 2.10% at the crossbar's single node, a tool row | C1 |
+| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.76%, VSS 0.64%; crossbar VDD 1.25%, VSS 0.82%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.39%, VSS 0.46%; top at the feed vias under the partitions' own feed currents VDD 0.30%, VSS 0.28% over the crossbar, 1.56% and 1.10% with the crossbar's own drop (`make ir-split`); sign-off's check reads 4.36% and 2.10% at the crossbar's single node, a tool row | C1 |
 | power, TT, workload | - | ingress 22.87 mW, crossbar 142.7 mW, top 240.7 mW with the partitions, both revisions, each at its own run's power | C1 |
 | port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 42.0 ps, top 22.4 ps (`clk`) and 1.1 ps (`aclk`) (limit 55.6 and 111.1 ps); clock slew at TT: ingress 26.9 ps, crossbar 50.0 ps, top 34.6 ps (limit 60) | C1 |
 | die outline | the specification's goals | ingress 108.864 x 91.26 um (9,934.9 um²), crossbar 314.496 x 48.06 um (15,114.7 um²), top 478.656 x 166.86 um (79,868.5 um², goal 80,685.49), channels 10.368 um (at most 12) | C1, `make check-floorplan-eider_xbar` |
@@ -106,14 +106,9 @@ Open:
 
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 4.36% at the crossbar's node; a tool
-  row in signoff/pending, with `make ir-split` reading the top's own cells
-  and its feed vias. Tried again with signoff 1.6d on C1: the same single
-  node.
-* `make ir-split` and `make ir-split-eco` fail on one line: the same model
-  puts 10.75 mA of the crossbar's current through one feed via at the east
-  end of a VSS strap, 14.69 mV (2.10%) against the top's 1.5%. Under the
-  crossbar's own feed currents that via drops 1.95 mV (0.28%). Listed as
-  the project's own row `ir-split` in signoff/pending.
+  row in signoff/pending. `make ir-split` stands in and passes, reading the
+  top's own cells and its feed vias under the partitions' own feed currents.
+  Tried again with signoff 1.6d on C1: the same single node.
 * The ECO revision meets setup by 3.6 ps at SS after 25 Vt swaps in the
   allocator's step. Its gates add about 240 ps to paths from the candidacy
   registers, several of which had under 250 ps to spare. A patch that
@@ -157,11 +152,10 @@ Not signed off: both revisions of the top. Sign-off's drop analysis ties
 each partition's whole current to a single node, which reads 4.36% (VDD)
 and 2.10% (VSS) at the crossbar, over the top's 1.5%; it is a tool row in
 signoff/pending, and a release admits no open item. The project's split of
-the drop passes at the top's own cells (0.39% and 0.46%) and fails at one
-VSS feed via of the crossbar (2.10%), where the same single node crowds the
-current; under the crossbar's own feed currents that via drops 0.28%. The
-memory views are typical only, so paths through the SRAMs and the macros'
-power are estimates (doc/integration.rst, section Views).
+the drop, which stands in for it, passes at the top's own cells (0.39% and
+0.46%) and at the feed vias under the partitions' own feed currents (0.30%
+and 0.28% over the crossbar). The memory views are typical only, so paths
+through the SRAMs and the macros' power are estimates (doc/integration.rst, section Views).
 
 ## Layout of the repository
 
@@ -195,7 +189,7 @@ power are estimates (doc/integration.rst, section Views).
     make utilization              # utilization and SLVT share of the placed levels
     make reset-known latency      # four-state reset state, grant-to-write latency
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
-    make ir-split                 # the top's own drop and its feed vias, from its sign-off run (R14)
+    make ir-split                 # the top's own drop and its feed vias at the partitions' own currents (R14)
     make ir-nodes                 # how the top's drop analysis feeds each partition's node
     make coverage                 # line and branch coverage of every bench
     make formal-mutants           # proofs for the surviving mutants (formal/)
