@@ -231,11 +231,42 @@ centre the ``VSS`` straps at 2.256 + 5.184k um from the west edge and each
 The chip connects to the straps from M8 and above. The block's analysis holds
 every M7 pin shape at the supply over its whole length, so the chip's grid must
 feed every strap, and the drop along the straps and in the chip's grid above
-them is not in the block's 3% and must be counted by the chip. At TT the
-slice draws 240.7 mW on the sustained workload in both revisions (run C1). That figure is
-an estimate, because it assumes 6 mW per ``fakeram_256x128`` (8 in the block)
-and 3 mW per ``fakeregfile_128x64`` (16), with standard-cell power from the
-activity of the workload.
+them is not in the block's 3% and must be counted by the chip.
+
+The drop analysis takes its currents from sign-off's power check at TT on the
+sustained workload. That check adds the specification's macro figures, 6 mW
+per ``fakeram_256x128`` (8 in the block) and 3 mW per ``fakeregfile_128x64``
+(16), to each macro's own power from its typical Liberty, which is 2.57 and
+4.98 mW on the workload. The analysis therefore carries 8.57 and 7.98 mW a
+macro, and the slice's figure below comes out 100.3 mW above the one with the
+specification's macro figures alone (run C1, ``make macro-power``, from each
+level's ``power/instances.tsv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - As the analysis carries it
+     - With the specification's macro figures
+   * - each ingress copy
+     - 22.87 mW
+     - 17.72 mW
+   * - crossbar
+     - 142.70 mW
+     - 63.03 mW
+   * - slice, base revision
+     - 240.67 mW
+     - 140.40 mW
+   * - slice, ECO revision
+     - 240.70 mW
+     - 140.43 mW
+
+The chip should budget 240.7 mW a slice, 3.85 W for its 16 slices. It is the
+figure at which every drop of the block was taken, and it covers the 140.4 mW
+of the specification's macro figures. Both figures rest on the kit's
+typical-only memory views and on standard-cell power from the workload's
+activity, so both are estimates.
 
 The static IR-drop limit is 3% per rail inside the block, shared as 1.5% in the
 top grid and 1.5% in each partition grid, since the drops of the two levels

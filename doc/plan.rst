@@ -354,23 +354,26 @@ Memories
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 8 30 20
+   :widths: 18 22 7 23 12 18
 
    * - Use
      - Macro
      - Count
      - Organization
-     - Power assumed for IR
+     - Power for IR, specification
+     - Power carried by the analysis (C1)
    * - ingress cell buffer
      - ``fakeram_256x128``, single port, 16.72 x 84.0 um
      - 8
      - 64 entries of 4 rows, two beats per row
      - 6 mW each
+     - 8.57 mW each (2.57 of its own)
    * - plane output buffer
      - ``fakeregfile_128x64``, one read and one write port, 8.36 x 33.6 um
      - 16
      - 16 cells of 8 beats
      - 3 mW each
+     - 7.98 mW each (4.98 of its own)
 
 The macros sit behind the wrappers ``sram_sp_256x128`` and
 ``sram_1r1w_128x64``. Clock gates (``ICGx*`` with ``SE`` on ``test_mode``) and
@@ -722,11 +725,20 @@ also the top's supply pins (R13). Dense M5 and M6 straps run over the macros.
 The static IR-drop limit of 3% per rail is shared as 1.5% at the top and 1.5%
 in each partition, since the drops of the two levels add. A partition's IR
 analysis is fed at the points where the top's M7 straps cross its M6 pins, so
-the drop along its straps between crossings is counted (R14). The analysis
-assumes 6 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``,
-which is 12 mW of macros in each ingress partition and 48 mW in the crossbar,
+the drop along its straps between crossings is counted (R14).
+
+The specification assumes 6 mW per ``fakeram_256x128`` and 3 mW per
+``fakeregfile_128x64``, which the limits give as ``macro_mw``. Sign-off's
+power check adds that figure to each macro's own power from its typical
+Liberty, so on the sustained workload the analysis carries 8.57 and 7.98 mW
+a macro (section Memories). That is 17.15 mW of macros in each ingress
+partition in place of 12 mW, and 127.68 mW in the crossbar in place of 48 mW,
 concentrated in its 34 um macro row. Standard-cell power comes from the
-activity of the sustained workload.
+activity of the same workload. The slice draws 240.7 mW as the analysis
+carries it, and 140.4 mW with the specification's macro figures in place of
+the macros' own power plus ``macro_mw`` (run C1, ``make macro-power``). Every
+drop is therefore taken at more current than the specification assumes, and
+the limits stay as they are.
 
 Clock tree
 ~~~~~~~~~~

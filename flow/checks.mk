@@ -243,6 +243,34 @@ ir-nodes-case: FORCE
 
 .PHONY: ir-split ir-split-eco ir-split-case ir-nodes ir-nodes-case
 
+# macro power
+# Each level's power at the workload as sign-off's power check carries it
+# (every macro's typical Liberty power plus the limits' macro_mw, and each
+# partition at its own run's power), and with the specification's macro
+# figures alone, from power/instances.tsv of each sign-off run.
+MACRO_POWER_LIMITS = signoff/ingress.limits.toml signoff/crossbar.limits.toml
+MACRO_POWER_LEVELS ?= ingress=build/signoff/ingress crossbar=build/signoff/crossbar \
+  eider_xbar=build/signoff/eider_xbar-base eider_xbar_eco=build/signoff/eider_xbar-eco
+
+macro-power: FORCE
+	@scripts/macro_power.py $(addprefix --limits ,$(MACRO_POWER_LIMITS)) $(MACRO_POWER_LEVELS)
+
+# The bad case has a partition whose report leaves its macro's adder out of
+# the total, and a top with a line that is no number.
+MACRO_POWER_CASE = tests/cases/macro_power_bad
+
+macro-power-case: FORCE
+	@mkdir -p build/cases
+	@scripts/macro_power.py --limits $(MACRO_POWER_CASE)/block.limits.toml \
+	  block=$(MACRO_POWER_CASE)/block top=$(MACRO_POWER_CASE)/top > build/cases/macro_power.log 2>&1 || true; \
+	cat build/cases/macro_power.log; \
+	if ! grep -q '^FAIL block: 3.500 mW as carried (sign-off power_mw 1.500)' build/cases/macro_power.log \
+	    || ! grep -q '^FAIL top: unparsed line 3 of' build/cases/macro_power.log; then \
+	  echo "macro_power did not reject the bad case"; exit 1; \
+	fi
+
+.PHONY: macro-power macro-power-case
+
 # every own check of the finished design, beside the sign-off runs; all run
 # even when one fails
 own-checks: FORCE

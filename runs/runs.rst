@@ -463,6 +463,9 @@ Records
 * `2026-12-21-feed-via-currents.rst`_: ``make ir-split`` with the top's
   drop at each feed via taken at the partition's own feed current, on C1's
   output.
+* `2026-12-21-macro-power.rst`_: the macro power that the drop analysis
+  carries, and each level's power at the specification's macro figures, from
+  C1's power reports.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -480,3 +483,4 @@ Records
 .. _2026-12-21-mutant-proofs.rst: 2026-12-21-mutant-proofs.rst
 .. _2026-12-21-clean-signoff.rst: 2026-12-21-clean-signoff.rst
 .. _2026-12-21-feed-via-currents.rst: 2026-12-21-feed-via-currents.rst
+.. _2026-12-21-macro-power.rst: 2026-12-21-macro-power.rst

@@ -54,7 +54,7 @@ come from the landing checks of the commit that carries this README.
 | global route overflow | 0 | ingress 0, crossbar 0, top 0 | C1 |
 | router and DRC violations | 0 | 0 and 0 at every level and in the ECO (deck's judged rules, on the windows that sign-off draws; 62,177 stock markers at the top in rules not judged) | C1 |
 | static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.76%, VSS 0.64%; crossbar VDD 1.25%, VSS 0.82%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.39%, VSS 0.46%; top at the feed vias under the partitions' own feed currents VDD 0.30%, VSS 0.28% over the crossbar, 1.56% and 1.10% with the crossbar's own drop (`make ir-split`); sign-off's check reads 4.36% and 2.10% at the crossbar's single node, a tool row | C1 |
-| power, TT, workload | - | ingress 22.87 mW, crossbar 142.7 mW, top 240.7 mW with the partitions, both revisions, each at its own run's power | C1 |
+| power, TT, workload | - | as sign-off's power check carries it: ingress 22.87 mW, crossbar 142.7 mW, top 240.7 mW with the partitions, both revisions, each at its own run's power; each macro carries its typical Liberty power plus the limits' `macro_mw` (the specification's 6 and 3 mW), 8.57 mW a `fakeram_256x128` and 7.98 mW a `fakeregfile_128x64`. With the specification's macro figures alone: ingress 17.72 mW, crossbar 63.03 mW, top 140.4 mW (`make macro-power`). Estimates on typical-only memory views; the chip budgets 240.7 mW (doc/integration.rst, section Supplies) | C1 |
 | port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 42.0 ps, top 22.4 ps (`clk`) and 1.1 ps (`aclk`) (limit 55.6 and 111.1 ps); clock slew at TT: ingress 26.9 ps, crossbar 50.0 ps, top 34.6 ps (limit 60) | C1 |
 | die outline | the specification's goals | ingress 108.864 x 91.26 um (9,934.9 um²), crossbar 314.496 x 48.06 um (15,114.7 um²), top 478.656 x 166.86 um (79,868.5 um², goal 80,685.49), channels 10.368 um (at most 12) | C1, `make check-floorplan-eider_xbar` |
 | grant to first beat in the output buffer, uncontended (R9) | at most 10 cycles | 8 cycles from the grant register on every output and plane; 9 to 17 from the engine's decision, by walk position | `make latency` |
@@ -191,6 +191,7 @@ through the SRAMs and the macros' power are estimates (doc/integration.rst, sect
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
     make ir-split                 # the top's own drop and its feed vias at the partitions' own currents (R14)
     make ir-nodes                 # how the top's drop analysis feeds each partition's node
+    make macro-power              # each level's power as the analysis carries it and at the specification's macro figures
     make coverage                 # line and branch coverage of every bench
     make formal-mutants           # proofs for the surviving mutants (formal/)
     make ci                       # the landing checks, as .ci/run calls them
