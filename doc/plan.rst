@@ -22,8 +22,9 @@ section. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason. The ECO
 revision (``eco/``) is the one planned change after the freeze.
 
-At the freeze, sizes in this document are derived from the planned cell
-counts; the measured counts are in the README. The die outlines join the
+Sizes in this document are derived from the cell counts and areas measured
+in the synthesis at commit 7340f44 (section Die outline), which the freeze
+keeps. The die outlines join the
 limits as goals on ``die_area_um2`` (ingress 108.864 x 91.26 um, crossbar
 314.496 x 48.06 um, top 483.552 x 166.86 um with channels of 12 um), and line
 and branch coverage runs in the landing checks (``make coverage``). The top's
@@ -40,39 +41,41 @@ Levels and instances
    * - Level
      - Module
      - Instances
-     - Planned cells (own)
+     - Cells (own), synthesis at 7340f44
      - ``cells`` ceiling
      - Macros
    * - top
      - ``eider_xbar``
      - 1
-     - 14,000
+     - 14,693
      - 28,000
      - none
    * - ingress partition
      - ``ingress``
      - ``u_ingress0`` to ``u_ingress3``, all R0
-     - 20,000 each
+     - 18,663 each
      - 40,000
      - 2 ``fakeram_256x128``
    * - crossbar partition
      - ``crossbar``
      - ``u_crossbar``
-     - 19,000
+     - 15,582
      - 38,000
      - 16 ``fakeregfile_128x64``
 
-The slice holds about 113,000 placed cells and 24 macros. ``u_ingress<n>``
-receives ports 2n and 2n+1 and carries the egress of ports 7-2n and 6-2n, whose
-pins lie beneath it. The ``cells`` ceilings are twice the planned counts and
-catch only gross errors, because the counts move by about half with synthesis
-settings alone (R11). Area is held by the utilization targets and, from RTL
+The slice synthesizes to 104,927 cells and 24 macros, against the
+specification's estimate of about 113,000. ``u_ingress<n>`` receives ports 2n
+and 2n+1 and carries the egress of ports 7-2n and 6-2n, whose pins lie beneath
+it. The ``cells`` ceilings are twice the specification's estimates (20,000,
+19,000 and 14,000) and catch only gross errors, because the counts move by
+about half with synthesis settings alone (R11). Area is held by the utilization targets and, from RTL
 freeze, by a die-area goal.
 
 The sizing parameter is ``CELL_ENTRIES`` in ``eider_pkg``, the cell entries per
 ingress port. It is planned at 64 and may be set between 48 and 64 after the
-first synthesis to bring the ingress partition nearest 20,000 cells. It is not
-overridden at instantiation.
+first synthesis to bring the ingress partition nearest 20,000 cells. It stays
+at 64, because the ingress partition is below 20,000 cells at every value
+(15,939 at 48). It is not overridden at instantiation.
 
 The sign-off configurations are ``signoff/eider_xbar.toml``,
 ``signoff/ingress.toml`` and ``signoff/crossbar.toml``. The ECO revision is
@@ -511,11 +514,14 @@ needs it.
 Die outline
 ~~~~~~~~~~~
 
-The outline is derived from the planned cell counts with two assumptions. The
-average placed standard cell is 0.15 um², about ten 0.054 um gate pitches in a
-0.27 um row, for a mix in which about one cell in five is a scan flop
-(``SDFHx1`` is 0.36 um²). Utilization counts macros, as OpenROAD does, so it is
-(cell area + macro area) / core area.
+The outline is derived from the measured cell area. The counts and areas
+below are those of the synthesis at commit 7340f44, whose netlists run P4
+placed (runs/2026-12-20-trial-placement.rst, kit cells of ``1_synth.stat``
+without memories), and run C1 synthesizes the same counts. The cores were
+sized on the first synthesis (commit b5474da: 18,581, 15,582 and 14,367
+cells), and the later netlists fill them at the starting utilization.
+Utilization counts macros, as OpenROAD does, so it is (cell area + macro
+area) / core area.
 
 .. list-table::
    :header-rows: 1
@@ -525,14 +531,18 @@ average placed standard cell is 0.15 um², about ten 0.054 um gate pitches in a
      - Ingress partition
      - Crossbar partition
      - Top
-   * - planned cells
+   * - cells, synthesis at 7340f44
+     - 18,663
+     - 15,582
+     - 14,693
+   * - the specification's estimate
      - 20,000
      - 19,000
      - 14,000
    * - cell area
-     - 3,000 um²
-     - 2,850 um²
-     - 2,100 um²
+     - 2,371 um²
+     - 2,142 um²
+     - 1,872 um²
    * - macro area
      - 2,809 um²
      - 4,494 um²
@@ -541,27 +551,30 @@ average placed standard cell is 0.15 um², about ten 0.054 um gate pitches in a
      - 54%
      - 46%
      -
-   * - core area
-     - 10,760 um²
-     - 15,970 um²
+   * - core area at that utilization
+     - 9,593 um²
+     - 14,427 um²
      -
-   * - height
-     - 97 um
-     - 50 um
-     - 15 um (spine)
-   * - width
-     - 111 um
-     - 320 um
-     - 480 um
+   * - core
+     - 108.648 x 90.18 um
+     - 314.28 x 46.98 um
+     -
+   * - die
+     - 108.864 x 91.26 um
+     - 314.496 x 48.06 um
+     - 478.656 x 166.86 um
 
-The ingress height is set by its 84 um SRAMs plus the halo and a band of rows
-along the south edge for the port registers. Four ingress partitions of 111 um
-with three 12 um channels fill 480 um, which sets the die width. The crossbar
-is 50 um tall, enough for its 33.6 um register files and the selector rows
-below them, and 320 um wide, two thirds of the die. The top-level cells go into
-the spine and into the north row beside the crossbar, where the AXI4-Lite slave
-and register file stand. Stacking 97, 15 and 50 um gives a die of about 480 by
-162 um, close to 3:1.
+At the floorplan of run P4 the ingress partition reads 53.8% before scan
+and 56.5% with its scan flops, and the crossbar 46.0% and 47.5%. The ingress
+core's 90.18 um hold its 84 um SRAMs with their halo and a band of rows along
+the south edge for the port registers, and its width is set by four copies
+and three channels across the die (below). The crossbar is 48.06 um tall,
+enough for its 33.6 um register files and the selector rows below them, and
+314.496 um wide, two thirds of the die. The top-level cells go into the
+spine and into the north row beside the crossbar, where the AXI4-Lite slave
+and register file stand. Stacking the 6.48 um port strip, the 91.26 um
+ingress row, the 18.9 um spine, the 48.06 um crossbar and a 2.16 um row gap
+gives a die 166.86 um tall, close to 3:1 with its 478.656 um width.
 
 The laid-out ingress partition is 108.864 um wide. A channel must be a
 multiple of 0.432 um, where sites and the M3 to M5 tracks of both levels
@@ -638,15 +651,15 @@ Floorplan
      - Height
      - Contents
    * - north
-     - about 50 um
-     - ``u_crossbar``, centred and about 320 um wide, with the AXI4-Lite slave
+     - 48.06 um
+     - ``u_crossbar``, centred and 314.496 um wide, with the AXI4-Lite slave
        and register file beside it below the AXI4-Lite pins
    * - spine
-     - about 15 um
+     - 18.9 um
      - top-level logic: allocator at the centre, spine registers at most
        150 um apart, event counters
    * - south
-     - about 97 um
+     - 91.26 um, over a 6.48 um port strip
      - ``u_ingress0`` to ``u_ingress3``, west to east, ``u_ingress<n>`` above
        pin groups 2n and 2n+1, with 10.368 um channels between them
 

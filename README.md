@@ -48,7 +48,7 @@ come from the landing checks of the commit that carries this README.
 | grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
 | utilization, routed | - | ingress 59.3%, crossbar 53.9%, top 73.6% (the flow's final reports) | C1 |
-| cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (the patched RTL, synthesized as the ECO's reference, 14,447) | synthesis |
+| cells | the specification's estimates ingress 20,000, crossbar 19,000, top 14,000 (ceilings twice these) | ingress 18,663, crossbar 15,582, top 14,693 (the patched RTL, synthesized as the ECO's reference, 14,447); the plan's sizes derive from these | synthesis at 7340f44 (P4), the same in C1 |
 | SLVT share | at most 32% | top 8.6% (1,629 of 18,887 cells), ECO 10.0% (1,913 of 19,164), partitions 0%, 1.3% overall of 123,364 cells on the final databases (1.6% with the ECO) | C1, `make utilization UTILIZATION_SOURCE=7_final` |
 | slew, routed | 320 ps (kit) | none over at any level (top worst 307.0 ps, ECO 278.7 ps, ingress 292.4 ps, crossbar 254.8 ps, all at SS) | C1 |
 | global route overflow | 0 | ingress 0, crossbar 0, top 0 | C1 |
