@@ -428,6 +428,29 @@ estimates.
      - 57,615
      - 73.6%
 
+Releases
+--------
+
+A release is named by its commit. Neither release was built or signed off
+again, because both carry the RTL, constraints and flow of C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Commit
+     - Runs that stand for it
+   * - 1.0
+     - 43a1c8f
+     - C1, with its ``signoff run --release`` at 8a5f49d and ``make handoff``
+   * - 1.0.1
+     - the commit that carries the corrections of release 1.0.1, named in
+       the README
+     - C1, with ``make ir-split``, ``make ir-split-eco`` and ``make
+       macro-power`` read again on its output
+       (`2026-12-21-feed-via-currents.rst`_, `2026-12-21-macro-power.rst`_)
+
 Records
 -------
 

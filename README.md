@@ -93,7 +93,9 @@ Closed:
   grant-to-write latency, each run on the RTL in the landing checks; the
   four-state reset on the final netlists, flat timing, the SLVT share, the
   floorplan checks and the scan flush of every chain on the final databases
-  of both revisions (C1).
+  of both revisions (C1); the drop split at the top's own cells and at the
+  feed vias under the partitions' own currents, in both revisions (C1's
+  output, `make ir-split`).
 * The top's hold on the routed wires, fixed by Vt swaps that move no cell
   and change no wire where needed (none needed in C1).
 * RTL freeze.
@@ -117,14 +119,36 @@ Open:
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided (above).
 * The top's release bar: `signoff run --release` fails on both revisions of
-  the top, on the ir tool row alone (section Release 1.0).
+  the top, on the ir tool row alone (section Releases).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
-those of run C1 (commit 623d31e); the commits after it change documents,
-run records, the pending list, the pin-order bad case and which SDC files
+Releases are named by their commit, since tags do not reach a clone.
+
+Release 1.0 is commit 43a1c8f. Its RTL, constraints and flow are those of
+run C1 (commit 623d31e), and the commits after C1 change documents, run
+records, the pending list, the pin-order bad case and which SDC files
 `make handoff` collects.
+
+Release 1.0.1 is the commit that carries these corrections to release 1.0.
+Its RTL, constraints and flow are those of release 1.0, so C1's build,
+sign-off and hand-off stand for it.
+
+Release 1.0.1 commit: RELEASE-1.0.1-COMMIT
+
+* The specification's limits of the 1.0 GHz speed grade and the locked
+  testbench are copied in, and `signoff lock` passes.
+* `make ir-split` takes the top's drop at each feed via at the current that
+  the partition's own run draws there, and passes on C1 in both revisions.
+  Its row has left signoff/pending (runs/2026-12-21-feed-via-currents.rst).
+* The plan, the integration notes and the table above state the macro power
+  that the drop analysis carries, and give the slice's power both as carried
+  and at the specification's macro figures (`make macro-power`,
+  runs/2026-12-21-macro-power.rst).
+* The plan's sizes derive from the cell counts and area of the synthesis at
+  commit 7340f44 in place of the estimates.
+* Releases are named by commit.
+
 `make handoff` after `make signoff` builds the hand-off in `build/handoff/`
 (32 to 36 min on C1's build, every check passing: the views of both revisions
 equal in pins and arcs, the standalone SDC within 1 ps of sign-off at every
@@ -137,9 +161,10 @@ order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst).
 | `eider_xbar`, ECO | the same files for the ECO revision, with allocator_priority.patch and eco.tcl |
 | `ingress`, `crossbar` | final.gds, 7_final.v, 7_final.spef, LEF, Liberty at SS, TT and FF, SDC per mode and corner |
 
-`signoff run --release` on C1's build, at commit 8a5f49d (the release
-commit differs from it only in documents, records, the pin-order bad case
-and the files that `make handoff` collects):
+`signoff run --release` on C1's build, at commit 8a5f49d (release 1.0
+differs from it only in documents, records, the pin-order bad case and the
+files that `make handoff` collects, and it was not run again for release
+1.0.1):
 
 | Level | Outcome |
 |---|---|
@@ -155,7 +180,8 @@ signoff/pending, and a release admits no open item. The project's split of
 the drop, which stands in for it, passes at the top's own cells (0.39% and
 0.46%) and at the feed vias under the partitions' own feed currents (0.30%
 and 0.28% over the crossbar). The memory views are typical only, so paths
-through the SRAMs and the macros' power are estimates (doc/integration.rst, section Views).
+through the SRAMs and the macros' power are estimates (doc/integration.rst,
+section Views).
 
 ## Layout of the repository
 
