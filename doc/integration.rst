@@ -333,9 +333,10 @@ and stays open as a tool row in ``signoff/pending``, because its analysis ties
 each partition's whole current to one node joined to the middle and both ends
 of every pin rectangle, so the crossbar's 203.9 mA enters at only 27 points of
 its M6 straps. The same crowding puts 10.75 mA through one ``VSS`` feed via
-(14.69 mV, 2.10%), where the crossbar's own run draws 0.34 mA. ``make
-ir-split`` prints these figures of the top's analysis beside its own and does
-not judge them (C1, runs/2026-12-21-feed-via-currents.rst).
+(14.69 mV, 2.10%), where the crossbar's own run draws 0.34 mA.
+``make ir-split`` prints these figures of the top's analysis beside its own
+and does not judge them (C1, runs/2026-12-21-feed-via-currents.rst).
+
 
 Scan
 ----

@@ -235,5 +235,5 @@ checks, the ingress partition through placement with its floorplan, scan
 flush and SLVT checks, the failing case of each project check, a bad
 allocator that the unicast bench must reject, and `signoff run --early` on
 every level, and the bad case of the ECO's check before routing. At commit
-8a5f49d, `.ci/run` from a clean clone with an empty HOME passed its 11
-steps in 4 min 8 s.
+6198630, which carries the corrections of release 1.0.1, `.ci/run` from a
+clean clone with an empty HOME passed its 11 steps in 5 min 42 s.
