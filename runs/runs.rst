@@ -428,6 +428,29 @@ estimates.
      - 57,615
      - 73.6%
 
+Releases
+--------
+
+A release is named by its commit. Neither release was built or signed off
+again, because both carry the RTL, constraints and flow of C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Commit
+     - Runs that stand for it
+   * - 1.0
+     - 43a1c8f
+     - C1, with its ``signoff run --release`` at 8a5f49d and ``make handoff``
+   * - 1.0.1
+     - the commit that carries the corrections of release 1.0.1, named in
+       the README
+     - C1, with ``make ir-split``, ``make ir-split-eco`` and ``make
+       macro-power`` read again on its output
+       (`2026-12-21-feed-via-currents.rst`_, `2026-12-21-macro-power.rst`_)
+
 Records
 -------
 
@@ -460,6 +483,12 @@ Records
   mutants.
 * `2026-12-21-clean-signoff.rst`_: one clean ``make signoff`` of every level
   on the 10.368 um channels (C1), with the top's route and slew fixed.
+* `2026-12-21-feed-via-currents.rst`_: ``make ir-split`` with the top's
+  drop at each feed via taken at the partition's own feed current, on C1's
+  output.
+* `2026-12-21-macro-power.rst`_: the macro power that the drop analysis
+  carries, and each level's power at the specification's macro figures, from
+  C1's power reports.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -476,3 +505,5 @@ Records
 .. _2026-12-21-ir-nodes.rst: 2026-12-21-ir-nodes.rst
 .. _2026-12-21-mutant-proofs.rst: 2026-12-21-mutant-proofs.rst
 .. _2026-12-21-clean-signoff.rst: 2026-12-21-clean-signoff.rst
+.. _2026-12-21-feed-via-currents.rst: 2026-12-21-feed-via-currents.rst
+.. _2026-12-21-macro-power.rst: 2026-12-21-macro-power.rst

@@ -27,13 +27,13 @@ at commit 623d31e, where the partitions' stage stamps are the same. Both
 partitions give SIGNOFF PASS. The top and the ECO revision give SIGNOFF
 OPEN: every check passes but the drop analysis, whose single node inside
 each partition is a tool row (signoff/pending), for which `make ir-split`
-stands in. That stand-in fails on one line (VSS at the crossbar's feed vias,
-2.10% against 1.5%, row `ir-split` in signoff/pending), which comes from the
-same single node. The design is therefore not signed off. The ECO revision
-is a script on the base top's final database (doc/plan.rst, section ECO
-implementation): it adds 277 cells and moves none. Figures below name their
-run (runs/runs.rst); the function figures come from the landing checks of
-the commit that carries this README.
+stands in. The stand-in takes the top's drop at each feed via at the current
+that the partition's own run draws there, and passes in both revisions
+(runs/2026-12-21-feed-via-currents.rst). The design is therefore not signed
+off. The ECO revision is a script on the base top's final database
+(doc/plan.rst, section ECO implementation): it adds 277 cells and moves
+none. Figures below name their run (runs/runs.rst); the function figures
+come from the landing checks of the commit that carries this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,13 +48,13 @@ the commit that carries this README.
 | grants against the reference model | every grant matches | 9 base and 10 ECO runs pass; `+test=unicast` 20 of 20 seeds | bench |
 | starting utilization | ingress 54%, crossbar 46% | ingress 56.5%, crossbar 47.5% at floorplan, with scan | P4 |
 | utilization, routed | - | ingress 59.3%, crossbar 53.9%, top 73.6% (the flow's final reports) | C1 |
-| cells | ingress 20,000, crossbar 19,000, top 14,000 | ingress 18,663, crossbar 15,582, top 14,693 (the patched RTL, synthesized as the ECO's reference, 14,447) | synthesis |
+| cells | the specification's estimates ingress 20,000, crossbar 19,000, top 14,000 (ceilings twice these) | ingress 18,663, crossbar 15,582, top 14,693 (the patched RTL, synthesized as the ECO's reference, 14,447); the plan's sizes derive from these | synthesis at 7340f44 (P4), the same in C1 |
 | SLVT share | at most 32% | top 8.6% (1,629 of 18,887 cells), ECO 10.0% (1,913 of 19,164), partitions 0%, 1.3% overall of 123,364 cells on the final databases (1.6% with the ECO) | C1, `make utilization UTILIZATION_SOURCE=7_final` |
 | slew, routed | 320 ps (kit) | none over at any level (top worst 307.0 ps, ECO 278.7 ps, ingress 292.4 ps, crossbar 254.8 ps, all at SS) | C1 |
 | global route overflow | 0 | ingress 0, crossbar 0, top 0 | C1 |
 | router and DRC violations | 0 | 0 and 0 at every level and in the ECO (deck's judged rules, on the windows that sign-off draws; 62,177 stock markers at the top in rules not judged) | C1 |
-| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.76%, VSS 0.64%; crossbar VDD 1.25%, VSS 0.82%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.39%, VSS 0.46%; top at the feed vias VDD 1.32%, VSS 2.10% at one via of the crossbar, 2.92% with the crossbar's own drop (`make ir-split`, row `ir-split`); sign-off's check reads 4.36% and 2.10% at the crossbar's single node, a tool row | C1 |
-| power, TT, workload | - | ingress 22.87 mW, crossbar 142.7 mW, top 240.7 mW with the partitions, both revisions, each at its own run's power | C1 |
+| static IR drop | 3% per rail (1.5% a level) | ingress VDD 0.76%, VSS 0.64%; crossbar VDD 1.25%, VSS 0.82%, each fed at the top's M7 vias over it (R14); top's own cells VDD 0.39%, VSS 0.46%; top at the feed vias under the partitions' own feed currents VDD 0.30%, VSS 0.28% over the crossbar, 1.56% and 1.10% with the crossbar's own drop (`make ir-split`); sign-off's check reads 4.36% and 2.10% at the crossbar's single node, a tool row | C1 |
+| power, TT, workload | - | as sign-off's power check carries it: ingress 22.87 mW, crossbar 142.7 mW, top 240.7 mW with the partitions, both revisions, each at its own run's power; each macro carries its typical Liberty power plus the limits' `macro_mw` (the specification's 6 and 3 mW), 8.57 mW a `fakeram_256x128` and 7.98 mW a `fakeregfile_128x64`. With the specification's macro figures alone: ingress 17.72 mW, crossbar 63.03 mW, top 140.4 mW (`make macro-power`). Estimates on typical-only memory views; the chip budgets 240.7 mW (doc/integration.rst, section Supplies) | C1 |
 | port skew at port registers | 5% of the period | ingress 25.5 ps, crossbar 42.0 ps, top 22.4 ps (`clk`) and 1.1 ps (`aclk`) (limit 55.6 and 111.1 ps); clock slew at TT: ingress 26.9 ps, crossbar 50.0 ps, top 34.6 ps (limit 60) | C1 |
 | die outline | the specification's goals | ingress 108.864 x 91.26 um (9,934.9 um²), crossbar 314.496 x 48.06 um (15,114.7 um²), top 478.656 x 166.86 um (79,868.5 um², goal 80,685.49), channels 10.368 um (at most 12) | C1, `make check-floorplan-eider_xbar` |
 | grant to first beat in the output buffer, uncontended (R9) | at most 10 cycles | 8 cycles from the grant register on every output and plane; 9 to 17 from the engine's decision, by walk position | `make latency` |
@@ -93,7 +93,9 @@ Closed:
   grant-to-write latency, each run on the RTL in the landing checks; the
   four-state reset on the final netlists, flat timing, the SLVT share, the
   floorplan checks and the scan flush of every chain on the final databases
-  of both revisions (C1).
+  of both revisions (C1); the drop split at the top's own cells and at the
+  feed vias under the partitions' own currents, in both revisions (C1's
+  output, `make ir-split`).
 * The top's hold on the routed wires, fixed by Vt swaps that move no cell
   and change no wire where needed (none needed in C1).
 * RTL freeze.
@@ -106,14 +108,9 @@ Open:
 
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 4.36% at the crossbar's node; a tool
-  row in signoff/pending, with `make ir-split` reading the top's own cells
-  and its feed vias. Tried again with signoff 1.6d on C1: the same single
-  node.
-* `make ir-split` and `make ir-split-eco` fail on one line: the same model
-  puts 10.75 mA of the crossbar's current through one feed via at the east
-  end of a VSS strap, 14.69 mV (2.10%) against the top's 1.5%. Under the
-  crossbar's own feed currents that via drops 1.95 mV (0.28%). Listed as
-  the project's own row `ir-split` in signoff/pending.
+  row in signoff/pending. `make ir-split` stands in and passes, reading the
+  top's own cells and its feed vias under the partitions' own feed currents.
+  Tried again with signoff 1.6d on C1: the same single node.
 * The ECO revision meets setup by 3.6 ps at SS after 25 Vt swaps in the
   allocator's step. Its gates add about 240 ps to paths from the candidacy
   registers, several of which had under 250 ps to spare. A patch that
@@ -122,14 +119,34 @@ Open:
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided (above).
 * The top's release bar: `signoff run --release` fails on both revisions of
-  the top, on the ir tool row alone (section Release 1.0).
+  the top, on the ir tool row alone (section Releases).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
-those of run C1 (commit 623d31e); the commits after it change documents,
-run records, the pending list, the pin-order bad case and which SDC files
+Releases are named by their commit, since tags do not reach a clone.
+
+Release 1.0 is commit 43a1c8f. Its RTL, constraints and flow are those of
+run C1 (commit 623d31e), and the commits after C1 change documents, run
+records, the pending list, the pin-order bad case and which SDC files
 `make handoff` collects.
+
+Release 1.0.1 is the commit that carries these corrections to release 1.0.
+Its RTL, constraints and flow are those of release 1.0, so C1's build,
+sign-off and hand-off stand for it.
+
+* The specification's limits of the 1.0 GHz speed grade and the locked
+  testbench are copied in, and `signoff lock` passes.
+* `make ir-split` takes the top's drop at each feed via at the current that
+  the partition's own run draws there, and passes on C1 in both revisions.
+  Its row has left signoff/pending (runs/2026-12-21-feed-via-currents.rst).
+* The plan, the integration notes and the table above state the macro power
+  that the drop analysis carries, and give the slice's power both as carried
+  and at the specification's macro figures (`make macro-power`,
+  runs/2026-12-21-macro-power.rst).
+* The plan's sizes derive from the cell counts and area of the synthesis at
+  commit 7340f44 in place of the estimates.
+* Releases are named by commit.
+
 `make handoff` after `make signoff` builds the hand-off in `build/handoff/`
 (32 to 36 min on C1's build, every check passing: the views of both revisions
 equal in pins and arcs, the standalone SDC within 1 ps of sign-off at every
@@ -142,9 +159,10 @@ order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst).
 | `eider_xbar`, ECO | the same files for the ECO revision, with allocator_priority.patch and eco.tcl |
 | `ingress`, `crossbar` | final.gds, 7_final.v, 7_final.spef, LEF, Liberty at SS, TT and FF, SDC per mode and corner |
 
-`signoff run --release` on C1's build, at commit 8a5f49d (the release
-commit differs from it only in documents, records, the pin-order bad case
-and the files that `make handoff` collects):
+`signoff run --release` on C1's build, at commit 8a5f49d (release 1.0
+differs from it only in documents, records, the pin-order bad case and the
+files that `make handoff` collects, and it was not run again for release
+1.0.1):
 
 | Level | Outcome |
 |---|---|
@@ -157,11 +175,11 @@ Not signed off: both revisions of the top. Sign-off's drop analysis ties
 each partition's whole current to a single node, which reads 4.36% (VDD)
 and 2.10% (VSS) at the crossbar, over the top's 1.5%; it is a tool row in
 signoff/pending, and a release admits no open item. The project's split of
-the drop passes at the top's own cells (0.39% and 0.46%) and fails at one
-VSS feed via of the crossbar (2.10%), where the same single node crowds the
-current; under the crossbar's own feed currents that via drops 0.28%. The
-memory views are typical only, so paths through the SRAMs and the macros'
-power are estimates (doc/integration.rst, section Views).
+the drop, which stands in for it, passes at the top's own cells (0.39% and
+0.46%) and at the feed vias under the partitions' own feed currents (0.30%
+and 0.28% over the crossbar). The memory views are typical only, so paths
+through the SRAMs and the macros' power are estimates (doc/integration.rst,
+section Views).
 
 ## Layout of the repository
 
@@ -195,8 +213,9 @@ power are estimates (doc/integration.rst, section Views).
     make utilization              # utilization and SLVT share of the placed levels
     make reset-known latency      # four-state reset state, grant-to-write latency
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
-    make ir-split                 # the top's own drop and its feed vias, from its sign-off run (R14)
+    make ir-split                 # the top's own drop and its feed vias at the partitions' own currents (R14)
     make ir-nodes                 # how the top's drop analysis feeds each partition's node
+    make macro-power              # each level's power as the analysis carries it and at the specification's macro figures
     make coverage                 # line and branch coverage of every bench
     make formal-mutants           # proofs for the surviving mutants (formal/)
     make ci                       # the landing checks, as .ci/run calls them
@@ -214,5 +233,5 @@ checks, the ingress partition through placement with its floorplan, scan
 flush and SLVT checks, the failing case of each project check, a bad
 allocator that the unicast bench must reject, and `signoff run --early` on
 every level, and the bad case of the ECO's check before routing. At commit
-8a5f49d, `.ci/run` from a clean clone with an empty HOME passed its 11
-steps in 4 min 8 s.
+6198630, which carries the corrections of release 1.0.1, `.ci/run` from a
+clean clone with an empty HOME passed its 11 steps in 5 min 42 s.
