@@ -445,8 +445,7 @@ again, because both carry the RTL, constraints and flow of C1.
      - 43a1c8f
      - C1, with its ``signoff run --release`` at 8a5f49d and ``make handoff``
    * - 1.0.1
-     - the commit that carries the corrections of release 1.0.1, named in
-       the README
+     - 7113e05
      - C1, with ``make ir-split``, ``make ir-split-eco`` and ``make
        macro-power`` read again on its output
        (`2026-12-21-feed-via-currents.rst`_, `2026-12-21-macro-power.rst`_)

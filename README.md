@@ -130,7 +130,7 @@ run C1 (commit 623d31e), and the commits after C1 change documents, run
 records, the pending list, the pin-order bad case and which SDC files
 `make handoff` collects.
 
-Release 1.0.1 is the commit that carries these corrections to release 1.0.
+Release 1.0.1 is commit 7113e05, which carries these corrections to release 1.0.
 Its RTL, constraints and flow are those of release 1.0, so C1's build,
 sign-off and hand-off stand for it.
 
