@@ -200,6 +200,17 @@ ir-split: FORCE
 ir-split-eco: FORCE
 	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar-eco/ir
 
+# the 1.0 GHz grade's runs, at its power
+IR_SPLIT_OWN_1GHZ = ingress=build/signoff/ingress_1ghz/ir crossbar=build/signoff/crossbar_1ghz/ir
+
+ir-split-1ghz: FORCE
+	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar_1ghz-base/ir \
+	  IR_SPLIT_OWN="$(IR_SPLIT_OWN_1GHZ)"
+
+ir-split-1ghz-eco: FORCE
+	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar_1ghz-eco/ir \
+	  IR_SPLIT_OWN="$(IR_SPLIT_OWN_1GHZ)"
+
 # The bad case has a top cell 3% under the supply and a line that is no
 # number, so the top's own cells fail on both nets. At the feed vias, the
 # partition's own run draws 10 mA at one VDD feed point (1.95% through its
@@ -250,7 +261,7 @@ ir-nodes-case: FORCE
 	  echo "ir_nodes did not reject the bad case"; exit 1; \
 	fi
 
-.PHONY: ir-split ir-split-eco ir-split-case ir-nodes ir-nodes-case
+.PHONY: ir-split ir-split-eco ir-split-1ghz ir-split-1ghz-eco ir-split-case ir-nodes ir-nodes-case
 
 # macro power
 # Each level's power at the workload as sign-off's power check carries it
@@ -289,7 +300,8 @@ own-checks: FORCE
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar_eco ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \
 	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_eco ingress crossbar'" \
-	    flat-timing flat-timing-eco flat-timing-1ghz flat-timing-1ghz-eco ir-split ir-split-eco; do \
+	    flat-timing flat-timing-eco flat-timing-1ghz flat-timing-1ghz-eco ir-split ir-split-eco \
+	    ir-split-1ghz ir-split-1ghz-eco; do \
 	  eval $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
 	exit $$failed
