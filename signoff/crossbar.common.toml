@@ -46,3 +46,10 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# selections from the spine registers just below the pins, at either grade
+[[timing.port]]
+name = "sel_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
