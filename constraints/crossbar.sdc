@@ -61,26 +61,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set boundary_budget [expr {round(0.6 * $clk_period)}]
 
-# cells from the ingress partitions, south edge
-# Every partition port is registered next to its pin. A register-to-register
-# path across the boundary gets 40% of the period on each side and 20% for the
-# top-level wire, so 60% of the period (667 ps at 900 MHz, 600 ps at
-# 1.0 GHz) lies outside either end.
-set south_inputs [get_ports {in_data[*] in_valid[*] eg_credit[*]}]
-set_input_delay {*}$outside -max $boundary_budget $south_inputs
+# cells from the ingress partitions and selections from the spine, south edge
+# The ingress partitions and the top's spine register every south input just
+# below these pins, on the same tree as this partition. On the 1.0 GHz top of
+# trial G1 the cells and credits reach the pins at most 131 ps, and the
+# selections 174 ps, after the mean clock at this partition's registers, so
+# 400 ps lie outside at either grade in place of 60% of the period. The 60%
+# share left the input paths -2.2 ps at global route, through the three hold
+# buffers (330 ps at SS) that the ports need at FF.
+set south_inputs [get_ports {in_data[*] in_valid[*] eg_credit[*]
+                             sel_strobe sel_slot[*] sel_valid[*] sel_input[*]}]
+set_input_delay {*}$outside -max 400 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 
-# selections from the spine, south edge
-# The top registers each selection in the spine just below these pins and
-# reaches them within 210 ps at SS through a hold buffer (1.0 GHz layout,
-# trial G1), so 400 ps lie outside at either grade. The inputs also feed
-# registers that need hold buffers at FF, whose delay at SS the 40% share
-# could not hold.
-set spine_inputs [get_ports {sel_strobe sel_slot[*] sel_valid[*] sel_input[*]}]
-set_input_delay {*}$outside -max 400 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
-
 # egress to the ingress partitions and read-out reports to the allocator
+# A register-to-register path across the boundary gets 40% of the period on
+# each side and 20% for the top-level wire, so 60% of the period (667 ps at
+# 900 MHz, 600 ps at 1.0 GHz) lies outside.
 set south_outputs [get_ports {eg_data[*] eg_par[*] eg_valid[*] eg_sop[*] readout[*]}]
 set_output_delay {*}$outside -max $boundary_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs

@@ -47,9 +47,21 @@ output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# selections from the spine registers just below the pins, at either grade
+# south inputs, registered just below the pins, at either grade
 [[timing.port]]
 name = "sel_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "eg_credit*"
 input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
