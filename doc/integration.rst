@@ -14,20 +14,26 @@ neighbouring block.
 Clocks
 ------
 
+The block is one layout signed off at two speed grades. The chip runs it at
+either, with the same pins, views and scan.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 52
+   :widths: 12 16 16 12 44
 
    * - Pin
-     - Functional
+     - 900 MHz grade
+     - 1.0 GHz grade
      - Shift
      - Clocks
    * - ``clk``
      - 1.111 ns
+     - 1.000 ns
      - 10 ns
      - all flops except the AXI4-Lite slave and register file
    * - ``aclk``
      - 2.222 ns
+     - 2.000 ns
      - 10 ns
      - AXI4-Lite slave and register file
 
@@ -35,7 +41,7 @@ Clocks
 the block's pins with their rising edges aligned. In functional mode ``aclk``
 is ``clk`` divided by two with a 50% duty cycle, so it rises with every other
 rising edge of ``clk`` and falls with the one between (the constraints give it
-a 2.222 ns period with its falling edge at 1.111 ns). Which of the two ``clk``
+a period of two ``clk`` periods with its falling edge at one). Which of the two ``clk``
 edges it rises with does not matter, because the block has no phase input and
 takes the phase from ``aclk`` itself. In shift mode both pins carry the
 tester's 100 MHz clock, again with rising edges aligned.
@@ -405,42 +411,47 @@ flush of every level's final database in run C1.
 Port timing budgets
 -------------------
 
-The budgets below hold in functional mode at every corner. The minimum delay
-for hold is 0 ps on all ports.
+The budgets below hold in functional mode at every corner and at both
+grades, since they are absolute times. The minimum delay for hold is 0 ps on
+all ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 10 14 22
+   :widths: 16 34 8 12 15 15
 
    * - Interface
      - Ports
      - Clock
      - Input and output delay
-     - Left inside the block
+     - Left inside, 900 MHz
+     - Left inside, 1.0 GHz
    * - port data
      - ``rx_data``, ``rx_par``, ``rx_valid``, ``rx_sop``, ``tx_data``,
        ``tx_par``, ``tx_valid``, ``tx_sop``
      - ``clk``
      - 450 ps
      - 661 ps
+     - 550 ps
    * - credits
      - ``rx_credit``, ``tx_credit``
      - ``clk``
      - 500 ps
      - 611 ps
+     - 500 ps
    * - AXI4-Lite
      - ``s_axi_*``
      - ``aclk``
      - 1,000 ps
      - 1,222 ps
+     - 1,000 ps
 
 The time left inside is the period less the budget, before the 35 ps setup
 uncertainty. Each port and credit pin connects to a register in the ingress
-partition directly above it, through at most the reset gate. One path crosses
-the block within a cycle: ``s_axi_awready`` and ``s_axi_wready`` depend on
-``s_axi_awvalid`` and ``s_axi_wvalid`` in the same ``aclk`` cycle, which leaves
-222 ps inside the block for that path. In run C1 it is the base revision's
-worst path at SS, with 39.4 ps of slack. The constraints drive every input from a
+partition directly above it, through at most the reset gate. No path crosses
+the block within a cycle. The AXI4-Lite readies follow registered state, so
+that no output depends on an input in the same ``aclk`` cycle (*eider-xbar
+ports and registers*, section AXI4-Lite).
+The constraints drive every input from a
 ``BUFx4_ASAP7_75t_L`` and load every output with 4 fF, for a neighbour's
 register or port buffer close by.
 
