@@ -6,7 +6,7 @@ Run C1's routed levels (release 1.0, built to 900 MHz) were timed under the
 1.0 GHz constraints (``constraints/LEVEL_1ghz.sdc``) in OpenSTA at SS, each
 level alone by ``scripts/level_paths.tcl`` and the slice flat by ``make
 flat-timing-1ghz``. Trial G1 then placed each level to the 1.0 GHz
-constraints from C1's netlists (commits 8f5a041 to 4992214), and
+constraints from C1's netlists (commits 8f5a041 to 6b692a0), and
 ``scripts/stage_paths.tcl`` read its databases with global-route
 parasitics. Each list holds the hundred worst setup endpoints of each path
 group, and ``scripts/path_groups.py`` reduces them to groups by register
@@ -99,11 +99,19 @@ Trial G1
      - +1.5
      - +10.0
      - ``rst_n`` to ``rx_credit``; ``dequeue_q`` to ``next_q`` +23.8 (71 ends)
-   * - crossbar, global route (60% share on the spine inputs)
+   * - crossbar, global route (60% share on every south input)
      - -1.0
      - -10.6
      - ``sel_input`` to ``select_input_q`` through three hold buffers
        (333 ps at SS); hold of ``sel_strobe`` at ``beat_q``, ``last_q``
+   * - crossbar, global route (400 ps outside on the selections)
+     - -2.2
+     - +20.0
+     - ``in_data`` to ``data_q`` through three hold buffers (342 ps at SS)
+   * - crossbar, global route (400 ps outside on every south input)
+     - +92.6
+     - +20.0
+     - ``sel_strobe`` to ``select_valid_q``
    * - top on C1's views, old AXI4-Lite slave, clock tree
      - -159.6
      - -0.6
@@ -118,12 +126,15 @@ Trial G1
      - allocator ``slot_start`` to ``read_pointer``; ``s_axi_araddr`` to
        ``rdata_q`` +124.0
 
-The crossbar's selection inputs reach both setup-critical registers
-(``select_valid_q``, ``select_input_q``) and registers that need hold buffers
-at FF, whose delay at SS is about 3.5 times their delay at FF. At 600 ps
-outside, setup left no room for the hold buffers. On the top of trial G1 the
-spine registers reach those pins within 210 ps at SS, a hold buffer included,
-with 397 ps or more to spare against the crossbar's view.
+The crossbar's input registers are clocked up to 97 ps after the reference
+register at FF, so each direct input needs about 90 ps of hold buffers at FF,
+whose delay at SS is about 3.5 times as long. At 600 ps outside, setup left
+no room for them. On the top of trial G1 the ingress cells and credits reach
+the crossbar's pins at most 131 ps, and the spine's selections 174 ps, after
+the mean clock at the crossbar's registers (270.5 ps inside it at SS), so
+the 60% share was far more than the top uses. C1's routed crossbar under the
+1.0 GHz constraints with 400 ps outside on every south input reads +107.3 ps
+of setup and +15.6 ps of hold in sign-off's slack check.
 
 Fixes
 -----
@@ -143,9 +154,10 @@ Fixes
    * - AXI4-Lite read address
      - None. Placed to the 1.0 GHz period, the flow buffers the read address
        as a tree and the group reads +124.0 ps at global route.
-   * - crossbar spine inputs
-     - 400 ps outside at either grade for ``sel_*``, in the constraints and
-       the port budgets (commit 4992214).
+   * - crossbar south inputs
+     - 400 ps outside at either grade for ``in_*``, ``eg_credit`` and
+       ``sel_*``, in the constraints and the port budgets (commits 4992214
+       and 6b692a0). The outputs keep 60% of the period.
    * - ingress reset gates
      - None. Placed to the 1.0 GHz period the group reads +1.5 ps at global
        route.
