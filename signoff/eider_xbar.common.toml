@@ -6,16 +6,19 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# each partition as its own run at the same grade judged it
 [[macro]]
 name = "ingress"
 lef = "build/ingress/abstract/ingress.lef"
 gds = "build/ingress/final.gds"
+report = "build/signoff/ingress$grade/report.json"
 lib = { slow = "build/ingress/abstract/ingress_SS.lib", typical = "build/ingress/abstract/ingress_TT.lib", fast = "build/ingress/abstract/ingress_FF.lib" }
 
 [[macro]]
 name = "crossbar"
 lef = "build/crossbar/abstract/crossbar.lef"
 gds = "build/crossbar/final.gds"
+report = "build/signoff/crossbar$grade/report.json"
 lib = { slow = "build/crossbar/abstract/crossbar_SS.lib", typical = "build/crossbar/abstract/crossbar_TT.lib", fast = "build/crossbar/abstract/crossbar_FF.lib" }
 
 # Each partition takes the raw core reset at its rst_n pin and releases it
