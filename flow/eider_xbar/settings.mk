@@ -54,7 +54,11 @@ SCAN_CHAINS = 20:clk 21:clk 22:clk 23:aclk
 # clock tree and repair
 # The aclk tree is balanced to clk at the registers that exchange paths with
 # the register file.
-SETUP_MARGIN = 0
+# Setup is repaired to 100 ps of margin, because the ECO revision adds its
+# gates to the allocator step on this routed database and can then only swap
+# Vt. On trial G1's top (C1's partition views) the margin took the worst path
+# at global route from +29.7 to +100.6 ps for four more SLVT cells.
+SETUP_MARGIN = 100
 HOLD_MARGIN = 10
 CLOCK_BALANCE = aclk:clk
 
