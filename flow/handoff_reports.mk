@@ -46,6 +46,56 @@ pin-order-case: FORCE
 	  echo "pin_order_check did not tell the revisions apart"; exit 1; \
 	fi
 
+# pins of both revisions against release 1.0
+# The reference tables are scripts/release_pins.py's from run C1's LEF and
+# pin-order view, which are the same in both revisions. A pin that moves or
+# changes layer, direction or use, or one renamed, added or dropped, fails.
+RELEASE_PINS_REFERENCE = signoff/release-1.0
+RELEASE_PINS_DIR = build/release-pins
+
+release-pins: FORCE
+	@for revision in base eco; do \
+	  mkdir -p $(RELEASE_PINS_DIR)/$$revision; \
+	  rm -f $(RELEASE_PINS_DIR)/$$revision/*.csv; \
+	  level=$$([ $$revision = eco ] && echo eider_xbar_eco || echo eider_xbar); \
+	  scripts/release_pins.py lef $(HANDOFF_VIEWS_DIR)/$$level/eider_xbar.lef \
+	    $(RELEASE_PINS_DIR)/$$revision/lef_pins.csv || exit 1; \
+	  scripts/release_pins.py order $(HANDOFF_REPORTS_DIR)/$$revision/pins.csv \
+	    $(RELEASE_PINS_DIR)/$$revision/pin_order.csv || exit 1; \
+	done
+	@scripts/release_pins.py compare \
+	  $(foreach r,base eco,$(RELEASE_PINS_REFERENCE)/eider_xbar_lef_pins.csv $(RELEASE_PINS_DIR)/$(r)/lef_pins.csv \
+	    $(RELEASE_PINS_REFERENCE)/eider_xbar_pin_order.csv $(RELEASE_PINS_DIR)/$(r)/pin_order.csv)
+
+# The bad case holds five signal pins and three shapes of each supply cut
+# from C1's LEF and pin-order view, and the same with tx_data[448] one M5 track
+# (48 nm) east and rx_valid[3] named rx_vld[3]. The cut tables must equal
+# themselves, and the bad ones must fail at exactly those two pins in both.
+RELEASE_PINS_CASE = tests/cases/release_pins_bad
+
+release-pins-case: FORCE
+	@mkdir -p build/cases/release_pins
+	@for view in base bad; do \
+	  scripts/release_pins.py lef $(RELEASE_PINS_CASE)/$$view.lef build/cases/release_pins/$${view}_lef.csv \
+	    > /dev/null || exit 1; \
+	  scripts/release_pins.py order $(RELEASE_PINS_CASE)/$${view}_pins.csv build/cases/release_pins/$${view}_order.csv \
+	    > /dev/null || exit 1; \
+	done
+	@scripts/release_pins.py compare build/cases/release_pins/base_lef.csv build/cases/release_pins/base_lef.csv \
+	  build/cases/release_pins/base_order.csv build/cases/release_pins/base_order.csv \
+	  > build/cases/release_pins_same.log 2>&1 \
+	  || { cat build/cases/release_pins_same.log; echo "release_pins rejected equal tables"; exit 1; }
+	@scripts/release_pins.py compare build/cases/release_pins/base_lef.csv build/cases/release_pins/bad_lef.csv \
+	  build/cases/release_pins/base_order.csv build/cases/release_pins/bad_order.csv \
+	  > build/cases/release_pins.log 2>&1; \
+	status=$$?; log=build/cases/release_pins.log; grep '^FAIL' $$log; \
+	if [ $$status -eq 0 ] || [ $$(grep -c '^FAIL' $$log) -ne 6 ] \
+	    || [ $$(grep -c '^FAIL .*: pin tx_data\[448\] differs: ' $$log) -ne 2 ] \
+	    || [ $$(grep -c '^FAIL .*: pin rx_valid\[3\] missing' $$log) -ne 2 ] \
+	    || [ $$(grep -c '^FAIL .*: pin rx_vld\[3\] not in the reference' $$log) -ne 2 ]; then \
+	  echo "release_pins did not reject the bad case"; exit 1; \
+	fi
+
 # timing, clocks, slew and capacitance, IR drop and power of each revision
 handoff-reports: handoff-reports-base handoff-reports-eco
 
@@ -70,6 +120,6 @@ handoff-reports-case: FORCE
 	  echo "handoff_reports did not reject the bad run"; exit 1; \
 	fi
 
-.PHONY: pin-order pin-order-case handoff-reports handoff-reports-base handoff-reports-eco handoff-reports-case
+.PHONY: pin-order pin-order-case release-pins release-pins-case handoff-reports handoff-reports-base handoff-reports-eco handoff-reports-case
 
 endif

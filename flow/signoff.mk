@@ -87,7 +87,7 @@ HANDOFF_DIR = build/handoff
 handoff: FORCE
 	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar gds-eider_xbar_eco abstract-ingress abstract-crossbar
 	@failed=0; \
-	for target in handoff-views handoff-views-check handoff-sdc handoff-sdc-check pin-order handoff-reports; do \
+	for target in handoff-views handoff-views-check handoff-sdc handoff-sdc-check pin-order release-pins handoff-reports; do \
 	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; failed=1; }; \
 	done; \
 	exit $$failed
