@@ -1,13 +1,16 @@
 # hand-off views of the slice
 # The chip reads the slice, either revision, through an abstract LEF, Liberty
-# at SS, TT and FF and a standalone SDC for each mode and corner. These
-# targets read the finished levels and their sign-off runs and never rebuild a
-# stage, so they run after make signoff. A missing input fails them.
+# at SS, TT and FF and a standalone SDC for each mode, corner and speed grade.
+# These targets read the finished levels and their sign-off runs and never
+# rebuild a stage, so they run after make signoff. A missing input fails them.
 HANDOFF_VIEWS_DIR = build/handoff-views
 HANDOFF_VIEW_LEVELS = eider_xbar eider_xbar_eco
 HANDOFF_SDC_LEVELS = ingress crossbar eider_xbar eider_xbar_eco
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+# The 900 MHz files keep the names of release 1.0, and the 1.0 GHz files carry
+# the grade after the design (eider_xbar_1ghz_func_SS.sdc).
+HANDOFF_GRADES = 900mhz 1ghz
 SIGNOFF_DIR ?= build/signoff
 HANDOFF_SDC_CASE = tests/cases/handoff_sdc_bad
 
@@ -46,15 +49,20 @@ handoff-views-case: FORCE
 	fi
 
 handoff-sdc: FORCE
-	@for level in $(HANDOFF_SDC_LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level handoff-sdc-level || exit 1; \
+	@for grade in $(HANDOFF_GRADES); do \
+	  for level in $(HANDOFF_SDC_LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level HANDOFF_GRADE=$$grade handoff-sdc-level || exit 1; \
+	  done; \
 	done
 
-# Every level is checked, even after one fails.
+# Every level is checked at both grades, even after one fails, each against
+# the sign-off run of its own grade.
 handoff-sdc-check: FORCE
 	@failed=0; \
-	for level in $(HANDOFF_SDC_LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level handoff-sdc-check-level || failed=1; \
+	for grade in $(HANDOFF_GRADES); do \
+	  for level in $(HANDOFF_SDC_LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level HANDOFF_GRADE=$$grade handoff-sdc-check-level || failed=1; \
+	  done; \
 	done; \
 	exit $$failed
 
@@ -63,7 +71,8 @@ handoff-sdc-check: FORCE
 # procedures sourced and a load read from the environment. The first must fail on constraints that
 # match nothing and on unclocked registers, the second on its setup slack
 # alone, the third as no plain SDC. All are made from the SDC that
-# handoff-sdc writes.
+# handoff-sdc writes. The 1.0 GHz check must also refuse a folder of the
+# 1.0 GHz run's name that holds the 900 MHz run, and a run that is missing.
 handoff-sdc-case: FORCE
 	@$(MAKE) --no-print-directory LEVEL=eider_xbar handoff-sdc-case-level
 
@@ -72,11 +81,18 @@ handoff-sdc-case: FORCE
 else
 
 HANDOFF_LEVEL_DIR = $(HANDOFF_VIEWS_DIR)/$(LEVEL)
+HANDOFF_GRADE ?= 900mhz
+ifeq ($(filter $(HANDOFF_GRADE),$(HANDOFF_GRADES)),)
+$(error no speed grade $(HANDOFF_GRADE): one of $(HANDOFF_GRADES))
+endif
+GRADE_SUFFIX = $(if $(filter 1ghz,$(HANDOFF_GRADE)),_1ghz)
+GRADE_SDC = constraints/$(DESIGN)$(GRADE_SUFFIX).sdc
+GRADE_SDC_NAME = $(DESIGN)$(GRADE_SUFFIX)
 HANDOFF_PARTITION_VIEWS = $(foreach p,$(PARTITIONS),$(foreach c,$(HANDOFF_CORNERS),\
                             $(dir $(LEVEL_DIR))$(p)/abstract/$(p)_$(c).lib))
 HANDOFF_INPUTS = $(LEVEL_DIR)/7_final.odb $(LEVEL_DIR)/7_final.spef $(LEVEL_DIR)/7_final.v \
                  $(HANDOFF_PARTITION_VIEWS)
-SIGNOFF_RUN = $(SIGNOFF_DIR)/$(patsubst eider_xbar_eco,eider_xbar-eco,$(patsubst eider_xbar,eider_xbar-base,$(LEVEL)))
+SIGNOFF_RUN = $(SIGNOFF_DIR)/$(DESIGN)$(GRADE_SUFFIX)$(if $(filter eider_xbar,$(LEVEL)),-base)$(if $(filter eider_xbar_eco,$(LEVEL)),-eco)
 
 handoff-inputs: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
@@ -104,23 +120,24 @@ handoff-views-level: handoff-inputs
 # The port budgets count from the register nearest the mean clock arrival,
 # which is another register at each corner, so the SDC is written for each
 # mode and corner, in a session with that corner alone as sign-off reads it.
+# The grade's own constraints are read, not the build's (SDC_FILE).
 handoff-sdc-level: handoff-inputs
 	@mkdir -p $(HANDOFF_LEVEL_DIR)/logs
 	@for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    start=$$(date +%s); \
-	    sdc=$(HANDOFF_LEVEL_DIR)/$(DESIGN)_$${mode}_$$corner.sdc; \
-	    rm -f $$sdc; \
-	    MODE=$$mode CORNER=$$corner OUT=$$sdc \
-	      $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LEVEL_DIR)/logs/sdc_$${mode}_$$corner.log 2>&1 \
-	      || { tail -n 20 $(HANDOFF_LEVEL_DIR)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
-	    echo "$(LEVEL) $$mode $$corner SDC written in $$(( $$(date +%s) - start )) s"; \
+	    name=$(GRADE_SDC_NAME)_$${mode}_$$corner; \
+	    rm -f $(HANDOFF_LEVEL_DIR)/$$name.sdc; \
+	    GRADE_SDC=$(GRADE_SDC) MODE=$$mode CORNER=$$corner OUT=$(HANDOFF_LEVEL_DIR)/$$name.sdc \
+	      $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LEVEL_DIR)/logs/sdc_$$name.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF_LEVEL_DIR)/logs/sdc_$$name.log; exit 1; }; \
+	    echo "$(LEVEL) $(HANDOFF_GRADE) $$mode $$corner SDC written in $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	done
 
 handoff-sdc-check-level: handoff-inputs
-	@scripts/check_sdc.py --level $(LEVEL) --design $(DESIGN) --sdc $(HANDOFF_LEVEL_DIR) \
-	  --signoff $(SIGNOFF_RUN) --out $(HANDOFF_LEVEL_DIR)/sdc_check
+	@scripts/check_sdc.py --level $(LEVEL) --design $(DESIGN) --grade '$(GRADE_SUFFIX)' --sdc $(HANDOFF_LEVEL_DIR) \
+	  --signoff $(SIGNOFF_RUN) --out $(HANDOFF_LEVEL_DIR)/sdc_check$(GRADE_SUFFIX)
 
 handoff-sdc-case-level: handoff-inputs
 	@[ -s $(HANDOFF_LEVEL_DIR)/$(DESIGN)_func_SS.sdc ] \
@@ -156,6 +173,20 @@ handoff-sdc-case-level: handoff-inputs
 	    || ! grep -q '^FAIL func SS: .*: reads a variable' $$log; then \
 	  echo "check_sdc did not reject the SDC that sources a file"; exit 1; \
 	fi
+	@rm -rf build/cases/handoff_sdc/runs
+	@mkdir -p build/cases/handoff_sdc/runs
+	@ln -s $(abspath $(SIGNOFF_RUN)) build/cases/handoff_sdc/runs/$(DESIGN)_1ghz-base
+	@for run in $(DESIGN)_1ghz-base missing; do \
+	  scripts/check_sdc.py --level $(LEVEL) --design $(DESIGN) --grade _1ghz --sdc $(HANDOFF_LEVEL_DIR) \
+	    --signoff build/cases/handoff_sdc/runs/$$run --out build/cases/handoff_sdc/runs/check \
+	    > build/cases/handoff_sdc/run_$$run.log 2>&1 && { echo "check_sdc took run $$run"; exit 1; }; \
+	  grep '^FAIL' build/cases/handoff_sdc/run_$$run.log; \
+	done; \
+	grep -q "^FAIL $(LEVEL)_1ghz: no sign-off figures: .* holds run $(notdir $(SIGNOFF_RUN)), not $(DESIGN)_1ghz-base" \
+	  build/cases/handoff_sdc/run_$(DESIGN)_1ghz-base.log \
+	  || { echo "check_sdc did not refuse the 900 MHz run in place of the 1.0 GHz run"; exit 1; }; \
+	grep -q "^FAIL $(LEVEL)_1ghz: no sign-off figures: .*No such file" build/cases/handoff_sdc/run_missing.log \
+	  || { echo "check_sdc did not fail on the missing run"; exit 1; }
 
 .PHONY: handoff-inputs handoff-views-level handoff-sdc-level handoff-sdc-check-level handoff-sdc-case-level
 

@@ -4,10 +4,15 @@ ifndef LEVEL
 # Read from the finished levels and their sign-off runs, after make signoff.
 # Nothing here rebuilds a stage. Revision base is build/eider_xbar with run
 # eider_xbar-base, revision eco is build/eider_xbar_eco with run eider_xbar-eco.
+# At 1.0 GHz (base-1ghz and eco-1ghz, in folders base_1ghz and eco_1ghz) the
+# runs are eider_xbar_1ghz-base and eider_xbar_1ghz-eco, with the partitions'
+# ingress_1ghz and crossbar_1ghz.
 HANDOFF_REPORTS_DIR ?= build/handoff-reports
-HANDOFF_PARTITION_RUNS = build/signoff/ingress,build/signoff/crossbar
+HANDOFF_REPORTS = base eco base-1ghz eco-1ghz
 HANDOFF_PARTITIONS = u_crossbar,u_ingress0,u_ingress1,u_ingress2,u_ingress3
-handoff_level = $(if $(filter eco,$(1)),eider_xbar_eco,eider_xbar)
+handoff_revision = $(firstword $(subst -, ,$(1)))
+handoff_level = $(if $(filter eco,$(call handoff_revision,$(1))),eider_xbar_eco,eider_xbar)
+handoff_grade = $(if $(filter %-1ghz,$(1)),_1ghz)
 
 # pin-order view of both revisions, held to the neighbor's order and to each
 # other
@@ -97,22 +102,31 @@ release-pins-case: FORCE
 	fi
 
 # timing, clocks, slew and capacitance, IR drop and power of each revision
-handoff-reports: handoff-reports-base handoff-reports-eco
+# at each grade; all four are written even when one fails
+handoff-reports: FORCE
+	@failed=0; \
+	for report in $(HANDOFF_REPORTS); do \
+	  $(MAKE) --no-print-directory handoff-reports-$$report || failed=1; \
+	done; \
+	exit $$failed
 
-handoff-reports-base handoff-reports-eco: handoff-reports-%: FORCE
-	@mkdir -p $(HANDOFF_REPORTS_DIR)/$*
-	@rm -f $(addprefix $(HANDOFF_REPORTS_DIR)/$*/,timing.txt clocks.txt electrical.txt ir.txt power.txt)
-	@scripts/handoff_timing.sh $* build/$(call handoff_level,$*) $(HANDOFF_REPORTS_DIR)/$*/paths
-	@scripts/handoff_reports.py --revision $* --run build/signoff/eider_xbar-$* \
-	  --partition-runs $(HANDOFF_PARTITION_RUNS) --partitions $(HANDOFF_PARTITIONS) \
-	  --paths $(HANDOFF_REPORTS_DIR)/$*/paths --out $(HANDOFF_REPORTS_DIR)/$*
+$(addprefix handoff-reports-,$(HANDOFF_REPORTS)): handoff-reports-%: FORCE
+	@mkdir -p $(HANDOFF_REPORTS_DIR)/$(subst -,_,$*)
+	@rm -f $(addprefix $(HANDOFF_REPORTS_DIR)/$(subst -,_,$*)/,timing.txt clocks.txt electrical.txt ir.txt power.txt)
+	@scripts/handoff_timing.sh $* build/$(call handoff_level,$*) $(HANDOFF_REPORTS_DIR)/$(subst -,_,$*)/paths \
+	  constraints/eider_xbar$(call handoff_grade,$*).sdc
+	@scripts/handoff_reports.py --revision $* \
+	  --run build/signoff/eider_xbar$(call handoff_grade,$*)-$(call handoff_revision,$*) \
+	  --partition-runs ingress=build/signoff/ingress$(call handoff_grade,$*),crossbar=build/signoff/crossbar$(call handoff_grade,$*) \
+	  --partitions $(HANDOFF_PARTITIONS) \
+	  --paths $(HANDOFF_REPORTS_DIR)/$(subst -,_,$*)/paths --out $(HANDOFF_REPORTS_DIR)/$(subst -,_,$*)
 
 # The bad run's timing table stops before its end line, as a run cut short
 # leaves it, so no report may be written from it.
 handoff-reports-case: FORCE
 	@mkdir -p build/cases
 	@scripts/handoff_reports.py --revision bad --run tests/cases/handoff_reports_bad \
-	  --partition-runs tests/cases/handoff_reports_bad --partitions u_crossbar \
+	  --partition-runs crossbar=tests/cases/handoff_reports_bad --partitions u_crossbar \
 	  --paths tests/cases/handoff_reports_bad --out build/cases/handoff_reports > build/cases/handoff_reports.log 2>&1; \
 	status=$$?; cat build/cases/handoff_reports.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL bad: .*sta.tsv ends early' build/cases/handoff_reports.log \
@@ -120,6 +134,6 @@ handoff-reports-case: FORCE
 	  echo "handoff_reports did not reject the bad run"; exit 1; \
 	fi
 
-.PHONY: pin-order pin-order-case release-pins release-pins-case handoff-reports handoff-reports-base handoff-reports-eco handoff-reports-case
+.PHONY: pin-order pin-order-case release-pins release-pins-case handoff-reports $(addprefix handoff-reports-,$(HANDOFF_REPORTS)) handoff-reports-case
 
 endif

@@ -25,7 +25,7 @@ read_spef $level_dir/7_final.spef
 # read as sign-off reads them, with the tree built and the wires extracted.
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(GRADE_SDC)
 
 # The derates need on-chip-variation analysis, which write_sdc leaves out, so
 # it heads the file.

@@ -78,24 +78,40 @@ signoff: FORCE
 	exit $$failed
 
 # hand-off views
-# GDS, LEF, Liberty at each corner, netlist, parasitics and standalone SDC of
-# every level and of the ECO revision, the slice's own views and reports, and
-# the ECO's script and RTL patch, collected in one folder. It reads the levels
-# and sign-off runs that make signoff left, and rebuilds no stage.
+# GDS, LEF, Liberty at each corner, netlist and parasitics of every level and
+# of the ECO revision, standalone SDC of each at both grades, the slice's own
+# views and reports, and the ECO's script and RTL patch, collected in one
+# folder. It reads the levels and sign-off runs that make signoff left, after
+# bringing the levels up to date, which on that build rebuilds nothing.
+# make handoff-files skips that step and takes the levels as they stand.
 HANDOFF_DIR = build/handoff
 
 handoff: FORCE
 	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar gds-eider_xbar_eco abstract-ingress abstract-crossbar
+	@$(MAKE) --no-print-directory handoff-files
+
+# Both grades share one layout, and the Liberty written under either grade's
+# constraints differs only by rounding ("eider-xbar integration notes",
+# section Views), so the LEF, Liberty and pin order are handed off once and
+# the SDC and reports for each grade.
+handoff-files: FORCE
 	@failed=0; \
-	for target in handoff-views handoff-views-check handoff-sdc handoff-sdc-check pin-order release-pins handoff-reports; do \
+	for target in handoff-views handoff-views-check handoff-sdc handoff-sdc-check pin-order release-pins \
+	    handoff-reports; do \
 	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; failed=1; }; \
 	done; \
 	exit $$failed
 	@rm -rf $(HANDOFF_DIR)
 	@for level in ingress crossbar eider_xbar eider_xbar_eco; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp build/$$level/final.gds build/$$level/7_final.v build/$$level/7_final*.spef \
-	    $(HANDOFF_VIEWS_DIR)/$$level/*_func_*.sdc $(HANDOFF_VIEWS_DIR)/$$level/*_shift_*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  cp build/$$level/final.gds build/$$level/7_final.v build/$$level/7_final*.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  for grade in "" _1ghz; do \
+	    for mode in $(HANDOFF_MODES); do \
+	      for corner in $(HANDOFF_CORNERS); do \
+	        cp $(HANDOFF_VIEWS_DIR)/$$level/$${level%_eco}$${grade}_$${mode}_$$corner.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	      done; \
+	    done; \
+	  done; \
 	done
 	@cp eco/allocator_priority.patch flow/eider_xbar_eco/eco.tcl $(HANDOFF_DIR)/eider_xbar_eco/
 	@for level in ingress crossbar; do \
@@ -108,6 +124,8 @@ handoff: FORCE
 	done
 	@cp -r build/handoff-reports/base $(HANDOFF_DIR)/eider_xbar/reports
 	@cp -r build/handoff-reports/eco $(HANDOFF_DIR)/eider_xbar_eco/reports
+	@cp -r build/handoff-reports/base_1ghz $(HANDOFF_DIR)/eider_xbar/reports_1ghz
+	@cp -r build/handoff-reports/eco_1ghz $(HANDOFF_DIR)/eider_xbar_eco/reports_1ghz
 	@ls -R $(HANDOFF_DIR)
 
-.PHONY: signoff handoff $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix build-,$(SIGNOFF_RUNS))
+.PHONY: signoff handoff handoff-files $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix build-,$(SIGNOFF_RUNS))

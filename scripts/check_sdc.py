@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""usage: check_sdc.py --level LEVEL --design DESIGN --sdc DIR --signoff RUN --out DIR
+"""usage: check_sdc.py --level LEVEL --design DESIGN [--grade SUFFIX] --sdc DIR --signoff RUN --out DIR
                     [--modes MODE...] [--corners CORNER...]
 
-Reads DIR/DESIGN_MODE_CORNER.sdc in a fresh sta session each, with the level's
-final netlist and SPEF (the environment names its libraries as make sets
-them), and compares the worst slack with the figures of the sign-off run.
+Reads DIR/DESIGN[SUFFIX]_MODE_CORNER.sdc in a fresh sta session each, with the
+level's final netlist and SPEF (the environment names its libraries as make
+sets them), and compares the worst slack with the figures of the sign-off run,
+whose name must be that of its folder.
 """
 import argparse
 import json
@@ -77,9 +78,15 @@ def plain_sdc(path):
     return failures
 
 
+# make signoff names each run's folder after the run, so a folder that holds
+# another run (the other grade's, say) is refused.
 def signoff_figures(run):
     with open(os.path.join(run, 'report.json')) as handle:
-        return json.load(handle)['figures']
+        report = json.load(handle)
+    name = os.path.basename(os.path.normpath(run))
+    if report['name'] != name:
+        raise ValueError(f'{run} holds run {report["name"]}, not {name}')
+    return report['figures']
 
 
 def session(args, mode, corner, sdc, out):
@@ -137,27 +144,29 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument('--level', required=True)
     parser.add_argument('--design', required=True)
+    parser.add_argument('--grade', default='')
     parser.add_argument('--sdc', required=True)
     parser.add_argument('--signoff', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--modes', nargs='+', default=['func', 'shift'])
     parser.add_argument('--corners', nargs='+', default=['SS', 'TT', 'FF'])
     args = parser.parse_args()
+    label = args.level + args.grade
     os.makedirs(args.out, exist_ok=True)
     failures = []
 
     try:
         figures = signoff_figures(args.signoff)
     except (OSError, KeyError, ValueError) as error:
-        print(f'FAIL {args.level}: no sign-off figures: {error}')
+        print(f'FAIL {label}: no sign-off figures: {error}')
         print('STANDALONE SDC FAIL')
         return 1
 
     notes = []
-    print(f'{"level":<15} {"mode":<6} {"corner":<6} {"check":<6} {"sign-off ps":>12} {"sdc ps":>10} {"time s":>7}')
+    print(f'{"level":<20} {"mode":<6} {"corner":<6} {"check":<6} {"sign-off ps":>12} {"sdc ps":>10} {"time s":>7}')
     for mode in args.modes:
         for corner in args.corners:
-            sdc = os.path.join(args.sdc, f'{args.design}_{mode}_{corner}.sdc')
+            sdc = os.path.join(args.sdc, f'{args.design}{args.grade}_{mode}_{corner}.sdc')
             try:
                 failures += [f'{mode} {corner}: {failure}' for failure in plain_sdc(sdc)]
             except OSError as error:
@@ -179,7 +188,7 @@ def main():
                 if side not in slack:
                     failures.append(f'{mode} {corner}: no {check} slack reported')
                     continue
-                print(f'{args.level:<15} {mode:<6} {corner:<6} {check:<6} {expected:12.3f} {slack[side]:10.3f} '
+                print(f'{label:<20} {mode:<6} {corner:<6} {check:<6} {expected:12.3f} {slack[side]:10.3f} '
                       f'{seconds:7.0f}')
                 if abs(slack[side] - expected) > TOLERANCE_PS:
                     failures.append(f'{mode} {corner}: {check} slack {slack[side]:.3f} ps, '
@@ -189,7 +198,7 @@ def main():
         print(f'accepted {note}')
     for failure in failures:
         print(f'FAIL {failure}')
-    print(f'STANDALONE SDC {args.level} ' + ('FAIL' if failures else 'PASS'))
+    print(f'STANDALONE SDC {label} ' + ('FAIL' if failures else 'PASS'))
     return 1 if failures else 0
 
 

@@ -280,9 +280,9 @@ def ir_log(path):
 
 
 def ir_report(args, report, partition_runs):
-    sources = [f"{run}/ir/NET.voltage.csv" for run in [args.run] + partition_runs] + \
-              [f"{run}/ir/NET.log" for run in [args.run] + partition_runs] + \
-              [f"{run}/report.json" for run in [args.run] + partition_runs]
+    runs = [args.run] + [run for _, run in partition_runs]
+    sources = [f"{run}/ir/NET.voltage.csv" for run in runs] + [f"{run}/ir/NET.log" for run in runs] + \
+              [f"{run}/report.json" for run in runs]
     partitions = set(args.partitions.split(","))
     lines = [
         "Static drop at the workload's power, from each level's own sign-off run: the",
@@ -294,7 +294,7 @@ def ir_report(args, report, partition_runs):
     ]
     worst = {}
     supplies = {}
-    for level, run in [("eider_xbar", args.run)] + [(os.path.basename(run), run) for run in partition_runs]:
+    for level, run in [("eider_xbar", args.run)] + partition_runs:
         # The ground's log gives 0 V as its supply, so both rails are taken
         # against the power rail's.
         supply = ir_log(f"{run}/ir/VDD.log")["Supply voltage"]
@@ -314,7 +314,7 @@ def ir_report(args, report, partition_runs):
             ir_items = items(report if run == args.run else report_json(run), "ir", run)
             lines.append(f"{'':10} {'':4} sign-off drop/{net}: {item_text(ir_items, f'drop/{net}', run)[:110]}")
     lines += ["", "Bound of the drop through two levels (top's own worst plus the partition's worst):"]
-    for level, _ in [(os.path.basename(run), run) for run in partition_runs]:
+    for level, _ in partition_runs:
         for net in ("VDD", "VSS"):
             total = worst[("eider_xbar", net)] + worst[(level, net)]
             lines.append(f"  {level} {net}: {total * 1000:.2f} mV, {100 * total / supplies[net]:.3f}% of {supplies[net]} V")
@@ -323,7 +323,7 @@ def ir_report(args, report, partition_runs):
 
 def power_report(args, report, partition_runs):
     sources = [f"{args.run}/report.json", f"{args.run}/power/instances.tsv"] + \
-              [f"{run}/report.json" for run in partition_runs]
+              [f"{run}/report.json" for _, run in partition_runs]
     power_items = items(report, "power", args.run)
     partitions = set(args.partitions.split(","))
     own = 0.0
@@ -352,8 +352,7 @@ def power_report(args, report, partition_runs):
     lines += ["", "By level (the partitions at their own runs' power):",
               f"  top's own cells, {count} instances without fill and tap cells: {own * 1000:.3f} mW"]
     total = own * 1000
-    for run in partition_runs:
-        level = os.path.basename(run)
+    for level, run in partition_runs:
         copies = 4 if level == "ingress" else 1
         value = figure(report_json(run), "power_mw", run)
         total += copies * value
@@ -371,12 +370,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", required=True)
     parser.add_argument("--run", required=True, help="the top's sign-off run folder")
-    parser.add_argument("--partition-runs", required=True, help="comma-separated sign-off run folders")
+    parser.add_argument("--partition-runs", required=True,
+                        help="comma-separated LEVEL=RUN, each partition's sign-off run folder")
     parser.add_argument("--partitions", required=True, help="comma-separated partition instances")
     parser.add_argument("--paths", required=True, help="folder of scripts/handoff_timing.sh")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    partition_runs = args.partition_runs.split(",")
+    partition_runs = [tuple(pair.split("=", 1)) for pair in args.partition_runs.split(",")]
+    if any(len(pair) != 2 or not all(pair) for pair in partition_runs):
+        print(f"FAIL {args.revision}: --partition-runs {args.partition_runs} is no list of LEVEL=RUN")
+        return 1
     os.makedirs(args.out, exist_ok=True)
     steps = 0
     try:

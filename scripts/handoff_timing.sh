@@ -2,13 +2,16 @@
 # Ten worst setup and hold paths, clock latency and skew of one revision, flat
 # over the final netlists and SPEF of every level, in a fresh sta session per
 # mode and corner.
-# usage: scripts/handoff_timing.sh REVISION TOP_LEVEL OUT
-# TOP_LEVEL is the top's build folder (build/eider_xbar or build/eider_xbar_eco).
+# usage: scripts/handoff_timing.sh REVISION TOP_LEVEL OUT SDC
+# TOP_LEVEL is the top's build folder (build/eider_xbar or build/eider_xbar_eco),
+# SDC the top's constraints of the grade (constraints/eider_xbar.sdc or
+# constraints/eider_xbar_1ghz.sdc).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 revision=$1
 top=$2
 out=$3
+sdc=$4
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rpt "$out"/flat.spef
 failed=0
@@ -20,7 +23,7 @@ fail() {
 
 number='^-?[0-9]+(\.[0-9]+)?$'
 netlists="$top/7_final.v build/ingress/7_final.v build/crossbar/7_final.v"
-for file in $netlists $top/7_final.spef build/ingress/7_final.spef build/crossbar/7_final.spef; do
+for file in $netlists $top/7_final.spef build/ingress/7_final.spef build/crossbar/7_final.spef $sdc; do
   [ -s "$file" ] || fail "$revision: missing $file"
 done
 if [ $failed != 0 ]; then
@@ -48,7 +51,7 @@ for mode in func shift; do
     session=${mode}_$corner
     log=$out/$session.log
     REVISION=$revision CORNER=$corner SIGNOFF_MODE=$mode PATHS_OUT=$out PATHS_NETLISTS="$netlists" \
-      PATHS_SPEF=$spef timeout 1800 sta -no_init -exit scripts/worst_paths.tcl > "$log" 2>&1
+      PATHS_SPEF=$spef PATHS_SDC=$sdc timeout 1800 sta -no_init -exit scripts/worst_paths.tcl > "$log" 2>&1
     status=$?
     if [ $status != 0 ] || ! grep -q '^worst paths done$' "$log"; then
       fail "$session: sta ended with status $status"

@@ -63,9 +63,9 @@ foreach line [split $annotation \n] {
 puts "unannotated drivers with a load $unannotated"
 puts "partially unannotated drivers $partial"
 
-# constraints of the mode, as sign-off reads them
+# constraints of the mode and grade, as sign-off reads them
 set ::clock_tree_built 1
-read_sdc constraints/eider_xbar.sdc
+read_sdc $::env(PATHS_SDC)
 
 # The memory views are typical only, so their delays are derated by 10% as
 # the partitions' own constraints do.
