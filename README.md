@@ -151,13 +151,16 @@ sign-off and hand-off stand for it.
 (32 to 36 min on C1's build, every check passing: the views of both revisions
 equal in pins and arcs, the standalone SDC within 1 ps of sign-off at every
 mode and corner of every level, and the pin-order view in the neighbor's
-order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst).
+order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst). The SDC
+and the reports are written for each speed grade, and the LEF, Liberty and
+pin-order view serve both. `make release-pins` holds the LEF and pin-order
+view of both revisions to release 1.0's in every pin.
 
 | Revision or level | Deliverables in build/handoff |
 |---|---|
-| `eider_xbar`, base | final.gds, 7_final.v, 7_final.spef, eider_xbar.lef, eider_xbar_SS/TT/FF.lib, eider_xbar_func_SS/TT/FF.sdc and eider_xbar_shift_SS/TT/FF.sdc, reports/ (timing and the ten worst paths per mode and corner, clocks, slew and capacitance, IR drop, power, pins.csv) |
+| `eider_xbar`, base | final.gds, 7_final.v, 7_final.spef, eider_xbar.lef, eider_xbar_SS/TT/FF.lib, eider_xbar_func_SS/TT/FF.sdc and eider_xbar_shift_SS/TT/FF.sdc (900 MHz), eider_xbar_1ghz_func_SS/TT/FF.sdc and eider_xbar_1ghz_shift_SS/TT/FF.sdc (1.0 GHz), reports/ (timing and the ten worst paths per mode and corner, clocks, slew and capacitance, IR drop, power, pins.csv) and reports_1ghz/ (the same at 1.0 GHz, without pins.csv) |
 | `eider_xbar`, ECO | the same files for the ECO revision, with allocator_priority.patch and eco.tcl |
-| `ingress`, `crossbar` | final.gds, 7_final.v, 7_final.spef, LEF, Liberty at SS, TT and FF, SDC per mode and corner |
+| `ingress`, `crossbar` | final.gds, 7_final.v, 7_final.spef, LEF, Liberty at SS, TT and FF, SDC per mode, corner and grade (LEVEL_MODE_CORNER.sdc, LEVEL_1ghz_MODE_CORNER.sdc) |
 
 `signoff run --release` on C1's build, at commit 8a5f49d (release 1.0
 differs from it only in documents, records, the pin-order bad case and the
