@@ -99,8 +99,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # reset
 # rst_n is asynchronous at the pin and reaches the reset synchronizers and
 # their test-mode bypass. Of one core cycle from the top's pin, 250 ps go to
-# the top's distribution, so every path from this pin is bounded to the period less 250 ps (850 ps at 900 MHz, 750 ps
-# at 1.0 GHz).
-# Hold is not checked, because the pin is not sampled by clk.
-set_max_delay [expr {$clk_period - 250}] -ignore_clock_latency -from [get_ports rst_n]
+# the top's distribution, so every path from this pin is bounded to the
+# period less 250 ps, rounded down to 50 ps (850 ps at 900 MHz, 750 ps at
+# 1.0 GHz). Hold is not checked, because the pin is not sampled by clk.
+set_max_delay [expr {($clk_period - 250) / 50 * 50}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
