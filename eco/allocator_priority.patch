@@ -35,10 +35,10 @@
 +  assign candidate0 = (hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open & ~partial);
    assign candidate1 = ((hit1 & ~unicast1) | unicast_candidate1) & ~held;
  
-+  // a flagged head with a multicast candidacy is partial, because a hit
++  // A flagged head with a multicast candidacy is partial, because a hit
 +  // leaves its residual nonempty, and it offers no unicast candidacy, so
-+  // engine 1 never withholds it.
-+  assign favored0 = won & hit0 & hit0_open & ~unicast0;
++  // engine 1 never withholds it. hit0_open implies hit0, which is left out.
++  assign favored0 = won & hit0_open & ~unicast0;
 +  assign favored1 = won & hit1 & ~unicast1;
 +
    // unicast request counts

@@ -40,3 +40,38 @@ formal-mutants-case: $(FORMAL_CASES)
 	exit $$status
 
 .PHONY: formal-mutants formal-mutants-case formal-ingress98-partition
+
+# ECO proof
+# The allocator of the ECO revision is compared from reset with the retry
+# priority as first written (formal/allocator_priority_reference.patch), which
+# flags a won head and selects the favored candidacies ahead of the arbiters.
+# eider_pkg differs only in BLOCK_REVISION, the same in both.
+ECO_FORMAL = build/formal/eco
+ECO_FORMAL_SOURCES = rtl/alloc_arbiter.sv rtl/alloc_input.sv rtl/allocator.sv rtl/eider_pkg.sv
+
+# $(call eco_formal_copy,NAME,PATCH,SUFFIX)
+define eco_formal_copy
+	@rm -rf $(ECO_FORMAL)/$(1)
+	@mkdir -p $(ECO_FORMAL)/$(1)/rtl
+	@cp $(ECO_FORMAL_SOURCES) $(ECO_FORMAL)/$(1)/rtl/
+	@patch -s -d $(ECO_FORMAL)/$(1) -p1 < $(2)
+	@cat $(addprefix $(ECO_FORMAL)/$(1)/rtl/,alloc_arbiter.sv alloc_input.sv allocator.sv) \
+	  | sed -E 's/\b(allocator|alloc_input|alloc_arbiter)\b/\1$(3)/g' > $(ECO_FORMAL)/$(1)/allocator.sv
+endef
+
+eco-formal-copies: FORCE
+	$(call eco_formal_copy,reference,formal/allocator_priority_reference.patch,_reference)
+	$(call eco_formal_copy,restructured,$(ECO_PATCH),)
+	$(call eco_formal_copy,case,tests/cases/eco_priority_bad.patch,)
+
+formal-eco: eco-formal-copies
+	@scripts/formal_proof.sh allocator_eco allocator_eco.sby restructured pass
+
+# The bad case is the ECO patch with favored0 read without the flag, so that
+# every multicast head outranks engine 0's unicast requests, and the proof
+# must end in a counterexample on a compared output.
+formal-eco-case: eco-formal-copies
+	@scripts/formal_proof.sh allocator_eco_case allocator_eco.sby case fail \
+	  || { echo "the ECO proof did not reject its bad case"; exit 1; }
+
+.PHONY: eco-formal-copies formal-eco formal-eco-case
