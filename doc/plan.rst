@@ -304,6 +304,12 @@ reference for equivalence. In the patch an input is favored in an engine
 when its flag is set and it has a multicast candidacy there with its slot
 free. A hit leaves the residual nonempty, so such a head is partial, and the
 definition needs no test of the residual on the allocator's one-cycle path.
+In engine 0 the candidacy is read from ``hit0_open`` alone, which implies
+``hit0``, so each favored term is one gate of three register outputs.
+``make formal-eco`` proves the allocator's outputs equal, from reset, to
+those of the rule as first written (``formal/allocator_priority_reference.patch``),
+and ``make formal-eco-case`` must find a counterexample to a patch whose
+engine 0 favors a head without its flag.
 
 Synthesis merged each engine's candidacy into its arbiter, and the arbiter
 into the logic that reads the grants, so the frozen netlist has no net that
@@ -327,6 +333,18 @@ each such register are moved to a masked copy of its output.
   the input's multicast candidacy counts in engine 0. The mask hides that
   candidacy, so such an input's unicast request is cleared for engine 1.
 
+The masks lie on the allocator's one-cycle step, between the candidacy
+registers and the frozen arbiters, so they are built for depth. The inputs
+stand in two groups, one at each end of the allocator, about 60 um apart.
+Each group ORs its own four favored terms in one OR4 for each pair of
+inputs of either group, placed at the group's centroid, so that the copy
+for the other group drives the long wire and no copy drives more than six
+masks. Each mask takes both groups' copies in one complex gate (AOI221,
+AO221 or OR4), so a register output reaches the frozen logic through three
+gates: its favored term, the OR4 and the mask. Each mask is placed at the
+centroid of the loads that it takes over. A partial input is one AOI21 of
+the flag and two AND4s of the residual.
+
 The flag of each input is a new scan flop on the clock leaf of its input's
 ``hit0`` register, stitched just ahead of that register in its chain. It is
 set by a multicast grant in either engine and cleared by the pop, read from
@@ -338,15 +356,16 @@ with the register-level functions of the unpatched design. Before routing,
 the same script compares the changed netlist with the resynthesized patched
 RTL on every register's next state, every output and every macro input, on
 eight sets of random states with sources biased towards 0 or 1 as well, and
-the stage stops on any difference. The change adds 277 cells (8 flags and
-269 SLVT gates) and moves none.
+the stage stops on any difference. The change adds 273 cells (8 flags and
+265 SLVT gates) and moves none.
 
 The fill is removed, the new cells are legalized among the locked base
 cells, and every signal net is routed again from a new global route. The
 detailed router cannot take up a routed database and route only the changed
 nets (it routed every net again over the old wires). On the extracted wires
 the stage after routing fixes hold as on the base top, and then setup by
-giving cells of failing paths the next faster Vt, which moves no cell.
+giving cells of failing paths to allocator registers the next faster Vt,
+which moves no cell.
 
 
 Memories

@@ -174,9 +174,12 @@ proc scan_only {iterm} {
 }
 
 # Every functional load of a net moves to the changed value, the new cells
-# of the change excepted, since they read the frozen one.
+# of the change excepted, since they read the frozen one. The new driver is
+# placed at the loads' centroid.
 proc move_loads {old new} {
   set moved 0
+  set xs {}
+  set ys {}
   foreach iterm [$old getITerms] {
     if {![$iterm isInputSignal] || [dict exists $::eco_cells [[$iterm getInst] getName]]} {
       continue
@@ -187,10 +190,15 @@ proc move_loads {old new} {
     $iterm disconnect
     $iterm connect $new
     incr moved
+    lassign [$iterm getAvgXY] - load_x load_y
+    lappend xs $load_x
+    lappend ys $load_y
   }
   if {$moved == 0} {
     error "no load of [$old getName] moved"
   }
+  set driver [[$new getFirstOutput] getInst]
+  $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / $moved}] [expr {[tcl::mathop::+ {*}$ys] / $moved}]
   puts "[$old getName]: $moved loads moved to [$new getName]"
 }
 
@@ -236,9 +244,7 @@ set slot_end [eco_cell INVx1 eco_slot_end $x $y \
 # Partial and favored
 # An input is partial while its flag is set and its residual is not empty,
 # and favored in an engine while it is flagged with a multicast candidacy
-# there. The favored nets are low-true, so that each engine's any-favored
-# is one NAND of two AND4s, with one AND4 pair for each half of the inputs'
-# spread.
+# there. The favored terms read only register outputs, so each is one gate.
 for {set i 0} {$i < 8} {incr i} {
   lassign $place($i) x y
   set prefix eco_input$i
@@ -249,48 +255,57 @@ for {set i 0} {$i < 8} {incr i} {
     [list A $residual(0) B $residual(1) C $residual(2) D $residual(3)]]
   set high [eco_cell AND4x1 ${prefix}_empty_high $x $y \
     [list A $residual(4) B $residual(5) C $residual(6) D $residual(7)]]
-  set not_partial($i) [eco_cell AO21x1 ${prefix}_not_partial $x $y \
-    [list A1 $low A2 $high B $qn($i,won)]]
-  set partial($i) [eco_cell INVx1 ${prefix}_partial $x $y [list A $not_partial($i)]]
-  set hits0 [eco_cell NOR3x1 ${prefix}_hits0 $x $y [list A $qn($i,won) B $qn($i,hit0_open) C $qn($i,hit0)]]
-  set not_favored(0,$i) [eco_cell NAND2x2 ${prefix}_not_favored0 $x $y [list A $hits0 B $qn($i,unicast0)]]
-  set hits1($i) [eco_cell NOR2x1 ${prefix}_hits1 $x $y [list A $qn($i,won) B $qn($i,hit1)]]
-  set not_favored(1,$i) [eco_cell NAND2x2 ${prefix}_not_favored1 $x $y [list A $hits1($i) B $qn($i,unicast1)]]
+  set partial($i) [eco_cell AOI21x1 ${prefix}_partial $x $y [list A1 $low A2 $high B $qn($i,won)]]
+  set unicast0($i) [eco_cell INVx1 ${prefix}_unicast0_set $x $y [list A $qn($i,unicast0)]]
+  set unicast1($i) [eco_cell INVx1 ${prefix}_unicast1_set $x $y [list A $qn($i,unicast1)]]
+  foreach engine {0 1} hit [list $qn($i,hit0_open) $qn($i,hit1)] {
+    set unicast [eco_cell INVx1 ${prefix}_unicast${engine}_favored $x $y [list A $qn($i,unicast$engine)]]
+    set inputs [list A $qn($i,won) B $hit C $unicast]
+    set favored($engine,$i) [eco_cell NOR3x2 ${prefix}_favored$engine $x $y $inputs]
+    set not_favored($engine,$i) [eco_cell OR3x1 ${prefix}_not_favored$engine $x $y $inputs]
+  }
 }
+
+# Any favored
+# The inputs sit in two groups, one at each end of the allocator. Each group
+# ORs its own favored terms at its own centroid, in copies for its own masks
+# and copies that drive the long wire to the other group's, one copy for
+# each pair of inputs there, so that no copy drives more than 6 masks.
+# Engine 0 has one more copy for each group's next-state fixes.
 set order [lsort -real -index 1 [lmap i {0 1 2 3 4 5 6 7} {list $i [lindex $place($i) 0]}]]
 set halves [list [lmap entry [lrange $order 0 3] {lindex $entry 0}] [lmap entry [lrange $order 4 7] {lindex $entry 0}]]
 foreach half {0 1} {
   set members [lindex $halves $half]
+  foreach i $members {
+    set half_of($i) $half
+  }
   set x [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $place($i) 0}]] / 4.0}]
   set y [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $place($i) 1}]] / 4.0}]
   foreach engine {0 1} {
-    foreach part {low high} first {0 4} {
-      set inputs {}
-      foreach pin {A B C D} j {0 1 2 3} {
-        lappend inputs $pin $not_favored($engine,[expr {$first + $j}])
-      }
-      set none($engine,$part,$half) [eco_cell AND4x2 eco_none_favored${engine}_${part}_$half $x $y $inputs]
+    set inputs {}
+    foreach pin {A B C D} i $members {
+      lappend inputs $pin $favored($engine,$i)
     }
-  }
-  foreach i $members {
-    set half_of($i) $half
+    set copies {own0 own1 other0 other1}
+    if {$engine == 0} {
+      lappend copies own_fix other_fix
+    }
+    foreach copy $copies {
+      set any($engine,$half,$copy) [eco_cell OR4x2 eco_any_favored${engine}_${half}_$copy $x $y $inputs]
+    }
   }
 }
 
 for {set i 0} {$i < 8} {incr i} {
   lassign $place($i) x y
   set prefix eco_input$i
-
-  # Each input has its own copy of the any-favored nets. An input is
-  # excluded in an engine where another input is favored and it is not.
+  set own $half_of($i)
+  set other [expr {1 - $own}]
+  set pair [expr {[lsearch [lindex $halves $own] $i] / 2}]
   foreach engine {0 1} {
-    set favored($engine) [eco_cell NAND2x1 ${prefix}_any_favored$engine $x $y \
-      [list A $none($engine,low,$half_of($i)) B $none($engine,high,$half_of($i))]]
+    set near($engine) $any($engine,$own,own$pair)
+    set far($engine) $any($engine,$other,other$pair)
   }
-  set exposed0 [eco_cell OR2x2 ${prefix}_exposed0 $x $y [list A $qn($i,hit0) B $qn($i,won)]]
-  set exposed1 [eco_cell INVx1 ${prefix}_exposed1 $x $y [list A $hits1($i)]]
-  set keep0 [eco_cell NAND2x1 ${prefix}_keep0 $x $y [list A $favored(0) B $exposed0]]
-  set drop0 [eco_cell AND2x2 ${prefix}_drop0 $x $y [list A $favored(0) B $exposed0]]
   foreach key {win0 win1 pop} {
     set value($key) [tap $key,$i true]
     if {[llength $value($key)] == 2} {
@@ -304,24 +319,26 @@ for {set i 0} {$i < 8} {incr i} {
   # change therefore masks the registers that the candidacy reads, and
   # corrects the few other readers of those registers. A partial head's
   # unicast requests read as absent (request0, request0_open,
-  # request1_open). An excluded input reads as unicast-taken in its engine
-  # (unicast0, unicast1) and as having no unicast request there. request0
-  # only decides whether engine 1 withholds an input, which no longer
-  # matters while an input is favored in engine 1, so it then reads as
-  # absent too. The loads see the registers' inverted outputs, so each mask
-  # is built low-true.
-  set unicast0 [eco_cell INVx1 ${prefix}_unicast0_set $x $y [list A $qn($i,unicast0)]]
-  set unicast1 [eco_cell INVx1 ${prefix}_unicast1_set $x $y [list A $qn($i,unicast1)]]
-  set masked [eco_cell AOI21x1 ${prefix}_unicast0 $x $y [list A1 $favored(0) A2 $exposed0 B $unicast0]]
+  # request1_open). An excluded input, one that is not favored where
+  # another is, reads as unicast-taken in its engine (unicast0, unicast1)
+  # and as having no unicast request there. request0 only decides whether
+  # engine 1 withholds an input, which no longer matters while an input is
+  # favored in engine 1, so it then reads as absent too. The loads see the
+  # registers' inverted outputs, so each mask is built low-true, and each
+  # mask is placed among its loads.
+  set masked [eco_cell AOI221x1 ${prefix}_unicast0 $x $y \
+    [list A1 $near(0) A2 $not_favored(0,$i) B1 $far(0) B2 $not_favored(0,$i) C $unicast0($i)]]
   move_loads $qn($i,unicast0) $masked
-  set masked [eco_cell AOI21x1 ${prefix}_unicast1 $x $y [list A1 $favored(1) A2 $exposed1 B $unicast1]]
+  set masked [eco_cell AOI221x1 ${prefix}_unicast1 $x $y \
+    [list A1 $near(1) A2 $not_favored(1,$i) B1 $far(1) B2 $not_favored(1,$i) C $unicast1($i)]]
   move_loads $qn($i,unicast1) $masked
   set open0 [eco_cell OR2x2 ${prefix}_request0_open_partial $x $y \
     [list A $qn($i,request0_open) B $partial($i)]]
-  set masked [eco_cell AO21x1 ${prefix}_request0_open $x $y [list A1 $favored(0) A2 $exposed0 B $open0]]
+  set masked [eco_cell AO221x1 ${prefix}_request0_open $x $y \
+    [list A1 $near(0) A2 $not_favored(0,$i) B1 $far(0) B2 $not_favored(0,$i) C $open0]]
   move_loads $qn($i,request0_open) $masked
-  set masked [eco_cell OR3x1 ${prefix}_request0 $x $y \
-    [list A $qn($i,request0) B $partial($i) C $favored(1)]]
+  set masked [eco_cell OR4x1 ${prefix}_request0 $x $y \
+    [list A $qn($i,request0) B $partial($i) C $near(1) D $far(1)]]
   move_loads $qn($i,request0) $masked
 
   # Engine 1 withholds an input that engine 0 may take as a unicast while
@@ -329,23 +346,32 @@ for {set i 0} {$i < 8} {incr i} {
   # engine 0. Such an input's unicast request is cleared for engine 1.
   set hit0 [eco_cell INVx1 ${prefix}_hit0 $x $y [list A $qn($i,hit0)]]
   set withheld [eco_cell AND4x1 ${prefix}_withheld $x $y \
-    [list A $qn($i,won) B $hit0 C $qn($i,unicast0) D $slot_start]]
+    [list A $not_favored(0,$i) B $hit0 C $qn($i,unicast0) D $slot_start]]
   set open1 [eco_cell OR2x2 ${prefix}_request1_open_partial $x $y \
     [list A $qn($i,request1_open) B $partial($i)]]
+  set open1 [eco_cell AO221x1 ${prefix}_request1_open_withheld $x $y \
+    [list A1 $near(0) A2 $withheld B1 $far(0) B2 $withheld C $open1]]
   set masked [eco_cell AO221x1 ${prefix}_request1_open $x $y \
-    [list A1 $favored(1) A2 $exposed1 B1 $favored(0) B2 $withheld C $open1]]
+    [list A1 $near(1) A2 $not_favored(1,$i) B1 $far(1) B2 $not_favored(1,$i) C $open1]]
   move_loads $qn($i,request1_open) $masked
+  [[$open1 getFirstOutput] getInst] setLocation {*}[[[$masked getFirstOutput] getInst] getLocation]
 
   # unicast0 and unicast1 take their next state from unicast0, which reads
   # as set for an excluded input. Such an input cannot win in engine 0, so
   # its next state is the frozen unicast0 or an engine 1 unicast win.
+  set near_fix $any(0,$own,own_fix)
+  set far_fix $any(0,$other,other_fix)
+  set keep0 [eco_cell AOI22x1 ${prefix}_keep0 $x $y \
+    [list A1 $near_fix A2 $not_favored(0,$i) B1 $far_fix B2 $not_favored(0,$i)]]
+  set drop0 [eco_cell INVx1 ${prefix}_drop0 $x $y [list A $keep0]]
   set unicast_next [eco_cell AO31x2 ${prefix}_unicast_next $x $y \
-    [list A1 $value(win1) A2 $qn($i,hit1) A3 $slot_start B $unicast0]]
+    [list A1 $value(win1) A2 $qn($i,hit1) A3 $slot_start B $unicast0($i)]]
   set reset [nearest rst $x $y]
   set drop_kept [eco_cell NOR3x1 ${prefix}_drop0_kept $x $y [list A $keep0 B $slot_end C $reset]]
   foreach {name selected} [list unicast0 $drop_kept unicast1 $drop0] {
     set flop [register $i $name]
-    set d [eco_cell AO22x1 ${prefix}_${name}_d $x $y \
+    lassign [location $flop] flop_x flop_y
+    set d [eco_cell AO22x1 ${prefix}_${name}_d $flop_x $flop_y \
       [list A1 $keep0 A2 [pin_net $flop D] B1 $selected B2 $unicast_next]]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect $d
