@@ -36,8 +36,13 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1
                 -endpoint_path_count 1 -slack_max $margin] {
   set cells {}
   foreach point [get_property $path points] {
-    set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
-    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [$inst isBlock]} {
+    # a port has no instance
+    set pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isSequential] || [$inst isBlock]} {
       continue
     }
     if {[$inst getName] ni $cells} {

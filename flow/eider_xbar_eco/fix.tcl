@@ -1,9 +1,10 @@
 # The ECO's gates lengthen paths of the allocator's one-cycle step, so its
 # fix stage on the extracted wires also repairs setup, after the base top's
-# hold fix. Cells of a failing path, flops too, get the next faster Vt,
-# which has the same footprint and pins, so no cell moves and no wire
-# changes. A swap that takes hold at FF below the hold margin, or below its
-# worst before the swaps where that is lower, is taken back.
+# hold fix. Cells of a failing path to an allocator register, flops too,
+# get the next faster Vt, which has the same footprint and pins, so no cell
+# moves and no wire changes. A swap that takes hold at FF below the hold
+# margin, or below its worst before the swaps where that is lower, is taken
+# back. Failing paths elsewhere are the base top's own and are left alone.
 proc setup_swaps {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
@@ -15,12 +16,16 @@ proc setup_swaps {} {
     set targets {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max 0] {
+      if {![string match u_allocator.* [get_full_name [get_property $path endpoint]]]} {
+        continue
+      }
       set cells {}
       foreach point [get_property $path points] {
-        set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
-        if {$inst eq "NULL" || [$inst isBlock]} {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$pin eq "NULL" || [[$pin getInst] isBlock]} {
           continue
         }
+        set inst [$pin getInst]
         if {[$inst getName] ni $cells} {
           lappend cells [$inst getName]
         }
