@@ -38,6 +38,9 @@ step bench-full-case make bench-full-case
 # formal proofs of the surviving mutants, and their bad cases
 step formal bash -c 'make formal-mutants && make formal-mutants-case'
 
+# the ECO's allocator against the retry priority as first written, and its bad case
+step formal-eco bash -c 'make formal-eco && make formal-eco-case'
+
 # early checks of the other levels on their netlists
 step crossbar-early bash -c 'make synth-crossbar && signoff run signoff/crossbar.toml --early build/crossbar/1_synth.v --out build/signoff/ci-crossbar-early'
 step top-early bash -c 'make synth-eider_xbar && signoff run signoff/eider_xbar.toml --early build/eider_xbar/1_synth.v --out build/signoff/ci-eider_xbar-early'
