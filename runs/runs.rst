@@ -20,7 +20,9 @@ T6 the top on F3's views, read as T3 and T4 are. T7 is T6 with its hold
 fixed on the routed wires, and E1 to E3 are the ECO revision on the base
 top's final database, each read as T3 is (E1 before its fix stage). C1 is
 one clean ``make signoff`` of every level, read as sign-off reads it (setup
-at SS, hold at FF, extracted, propagated clocks).
+at SS, hold at FF, extracted, propagated clocks). E4 and E5 are the ECO on a
+copy of C1's base top under the 1.0 GHz constraints, read as T3 is, with
+the register column from ``scripts/level_paths.tcl``.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -427,6 +429,30 @@ estimates.
      - 0
      - 57,615
      - 73.6%
+   * - E4
+     - 8f5a041
+     - ``eider_xbar_eco``
+     - C1's ECO script at 1.0 GHz, fix stages of e71756d, 742 setup swaps
+     - -183.1
+     - -3,478.5
+     - -28.3
+     - 10.9
+     - 0
+     - 0
+     - 57,615
+     - 73.6%
+   * - E5
+     - e71756d
+     - ``eider_xbar_eco``
+     - restructured ECO at 1.0 GHz, 70 setup swaps
+     - -183.2
+     - -2,785.6
+     - 1.8
+     - 9.6
+     - 0
+     - 0
+     - 57,620
+     - 73.6%
 
 Records
 -------
@@ -460,6 +486,9 @@ Records
   mutants.
 * `2026-12-21-clean-signoff.rst`_: one clean ``make signoff`` of every level
   on the 10.368 um channels (C1), with the top's route and slew fixed.
+* `2026-12-22-eco-restructure.rst`_: the ECO's any-favored logic in three
+  gates for the 1.0 GHz grade (E4 before, E5 after), its proof against the
+  rule as first written, and the fix stages' port and scope changes.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -476,3 +505,4 @@ Records
 .. _2026-12-21-ir-nodes.rst: 2026-12-21-ir-nodes.rst
 .. _2026-12-21-mutant-proofs.rst: 2026-12-21-mutant-proofs.rst
 .. _2026-12-21-clean-signoff.rst: 2026-12-21-clean-signoff.rst
+.. _2026-12-22-eco-restructure.rst: 2026-12-22-eco-restructure.rst
