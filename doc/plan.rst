@@ -312,9 +312,12 @@ and ``make formal-eco-case`` must find a counterexample to a patch whose
 engine 0 favors a head without its flag.
 
 Synthesis merged each engine's candidacy into its arbiter, and the arbiter
-into the logic that reads the grants, so the frozen netlist has no net that
-carries one input's candidacy or one engine's grants alone. The script
-therefore changes what the candidacy reads. The registers ``request0``,
+into the logic that reads the grants. Some nets of the frozen netlist carry
+one input's candidacy or grant, but that logic also reads the candidacy
+registers by other paths: with the ``candidate0`` or the ``win0`` nets
+driven with the new function, hundreds of register next states still differ
+from the patched RTL, and two inputs have no ``candidate1`` net at all. The
+script therefore changes what the candidacy reads. The registers ``request0``,
 ``request0_open``, ``request1_open`` and ``unicast1`` of an input feed only
 its candidacy, and ``unicast0`` feeds it and two other places. The loads of
 each such register are moved to a masked copy of its output.

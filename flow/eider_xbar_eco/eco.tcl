@@ -315,17 +315,18 @@ for {set i 0} {$i < 8} {incr i} {
 
   # Masks at the registers
   # ABC merged each engine's candidacy into its arbiter and the arbiter into
-  # the logic after it, so no net carries a candidacy or grant alone. The
-  # change therefore masks the registers that the candidacy reads, and
-  # corrects the few other readers of those registers. A partial head's
-  # unicast requests read as absent (request0, request0_open,
-  # request1_open). An excluded input, one that is not favored where
-  # another is, reads as unicast-taken in its engine (unicast0, unicast1)
-  # and as having no unicast request there. request0 only decides whether
-  # engine 1 withholds an input, which no longer matters while an input is
-  # favored in engine 1, so it then reads as absent too. The loads see the
-  # registers' inverted outputs, so each mask is built low-true, and each
-  # mask is placed among its loads.
+  # the logic after it. Some nets carry one input's candidacy or grant, but
+  # that logic also reads the candidacy registers by other paths, so no set
+  # of such nets can take the new function. The change therefore masks the
+  # registers that the candidacy reads, and corrects the few other readers
+  # of those registers. A partial head's unicast requests read as absent
+  # (request0, request0_open, request1_open). An excluded input, one that
+  # is not favored where another is, reads as unicast-taken in its engine
+  # (unicast0, unicast1) and as having no unicast request there. request0
+  # only decides whether engine 1 withholds an input, which no longer
+  # matters while an input is favored in engine 1, so it then reads as
+  # absent too. The loads see the registers' inverted outputs, so each mask
+  # is built low-true, and each mask is placed among its loads.
   set masked [eco_cell AOI221x1 ${prefix}_unicast0 $x $y \
     [list A1 $near(0) A2 $not_favored(0,$i) B1 $far(0) B2 $not_favored(0,$i) C $unicast0($i)]]
   move_loads $qn($i,unicast0) $masked
