@@ -119,9 +119,12 @@ endpoint                    C1 ps       E4 ps       E5 ps
 ==========================  ==========  ==========  ==========
 
 ``signoff run -D variant=eco --only frozen,goals`` on E5 passes frozen (7 of
-7 items) and reads 273 cells added, 0 moved, 0 removed and 68 resized. The
-scan flush of E5's fixed database passes all 24 chains, the top's ``clk``
-chains after 838, 840 and 836 shifts.
+7 items) and reads 273 cells added, 0 moved, 0 removed and 68 resized, and
+``--only equiv,rtl`` passes both (6 of 6 items each): E5's final netlist is
+proved equal to the synthesized patch and to its RTL. ``--only gatesim``
+passes 20 of 20 items, the benches on the synthesized and the final netlist. The scan flush of
+E5's fixed database passes all 24 chains, the top's ``clk`` chains after
+838, 840 and 836 shifts.
 
 Fix stages
 ----------
@@ -136,9 +139,10 @@ the ECO's setup swaps now take only paths to allocator registers.
 Not checked
 -----------
 
-The full sign-off of E5 (equiv, rtl, gatesim and the rest) was not run.
-Hold at FF is +9.6 ps, met but under the flow's 10 ps margin. The AXI4-Lite
-paths of the base top (-183.2 ps) are unchanged. E4's route ended in a Tcl
-error after its database and report were written, because ``eco.tcl`` was
-changed while it ran, and openroad reads a script as it runs it; E4's later
-stages were run on that database.
+The rest of E5's sign-off (slack at every corner, DRC, LVS, drop and the
+others) was not run. Hold at FF is +9.6 ps, met but under the
+flow's 10 ps margin. The AXI4-Lite paths of the base top (-183.2 ps) are
+unchanged. E4's route ended in ``Error: eco.tcl, 454 extra characters after
+close-quote`` after its database and report were written. The script had
+been changed while the run went on, and it had 453 lines when the run
+began. E4's later stages were run on the database that it wrote.
