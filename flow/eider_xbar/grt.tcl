@@ -31,8 +31,11 @@ proc set_routing_layers {args} {
 # Long nets read slower in slew once routed and extracted than with the
 # global route's estimate: up to 5% in run T4, and with the 10.368 um
 # channels 28% and 34% on two spine nets of over 100 um (place1043/A 281.9
-# to 359.9 ps, place736/A 251.0 to 335.3 ps), so the top repairs slew with
-# 30% to spare and capacitance with 10%.
+# to 359.9 ps, place736/A 251.0 to 335.3 ps). Repaired with 30% to spare on
+# the 1.0 GHz top of trial G1, three pins still read over the kit's 320 ps
+# once routed (place824/A 343.8 ps, at least 1.53 times its estimate), so
+# the top repairs slew with 45% to spare, as the crossbar does, and
+# capacitance with 10%.
 proc buffer_partition_ports {} {
   set block [ord::get_db_block]
   set primary [string map {SLVT SL LVT L RVT R} [lindex $::env(SYNTH_VT) 0]]
@@ -128,7 +131,7 @@ proc repair_design {args} {
     global_route -end_incremental
     estimate_parasitics -global_routing
   }
-  repair_design_default -slew_margin 30 -cap_margin 10 {*}$args
+  repair_design_default -slew_margin 45 -cap_margin 10 {*}$args
 }
 
 # Hold margin at global route
