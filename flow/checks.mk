@@ -308,6 +308,21 @@ own-checks: FORCE
 
 .PHONY: own-checks
 
+# sign-off figures of both grades side by side, for the README
+grade-table: FORCE
+	@scripts/grade_table.py build/signoff
+
+grade-table-case: FORCE
+	@mkdir -p build/cases
+	@scripts/grade_table.py tests/cases/grade_table_bad > build/cases/grade_table.log 2>&1; \
+	status=$$?; grep '^FAIL' build/cases/grade_table.log | head -n 2; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*ingress/report.json' build/cases/grade_table.log \
+	    || [ $$(grep -c '^FAIL' build/cases/grade_table.log) -ne 8 ]; then \
+	  echo "grade_table did not reject the bad case"; exit 1; \
+	fi
+
+.PHONY: grade-table grade-table-case
+
 endif
 
 # partition feed points for the drop analysis (R14)
