@@ -644,6 +644,31 @@ Partitions have ``clk`` only.
 The modes are ``func`` and ``shift``. In ``shift`` the tester drives both clock
 ports at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 
+Speed grades
+~~~~~~~~~~~~
+
+The slice is one layout signed off at two speed grades, 900 MHz and
+1.0 GHz, with the same function cycle for cycle, outline, pins and pin order.
+At 1.0 GHz ``clk`` is 1.000 ns and ``aclk`` 2.000 ns, and every port budget
+keeps its absolute value. Every level is built to the 1.0 GHz constraints
+(``constraints/LEVEL_1ghz.sdc``, which set the period and read the level's
+own constraints), and each level has a sign-off configuration for each grade
+(``signoff/LEVEL.toml`` and ``signoff/LEVEL_1ghz.toml``). The bench runs with
+``+period_ns=1.0`` at the faster grade, where a port carries 64.0 Gb/s.
+
+Three changes gave the 1.0 GHz grade its room (runs/2026-12-22-1ghz-paths.rst).
+The AXI4-Lite write readies follow registered state, because a path from an
+AXI4-Lite input to an output has no time inside the block once 1,000 ps lie
+outside each end of a 2,000 ps cycle. The crossbar's south inputs have 400 ps
+outside in place of 60% of the period: the ingress partitions and the top's
+spine register them just below the crossbar's pins on the same tree, and
+they arrive at most 174 ps after the mean clock at its registers, while the
+60% share left no room for the hold buffers that those inputs need at FF.
+The base top repairs setup to 100 ps of margin, so that the ECO revision's
+gates on the allocator step find room on its routed database, where only Vt
+swaps remain. The ECO's masks are built for depth (section ECO
+implementation).
+
 
 Resets
 ------
