@@ -391,12 +391,19 @@ for {set i 0} {$i < 8} {incr i} {
 # the revision word is read.
 set flop [$block findInst "u_axi_lite_slave.rdata_q\\\[0\\\]\$_DFFE_PP_"]
 lassign [location $flop] x y
+# A netlist whose base-word decode has no low-true net gets an inverter.
 set read_base_n [lindex [lsearch -index 1 -inline $::eco_point(read_base) inverted] 0]
-if {$read_base_n eq ""} {
-  error "no low-true net for the base words' address"
+if {$read_base_n ne ""} {
+  set read_base_n [find_net $read_base_n]
+} else {
+  set read_base [lindex [lsearch -index 1 -inline $::eco_point(read_base) true] 0]
+  if {$read_base eq ""} {
+    error "no net for the base words' address"
+  }
+  set read_base_n [eco_cell INVx1 eco_read_base_n $x $y [list A [find_net $read_base]]]
 }
 set revision_word [eco_cell NOR2x1 eco_revision_word $x $y \
-  [list A [find_net $read_base_n] B [nearest araddr3 $x $y]]]
+  [list A $read_base_n B [nearest araddr3 $x $y]]]
 set d [eco_cell AO31x2 eco_revision_bit $x $y \
   [list A1 [nearest read_accept $x $y] A2 $revision_word A3 [nearest araddr2 $x $y] B [pin_net $flop D]]]
 [$flop findITerm D] disconnect
