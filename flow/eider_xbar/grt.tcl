@@ -54,13 +54,19 @@ proc buffer_partition_ports {} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
       continue
     }
+    # An output whose net also feeds other loads needs one too, such as a
+    # chain's end on a flop with functional loads (scan_out[22] in run C2).
     set partition 0
+    set shared 0
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set partition 1
       }
+      if {[$iterm isInputSignal]} {
+        set shared 1
+      }
     }
-    if {!$partition} {
+    if {!$partition && !($shared && [$bterm getIoType] eq "OUTPUT")} {
       continue
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
