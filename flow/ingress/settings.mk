@@ -29,10 +29,12 @@ MAX_ROUTING_LAYER = M6
 PLACE_DENSITY = 0.65
 
 # clock tree and repair
-# Hold is repaired with 10 ps to spare, because hold inside a partition reads
-# a few ps worse in flat timing than in the partition alone.
+# Hold is repaired with 20 ps to spare, because hold inside a partition reads
+# worse in flat timing than in the partition alone: with 10, run C2's routed
+# ingress read +6.7 ps at FF alone, and its copy u_ingress3 -1.9 ps in flat
+# timing at four SRAM inputs.
 SETUP_MARGIN = 0
-HOLD_MARGIN = 10
+HOLD_MARGIN = 20
 # The memories need 50 ps of hold on every input and take 218 ps to read, so
 # they are clocked ahead of their registers.
 MACRO_CLOCK_LEAD = 40
