@@ -95,14 +95,6 @@ puts "[llength $held] macro clock pins held off the tree"
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# long leaf wires
-# The tree builder can leave a leaf reaching far past its cluster. Where
-# CLOCK_WIRE_LIMIT is set, clock wires longer than that many microns get a
-# repeater.
-if {[info exists ::env(CLOCK_WIRE_LIMIT)] && $::env(CLOCK_WIRE_LIMIT) ne ""} {
-  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LIMIT)
-}
-
 # The held pins get a small tree of their own, fed from the clock port's net:
 # a buffer at each memory, one for every group of memories within 80 um
 # along the row, and a root between the groups. Delay buffers then go in at

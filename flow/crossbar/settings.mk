@@ -36,11 +36,6 @@ HOLD_MARGIN = 20
 # The memories need 50 ps of hold on every input and take 218 ps to read, so
 # they are clocked ahead of their registers.
 MACRO_CLOCK_LEAD = 40
-# Run C2's tree left one leaf 84 um from two of its registers
-# (clknet_leaf_26_clk_regs at x 256 um, sinks at x 179 um), whose clock pins
-# read 91.8 ps of slew at TT against sign-off's 60 ps, so clock wires over
-# 60 um get a repeater.
-CLOCK_WIRE_LIMIT = 60
 
 # routing
 # Share of each layer's tracks held back from global routing, more on M2 for
