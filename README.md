@@ -1,7 +1,8 @@
 # eider-xbar
 
 eider-xbar is the eight-port multicast crossbar slice of a switch fabric chip,
-in ASAP7 at 900 MHz. Each port carries 64-byte cells at 57.6 Gb/s. Four ingress
+in ASAP7. One layout is built for two speed grades, 900 MHz and 1.0 GHz, at
+which each port carries 64-byte cells at 57.6 and 64.0 Gb/s. Four ingress
 partitions buffer the cells in single-port SRAMs with virtual output queues, a
 central allocator at the top matches inputs to outputs once per eight-cycle slot
 for two crossbar planes, and the crossbar partition writes each plane's cells
@@ -18,22 +19,55 @@ buffers and hold cells in the strip under the ingress row.
 
 ## Status
 
-The RTL is frozen (doc/plan.rst, section RTL freeze). Run C1 is one clean
-`make signoff` of every level from a fresh clone with an empty build folder
-(runs/2026-12-21-clean-signoff.rst): both partitions, the top and its ECO
-revision from RTL to GDS, `signoff run --record` on each, and every project
-check. Its partitions were built at commit 294477c and everything else ran
-at commit 623d31e, where the partitions' stage stamps are the same. Both
-partitions give SIGNOFF PASS. The top and the ECO revision give SIGNOFF
-OPEN: every check passes but the drop analysis, whose single node inside
-each partition is a tool row (signoff/pending), for which `make ir-split`
-stands in. The stand-in takes the top's drop at each feed via at the current
-that the partition's own run draws there, and passes in both revisions
-(runs/2026-12-21-feed-via-currents.rst). The design is therefore not signed
-off. The ECO revision is a script on the base top's final database
-(doc/plan.rst, section ECO implementation): it adds 277 cells and moves
-none. Figures below name their run (runs/runs.rst); the function figures
-come from the landing checks of the commit that carries this README.
+The RTL is frozen (doc/plan.rst, section RTL freeze) except for the AXI4-Lite
+write readies, which follow registered state since the 1.0 GHz work, so that
+no path runs from an AXI4-Lite input to an output within a cycle (a master
+that presents AW and W together sees the same cycles). Release 1.0 and 1.0.1
+are the 900 MHz layout of run C1 (section Releases). Every level is now
+built to the 1.0 GHz constraints and signed off under both grades
+(doc/plan.rst, section Speed grades).
+
+Run C2 (runs/2026-12-22-two-grade-signoff.rst) is one `make signoff` at
+commit 64034cb from a fresh clone with an empty build folder, 1 h 58 min.
+The ingress gives SIGNOFF PASS at both grades. The crossbar fails one item
+at both grades, the slew of two clock pins (91.8 ps at TT against 60 ps) on
+a leaf that the tree builder stretched 84 um, so both tops fail their levels
+check with it; the top also failed one port buffer (`scan_out[22]`, fixed at
+62ef14d), and the ECO stage stopped on the new slave's netlist (fixed at
+5e60fe0). Run E6 then built the ECO revision on C2's base at commit
+c719aef: its allocator meets setup at 1.0 GHz, and hold at FF reads -8.6 ps
+on two spine registers after its reroute. Flat timing read -1.9 ps of hold
+at FF in one ingress copy (fixed at c7d8a68). The fixes are not yet
+confirmed by a clean run, and signoff/pending lists every open item. The
+design is not signed off at either grade.
+
+Run C2 at both grades, sign-off figures in ps at SS / TT / FF (`make
+grade-table` reads them from the runs):
+
+| Level | Figure | 900 MHz | 1.0 GHz |
+|---|---|---|---|
+| ingress | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed |
+| ingress | setup func; hold func | +86.5 / +165.9 / +191.7; +30.4 / +15.7 / +6.7 | +21.4 / +65.9 / +91.7; +30.4 / +15.7 / +6.7 |
+| ingress | power (TT, workload); IR drop | 22.83 mW; 0.69% | 24.01 mW; 0.76% |
+| crossbar | verdict | SIGNOFF FAIL, 26 passed, failed: clocks | SIGNOFF FAIL, 26 passed, failed: clocks |
+| crossbar | setup func; hold func | +128.9 / +215.4 / +265.7; +23.6 / +19.6 / +13.4 | +70.6 / +171.4 / +221.7; +23.6 / +19.6 / +13.4 |
+| crossbar | power; IR drop | 142.42 mW; 1.24% | 152.67 mW; 1.37% |
+| top, base | verdict | SIGNOFF FAIL, 25 passed, failed: electrical, levels; open: ir | SIGNOFF FAIL, 25 passed, failed: ir, electrical, levels |
+| top, base | setup func; setup shift SS; hold func | +215.9 / +311.4 / +365.7; +216.4; +44.0 / +29.1 / +14.3 | +104.9 / +200.4 / +254.7; +105.4; +44.0 / +29.1 / +14.3 |
+| top, base | power with the partitions; IR node (tool row) | 240.25 mW; 4.35% | 255.91 mW; 4.66% |
+| top, base | flat timing, setup func SS; hold FF | +150.9; -1.9 | +39.9; -1.9 |
+| top, base | `make ir-split`: top's own cells; crossbar feed vias with the crossbar's own drop | 0.51% / 0.42%; 1.54% / 1.10% (VDD / VSS) | 0.56% / 0.47%; 1.70% / 1.21% |
+| ECO | see run E6 below | | |
+| bench | grants against the model, throughput | every grant matches; 57.606 Gb/s | every grant matches; 64.0 Gb/s |
+
+Cells and utilization are the same at both grades, since the layout is one:
+ingress 20,239 placed cells and 59.3% (56.5% at the floorplan against the
+plan's 54%), crossbar 24,060 and 53.6% (47.5% against 46%), top 19,269 and
+73.6%. Standard-cell area differs from C1's by -0.1%, -1.3% and +1.5%. SLVT
+is 11.2% of the top's cells and 1.73% overall. Scan flush passes on every
+chain (4, 4 and 24), and the floorplan checks pass at every level.
+
+### Release 1.0 at 900 MHz (run C1)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,7 +105,7 @@ every project check at 623d31e (runs/2026-12-21-clean-signoff.rst), in
 verdicts and figures are in runs/signoff.csv. Earlier runs are in runs/runs.rst; the top's
 (T1 to T7, E1 to E3) used the first outline, 483.84 um wide.
 
-Closed:
+Closed at release 1.0 (C1):
 
 * Specification, interface, integration notes and design review (doc/),
   with the review cases R18 to R21.
@@ -104,22 +138,46 @@ Closed:
   hold fixed by Vt swaps, and its sign-off (C1).
 * Formal proofs of the two surviving mutants (`make formal-mutants`).
 
+Done for the 1.0 GHz grade:
+
+* Sign-off configurations of every level at 1.0 GHz, with the bench run at
+  its period (64.0 Gb/s a port), grade files of the constraints, and `make
+  signoff` judging each level under both grades (C2).
+* The worst paths at 1.0 GHz grouped by cause, with a fix for each group
+  (runs/2026-12-22-1ghz-paths.rst): the AXI4-Lite write readies from
+  registered state, with an own bench that takes AW and W apart (`make
+  axi-split`); the crossbar's south inputs at 400 ps outside; the top's setup
+  repaired to 100 ps of margin and its slew to 45%.
+* The ECO's masks rebuilt for depth, proved equal to the rule as first
+  written (`make formal-eco`): on C1's base under the 1.0 GHz constraints the
+  allocator went from -28.3 ps with 742 Vt swaps to +1.8 ps with 70 (runs E4
+  and E5, runs/2026-12-22-eco-restructure.rst).
+* Flat timing and the drop split at both grades; `make grade-table`; the
+  hand-off at both grades and `make release-pins`, which holds the LEF and
+  pin-order view to release 1.0's in every pin (run on C1's build only,
+  where the 900 MHz SDC check failed on both partitions because their
+  constraints then bounded `rst_n` to 861 ps, fixed at 8e3244c).
+
 Open:
 
+* Crossbar clock slew at TT, 91.8 ps at two clock pins in C2 at both
+  grades, and with it the top's levels check. Clock-wire repeaters passed it
+  in trial G1 but broke port skew (58.2 ps) and were reverted.
+* Fixed after C2 and not yet confirmed by a run: the top's port buffer on
+  `scan_out[22]` (62ef14d), the ECO stage on the new slave's netlist
+  (5e60fe0, used by E6), the ingress's hold margin for flat timing (c7d8a68).
+* The ECO revision on C2's base (E6): hold at FF -8.6 ps on two spine
+  registers from `u_ingress3` after its reroute.
 * Top: the drop analysis gives each partition's current to one node on one
-  M6 pin, so the top's ir check reads 4.36% at the crossbar's node; a tool
-  row in signoff/pending. `make ir-split` stands in and passes, reading the
-  top's own cells and its feed vias under the partitions' own feed currents.
-  Tried again with signoff 1.6d on C1: the same single node.
-* The ECO revision meets setup by 3.6 ps at SS after 25 Vt swaps in the
-  allocator's step. Its gates add about 240 ps to paths from the candidacy
-  registers, several of which had under 250 ps to spare. A patch that
-  registers the favored state would give room, but needs a flop per input
-  and engine beyond the one flag the change allows.
+  M6 pin, so the top's ir check reads 4.35% (900 MHz) and 4.66% (1.0 GHz) at
+  the crossbar's node; tool rows in signoff/pending for both grades. `make
+  ir-split` stands in and passes at both grades in C2.
+* One clean `make signoff` at one commit with the fixes, `make handoff` of
+  both grades on it, and release 1.1. No commit is named release 1.1.
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided (above).
 * The top's release bar: `signoff run --release` fails on both revisions of
-  the top, on the ir tool row alone (section Releases).
+  the top, on the ir tool row alone (section Releases, C1).
 
 ## Releases
 
@@ -147,14 +205,19 @@ sign-off and hand-off stand for it.
   commit 7340f44 in place of the estimates.
 * Releases are named by commit.
 
-`make handoff` after `make signoff` builds the hand-off in `build/handoff/`
-(32 to 36 min on C1's build, every check passing: the views of both revisions
-equal in pins and arcs, the standalone SDC within 1 ps of sign-off at every
-mode and corner of every level, and the pin-order view in the neighbor's
-order in both revisions; runs/handoff/c1-base.rst and c1-eco.rst). The SDC
-and the reports are written for each speed grade, and the LEF, Liberty and
-pin-order view serve both. `make release-pins` holds the LEF and pin-order
-view of both revisions to release 1.0's in every pin.
+`make handoff` after `make signoff` builds the hand-off in `build/handoff/`.
+On C1's build, at one grade, it took 32 to 36 min with every check passing:
+the views of both revisions equal in pins and arcs, the standalone SDC within
+1 ps of sign-off at every mode and corner of every level, and the pin-order
+view in the neighbor's order in both revisions (runs/handoff/c1-base.rst and
+c1-eco.rst). The SDC and the reports are now written for each speed grade,
+and the LEF, Liberty and pin-order view serve both. `make release-pins`
+holds the LEF and pin-order view of both revisions to release 1.0's in every
+pin. The two-grade hand-off ran once, on C1's build (`make handoff-files`,
+46 min 30 s): the views, pin order, release pins and every 1.0 GHz SDC check
+passed, and the 900 MHz SDC check failed on both partitions, whose
+constraints then bounded `rst_n` to 861 ps in place of release 1.0's 850 ps
+(fixed at 8e3244c). It has not run on C2.
 
 | Revision or level | Deliverables in build/handoff |
 |---|---|
