@@ -22,7 +22,10 @@ top's final database, each read as T3 is (E1 before its fix stage). C1 is
 one clean ``make signoff`` of every level, read as sign-off reads it (setup
 at SS, hold at FF, extracted, propagated clocks). E4 and E5 are the ECO on a
 copy of C1's base top under the 1.0 GHz constraints, read as T3 is, with
-the register column from ``scripts/level_paths.tcl``.
+the register column from ``scripts/level_paths.tcl``. G1 is the trial that
+placed each level to the 1.0 GHz constraints, read as T2 is, and C2 one
+``make signoff`` of every level at both grades, read as C1 is; E6 is the ECO
+revision on C2's base.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -453,6 +456,138 @@ estimates.
      - 0
      - 57,620
      - 73.6%
+   * - G1
+     - 8f5a041
+     - ``ingress``
+     - global route at 1.0 GHz, global-route parasitics
+     - 1.5
+     - 0
+     - 23.8
+     - 10.0
+     - 0
+     - -
+     - 5,809
+     - 59.3%
+   * - G1
+     - 8f5a041
+     - ``crossbar``
+     - global route at 1.0 GHz, 60% share on the south inputs
+     - -1.0
+     - -1.0
+     - -
+     - -10.6
+     - 0
+     - -
+     - 7,971
+     - 54.0%
+   * - G1
+     - 4992214
+     - ``crossbar``
+     - the same, 400 ps outside on the selections
+     - -2.2
+     - -2.2
+     - -
+     - 20.0
+     - 0
+     - -
+     - -
+     - -
+   * - G1
+     - 6b692a0
+     - ``crossbar``
+     - the same, 400 ps outside on every south input
+     - 92.6
+     - 0
+     - -
+     - 20.0
+     - 0
+     - -
+     - -
+     - -
+   * - G1
+     - 31fd51d
+     - ``eider_xbar``
+     - global route at 1.0 GHz on C1's views, new AXI4-Lite slave
+     - 29.7
+     - 0
+     - 29.7
+     - 29.1
+     - 0
+     - -
+     - 57,592
+     - 73.6%
+   * - G1
+     - 651f6e1
+     - ``eider_xbar``
+     - the same, setup repaired to 100 ps of margin
+     - 100.6
+     - 0
+     - 100.6
+     - 29.1
+     - 0
+     - -
+     - 57,592
+     - 73.6%
+   * - G1
+     - ad279f5
+     - ``crossbar``
+     - routed at 1.0 GHz with clock-wire repeaters, flow's final report (reverted)
+     - 4.7
+     - 0
+     - -
+     - 18.0
+     - -
+     - 0
+     - -
+     - -
+   * - C2
+     - 64034cb
+     - ``ingress``
+     - sign-off at 1.0 GHz (900 MHz: +86.5 setup); SIGNOFF PASS at both
+     - 21.4
+     - 0
+     - -
+     - 6.7
+     - 0
+     - 0
+     - 5,809
+     - 59.3%
+   * - C2
+     - 64034cb
+     - ``crossbar``
+     - sign-off at 1.0 GHz (900 MHz: +128.9); FAIL on clock slew at both
+     - 70.6
+     - 0
+     - -
+     - 13.4
+     - 0
+     - 0
+     - 7,908
+     - 53.6%
+   * - C2
+     - 64034cb
+     - ``eider_xbar``
+     - sign-off at 1.0 GHz (900 MHz: +215.9); FAIL on port buffer and levels at both
+     - 104.9
+     - 0
+     - -
+     - 14.3
+     - 0
+     - 0
+     - 57,623
+     - 73.6%
+   * - E6
+     - c719aef
+     - ``eider_xbar_eco``
+     - ECO on C2's base at 1.0 GHz, flow's final report
+     - 1.6
+     - 0
+     - 1.6
+     - -8.6
+     - 0
+     - 0
+     - 57,659
+     - 73.6%
 
 Releases
 --------
@@ -517,6 +652,9 @@ Records
 * `2026-12-22-1ghz-paths.rst`_: the worst paths at 1.0 GHz, of C1 under
   the 1.0 GHz constraints and of trial G1's placed levels, grouped by cause
   with the fix of each group.
+* `2026-12-22-two-grade-signoff.rst`_: one ``make signoff`` of every level
+  at both grades (C2), its misses and their fixes, and the ECO revision on
+  its base (E6).
 * `2026-12-22-eco-restructure.rst`_: the ECO's any-favored logic in three
   gates for the 1.0 GHz grade (E4 before, E5 after), its proof against the
   rule as first written, and the fix stages' port and scope changes.
@@ -540,3 +678,4 @@ Records
 .. _2026-12-21-macro-power.rst: 2026-12-21-macro-power.rst
 .. _2026-12-22-1ghz-paths.rst: 2026-12-22-1ghz-paths.rst
 .. _2026-12-22-eco-restructure.rst: 2026-12-22-eco-restructure.rst
+.. _2026-12-22-two-grade-signoff.rst: 2026-12-22-two-grade-signoff.rst
