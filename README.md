@@ -10,9 +10,10 @@ into 16-cell output buffers. Configuration and event counters sit behind
 AXI4-Lite. A second revision (ECO) gives a partly served multicast cell
 priority at its remaining outputs.
 
-![routed top](runs/img/eider_xbar_final.png)
+![routed top](runs/img/eider_xbar_c2_final.png)
 
-The picture is the routed top of run C1 (runs/runs.rst), its own wires only:
+The picture is the routed top of run C2 (runs/runs.rst), built to the
+1.0 GHz constraints, its own wires only:
 the four ingress partitions in the south row, the crossbar in the north, the
 allocator and the register bus in the spine between them, and the port
 buffers and hold cells in the strip under the ingress row.
