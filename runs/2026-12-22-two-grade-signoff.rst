@@ -172,10 +172,50 @@ where the ingress alone reads +6.7 ps. The ingress repairs hold with 10 ps
 to spare, which routing cut to 6.7 ps. Fix at commit c7d8a68: 20 ps to
 spare, as the crossbar has.
 
+ECO revision on C2's base (run E6)
+----------------------------------
+
+E6 ran ``make signoff-eider_xbar_eco signoff-eider_xbar_1ghz_eco`` at commit
+c719aef (C2's commit with the ECO fix) in a clone whose build folder held
+copies of C2's levels and partition runs, with their dates set equal so that
+no base stage ran again; the base GDS and every stage stamp equal C2's. The
+ECO stage added 275 cells, two more than E5 on C1's base and among them the
+revision bit's new inverter, and moved none, and ``frozen``, ``equiv``, ``rtl``, ``gatesim`` and
+``drc`` pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ECO revision
+     - 900 MHz
+     - 1.0 GHz
+   * - verdict
+     - SIGNOFF FAIL, 25 passed, failed: slack, electrical, levels; open: ir
+     - SIGNOFF FAIL, 25 passed, failed: ir, slack, electrical, levels
+   * - setup func SS / TT / FF
+     - +112.6 / +333.6 / +387.8
+     - +1.6 / +222.6 / +276.8
+   * - hold func SS / TT / FF
+     - +26.8 / +6.0 / -8.6
+     - +26.8 / +6.0 / -8.6
+   * - power, IR node
+     - 240.29 mW, 4.35%
+     - 255.95 mW, 4.66%
+
+The allocator meets setup at 1.0 GHz by 1.6 ps. Hold at FF fails at 2 of
+6,970 endpoints, from ``u_ingress3/req_output[1]`` to the spine register
+``spine_req_output_q[19]``: the ECO routes every signal net again, and on
+those two the base's +14.3 ps became -8.6 ps, which the fix stage's Vt swaps
+did not recover. ``electrical`` and ``levels`` fail as in the base.
+
 Project checks
 --------------
 
-Four-state reset on the RTL of both revisions and the base netlists, grant
-latency on both RTLs, the AXI4-Lite split-write bench and the SLVT share of
-the base levels pass. Flat timing fails at FF as above, and every check of
-the ECO revision fails for want of its database.
+In C2, the four-state reset on the RTL of both revisions and on the base
+netlists, grant latency on both RTLs, the AXI4-Lite split-write bench, the
+SLVT share of the base levels, the floorplan checks of every level, the scan
+flush of every chain (4, 4 and 24), ``make ir-nodes``, and ``make ir-split``
+and ``make ir-split-1ghz`` on the base pass. Flat timing fails at FF as above
+at both grades, and every check of the ECO revision failed for want of its
+database; they were not run on E6's.

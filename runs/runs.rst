@@ -579,7 +579,7 @@ estimates.
    * - E6
      - c719aef
      - ``eider_xbar_eco``
-     - ECO on C2's base at 1.0 GHz, flow's final report
+     - ECO on C2's base, sign-off at 1.0 GHz (900 MHz: +112.6); FAIL on hold, port buffer and levels at both
      - 1.6
      - 0
      - 1.6

@@ -58,7 +58,9 @@ grade-table` reads them from the runs):
 | top, base | power with the partitions; IR node (tool row) | 240.25 mW; 4.35% | 255.91 mW; 4.66% |
 | top, base | flat timing, setup func SS; hold FF | +150.9; -1.9 | +39.9; -1.9 |
 | top, base | `make ir-split`: top's own cells; crossbar feed vias with the crossbar's own drop | 0.51% / 0.42%; 1.54% / 1.10% (VDD / VSS) | 0.56% / 0.47%; 1.70% / 1.21% |
-| ECO | see run E6 below | | |
+| ECO (E6, on C2's base) | verdict | SIGNOFF FAIL, 25 passed, failed: slack, electrical, levels; open: ir | SIGNOFF FAIL, 25 passed, failed: ir, slack, electrical, levels |
+| ECO (E6) | setup func; hold func | +112.6 / +333.6 / +387.8; +26.8 / +6.0 / -8.6 | +1.6 / +222.6 / +276.8; +26.8 / +6.0 / -8.6 |
+| ECO (E6) | cells added, moved; power | 275, 0; 240.29 mW | 275, 0; 255.95 mW |
 | bench | grants against the model, throughput | every grant matches; 57.606 Gb/s | every grant matches; 64.0 Gb/s |
 
 Cells and utilization are the same at both grades, since the layout is one:
