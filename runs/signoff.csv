@@ -1,57 +1,113 @@
 name,figure,value
 crossbar,bench_port_gbps,57.606
-crossbar,cell_area_um2,3387.94
+crossbar,cell_area_um2,3343.59
 crossbar,core_area_um2,14764.9
 crossbar,die_area_um2,15114.7
 crossbar,excepted_endpoints,896
 crossbar,exceptions,4
-crossbar,hold_slack_ns,0.01559
+crossbar,hold_slack_ns,0.013393
 crossbar,max_delays_ns,0.85
 crossbar,period_ns,1.111
-crossbar,power_mw,142.703
-crossbar,setup_slack_ns,0.001136
+crossbar,power_mw,142.422
+crossbar,setup_slack_ns,0.128949
 crossbar,synth_cells,15582
 crossbar,timed_endpoints,15765
-crossbar,wire_length_um,290523
+crossbar,wire_length_um,286602
+crossbar_1ghz,bench_port_gbps,64
+crossbar_1ghz,cell_area_um2,3343.59
+crossbar_1ghz,core_area_um2,14764.9
+crossbar_1ghz,die_area_um2,15114.7
+crossbar_1ghz,excepted_endpoints,896
+crossbar_1ghz,exceptions,4
+crossbar_1ghz,hold_slack_ns,0.013393
+crossbar_1ghz,max_delays_ns,0.75
+crossbar_1ghz,period_ns,1
+crossbar_1ghz,power_mw,152.672
+crossbar_1ghz,setup_slack_ns,0.070608
+crossbar_1ghz,synth_cells,15582
+crossbar_1ghz,timed_endpoints,15765
+crossbar_1ghz,wire_length_um,286602
 eider_xbar-base,bench_port_gbps,57.606
-eider_xbar-base,cell_area_um2,2564.01
+eider_xbar-base,cell_area_um2,2602.92
 eider_xbar-base,core_area_um2,78282.4
 eider_xbar-base,die_area_um2,79868.5
-eider_xbar-base,excepted_endpoints,3910
+eider_xbar-base,excepted_endpoints,3996
 eider_xbar-base,exceptions,5
-eider_xbar-base,hold_slack_ns,0.017878
+eider_xbar-base,hold_slack_ns,0.014262
 eider_xbar-base,max_delays_ns,3.333
 eider_xbar-base,period_ns,1.111
-eider_xbar-base,power_mw,240.666
-eider_xbar-base,setup_slack_ns,0.03943
-eider_xbar-base,synth_cells,14693
-eider_xbar-base,timed_endpoints,15102
-eider_xbar-base,wire_length_um,177307
+eider_xbar-base,power_mw,240.254
+eider_xbar-base,setup_slack_ns,0.215917
+eider_xbar-base,synth_cells,14651
+eider_xbar-base,timed_endpoints,15187
+eider_xbar-base,wire_length_um,175784
 eider_xbar-eco,bench_port_gbps,57.606
-eider_xbar-eco,cell_area_um2,2595.08
+eider_xbar-eco,cell_area_um2,2638.63
 eider_xbar-eco,core_area_um2,78282.4
 eider_xbar-eco,die_area_um2,79868.5
-eider_xbar-eco,excepted_endpoints,3926
+eider_xbar-eco,excepted_endpoints,4012
 eider_xbar-eco,exceptions,5
-eider_xbar-eco,hold_slack_ns,0.010901
+eider_xbar-eco,hold_slack_ns,-0.008649
 eider_xbar-eco,max_delays_ns,3.333
 eider_xbar-eco,period_ns,1.111
-eider_xbar-eco,power_mw,240.702
-eider_xbar-eco,setup_slack_ns,0.003551
-eider_xbar-eco,synth_cells,14447
-eider_xbar-eco,timed_endpoints,15134
-eider_xbar-eco,wire_length_um,181720
+eider_xbar-eco,power_mw,240.289
+eider_xbar-eco,setup_slack_ns,0.112606
+eider_xbar-eco,synth_cells,14667
+eider_xbar-eco,timed_endpoints,15219
+eider_xbar-eco,wire_length_um,179731
+eider_xbar_1ghz-base,bench_port_gbps,64
+eider_xbar_1ghz-base,cell_area_um2,2602.92
+eider_xbar_1ghz-base,core_area_um2,78282.4
+eider_xbar_1ghz-base,die_area_um2,79868.5
+eider_xbar_1ghz-base,excepted_endpoints,3996
+eider_xbar_1ghz-base,exceptions,5
+eider_xbar_1ghz-base,hold_slack_ns,0.014262
+eider_xbar_1ghz-base,max_delays_ns,3
+eider_xbar_1ghz-base,period_ns,1
+eider_xbar_1ghz-base,power_mw,255.91
+eider_xbar_1ghz-base,setup_slack_ns,0.104917
+eider_xbar_1ghz-base,synth_cells,14651
+eider_xbar_1ghz-base,timed_endpoints,15187
+eider_xbar_1ghz-base,wire_length_um,175784
+eider_xbar_1ghz-eco,bench_port_gbps,64
+eider_xbar_1ghz-eco,cell_area_um2,2638.63
+eider_xbar_1ghz-eco,core_area_um2,78282.4
+eider_xbar_1ghz-eco,die_area_um2,79868.5
+eider_xbar_1ghz-eco,excepted_endpoints,4012
+eider_xbar_1ghz-eco,exceptions,5
+eider_xbar_1ghz-eco,hold_slack_ns,-0.008649
+eider_xbar_1ghz-eco,max_delays_ns,3
+eider_xbar_1ghz-eco,period_ns,1
+eider_xbar_1ghz-eco,power_mw,255.948
+eider_xbar_1ghz-eco,setup_slack_ns,0.001606
+eider_xbar_1ghz-eco,synth_cells,14667
+eider_xbar_1ghz-eco,timed_endpoints,15219
+eider_xbar_1ghz-eco,wire_length_um,179731
 ingress,bench_port_gbps,57.606
-ingress,cell_area_um2,2973.42
+ingress,cell_area_um2,2970.47
 ingress,core_area_um2,9797.88
 ingress,die_area_um2,9934.93
 ingress,excepted_endpoints,1006
 ingress,exceptions,4
-ingress,hold_slack_ns,0.006022
+ingress,hold_slack_ns,0.006706
 ingress,max_delays_ns,0.85
 ingress,period_ns,1.111
-ingress,power_mw,22.8728
-ingress,setup_slack_ns,0.068154
+ingress,power_mw,22.8332
+ingress,setup_slack_ns,0.086529
 ingress,synth_cells,18663
 ingress,timed_endpoints,15981
-ingress,wire_length_um,109849
+ingress,wire_length_um,109289
+ingress_1ghz,bench_port_gbps,64
+ingress_1ghz,cell_area_um2,2970.47
+ingress_1ghz,core_area_um2,9797.88
+ingress_1ghz,die_area_um2,9934.93
+ingress_1ghz,excepted_endpoints,1006
+ingress_1ghz,exceptions,4
+ingress_1ghz,hold_slack_ns,0.006706
+ingress_1ghz,max_delays_ns,0.75
+ingress_1ghz,period_ns,1
+ingress_1ghz,power_mw,24.0052
+ingress_1ghz,setup_slack_ns,0.021352
+ingress_1ghz,synth_cells,18663
+ingress_1ghz,timed_endpoints,15981
+ingress_1ghz,wire_length_um,109289
