@@ -209,6 +209,14 @@ The allocator meets setup at 1.0 GHz by 1.6 ps. Hold at FF fails at 2 of
 those two the base's +14.3 ps became -8.6 ps, which the fix stage's Vt swaps
 did not recover. ``electrical`` and ``levels`` fail as in the base.
 
+Pins against release 1.0
+------------------------
+
+On E6's build (C2's base and E6's ECO), ``make handoff-views pin-order
+release-pins`` at commit c719aef wrote the LEF and pin-order view of both
+revisions and compared them with release 1.0's tables: RELEASE PINS PASS,
+1,298 pins equal in the LEF and in the pin-order view of each revision.
+
 Project checks
 --------------
 

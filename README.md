@@ -63,6 +63,8 @@ grade-table` reads them from the runs):
 | ECO (E6) | cells added, moved; power | 275, 0; 240.29 mW | 275, 0; 255.95 mW |
 | bench | grants against the model, throughput | every grant matches; 57.606 Gb/s | every grant matches; 64.0 Gb/s |
 
+The LEF and pin-order view of both revisions equal release 1.0's in all
+1,298 pins (`make release-pins` on E6's build, RELEASE PINS PASS).
 Cells and utilization are the same at both grades, since the layout is one:
 ingress 20,239 placed cells and 59.3% (56.5% at the floorplan against the
 plan's 54%), crossbar 24,060 and 53.6% (47.5% against 46%), top 19,269 and
