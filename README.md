@@ -304,6 +304,8 @@ mutant checks, the ECO bench, coverage, the four-state reset, latency and
 AXI4-Lite split-write checks, the ingress partition through placement with its floorplan, scan
 flush and SLVT checks, the failing case of each project check, a bad
 allocator that the unicast bench must reject, and `signoff run --early` on
-every level, and the bad case of the ECO's check before routing. At commit
-6198630, which carries the corrections of release 1.0.1, `.ci/run` from a
-clean clone with an empty HOME passed its 11 steps in 5 min 42 s.
+every level, the bad case of the ECO's check before routing, the lock,
+design and bench checks of the 1.0 GHz configurations, and the ECO's proof
+against the rule as first written with its bad case. At commit 08570b0,
+`.ci/run` from a clean clone with an empty HOME passed its 13 steps in
+4 min 56 s (at 592c8a0, which names release 1.0.1, its 11 steps).
