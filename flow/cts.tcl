@@ -95,6 +95,60 @@ puts "[llength $held] macro clock pins held off the tree"
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# stray leaf sinks
+# The tree builder can hang a register on a leaf far from it. Where
+# CLOCK_LEAF_REACH is set, a register further than that from its leaf buffer
+# (Manhattan, in um) moves to the nearest leaf buffer of the same tree. Clock
+# gates stay, since they carry a branch of their own.
+if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
+  set reach [ord::microns_to_dbu $::env(CLOCK_LEAF_REACH)]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend leaves $tree [list $net $x $y]
+      }
+    }
+  }
+  set moved 0
+  dict for {tree list} $leaves {
+    foreach leaf $list {
+      lassign $leaf net x y
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
+          continue
+        }
+        set best $net
+        set best_distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        foreach other $list {
+          lassign $other other_net other_x other_y
+          set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+          if {$distance < $best_distance} {
+            set best $other_net
+            set best_distance $distance
+          }
+        }
+        if {$best ne $net} {
+          puts "stray sink [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+          $iterm disconnect
+          $iterm connect $best
+          incr moved
+        }
+      }
+    }
+  }
+  puts "$moved stray leaf sinks moved"
+}
+
 # The held pins get a small tree of their own, fed from the clock port's net:
 # a buffer at each memory, one for every group of memories within 80 um
 # along the row, and a root between the groups. Delay buffers then go in at

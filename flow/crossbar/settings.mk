@@ -36,6 +36,11 @@ HOLD_MARGIN = 20
 # The memories need 50 ps of hold on every input and take 218 ps to read, so
 # they are clocked ahead of their registers.
 MACRO_CLOCK_LEAD = 40
+# Run C2's tree hung two registers on clknet_leaf_26_clk_regs, 84 um from its
+# buffer, and their clock pins read 91.8 ps of slew at TT against sign-off's
+# 60 ps, so a sink more than 40 um from its leaf buffer moves to the nearest
+# leaf buffer of its tree.
+CLOCK_LEAF_REACH = 40
 
 # routing
 # Share of each layer's tracks held back from global routing, more on M2 for
