@@ -8,6 +8,7 @@ set_thread_count 8
 read_db $base_dir/7_final.odb
 source flow/libraries.tcl
 source flow/eider_xbar_eco/place.tcl
+source flow/eider_xbar_eco/hold.tcl
 
 set mode flow
 set ::clock_tree_built 1
@@ -468,6 +469,26 @@ foreach net [$block getNets] {
 }
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $level_dir/reports/6_route_congestion.rpt
+
+# hold on the global route's wires (flow/eider_xbar_eco/hold.tcl), within
+# the ECO's budget of 300 added cells, five kept in reserve
+estimate_parasitics -global_routing
+global_route -start_incremental
+set hold_cells [eco_hold_buffers [expr {295 - [dict size $::eco_cells]}]]
+if {$hold_cells > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $level_dir/reports/6_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -475,7 +496,7 @@ set antennas [check_antennas -report_file $level_dir/reports/6_route_antenna.rpt
 
 set report [open $level_dir/reports/6_route.rpt w]
 puts $report "$::env(DESIGN) allocator ECO on the base top's final database"
-puts $report "cells added [dict size $::eco_cells]"
+puts $report "cells added [dict size $::eco_cells], of which $hold_cells for hold"
 puts $report "drc violations $violations"
 puts $report "antenna violations $antennas"
 close $report

@@ -16,7 +16,14 @@ MACRO_LIBS = build/ingress/abstract/ingress_SS.lib build/crossbar/abstract/cross
              $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 ROUTE_SCRIPT = flow/eider_xbar_eco/eco.tcl
 ROUTE_INPUT = $(BASE_DIR)/7_final.odb $(LEVEL_DIR)/eco_points.tcl $(LEVEL_DIR)/1_synth.v
-ROUTE_FILES = flow/eider_xbar_eco/place.tcl scripts/eco_points.py flow/eider_xbar/gcells.tcl
+ROUTE_FILES = flow/eider_xbar_eco/place.tcl flow/eider_xbar_eco/hold.tcl scripts/eco_points.py flow/eider_xbar/gcells.tcl
+# The ECO stage repairs hold at its global route (flow/eider_xbar_eco/hold.tcl)
+# to 20 ps: the top's margin of 10 ps, and 10 ps more for the difference
+# between the global route's wires and the routed ones that trial H1 read at
+# spine_req_output_q[19] (2.4 ps at global route, -8.6 ps routed in E6).
+ECO_HOLD_MARGIN = 20
+ROUTE_EXTRA_VARIABLES = ECO_HOLD_MARGIN
+export ECO_HOLD_MARGIN
 FIX_SCRIPT = flow/eider_xbar_eco/fix.tcl
 FIX_FILES = flow/eider_xbar/fix.tcl
 export MACRO_LIBS
