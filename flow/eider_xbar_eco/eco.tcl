@@ -188,6 +188,21 @@ proc move_loads {old new} {
     if {[scan_only $iterm]} {
       continue
     }
+    # A buffer that carries the value to functional loads and to a scan-only
+    # branch moves, and the branch stays on the frozen value. In run C3 the
+    # base's wire1134 took request1_open of input 1 both to the allocator and
+    # through wire3151 to scan_out[21], so the ECO put its changed value on
+    # the chain's output, and the scan flush of chain 21 failed.
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [scan_only $load]} {
+          $load disconnect
+          $load connect $old
+          puts "scan branch [[$load getInst] getName]/[[$load getMTerm] getName] kept on [$old getName]"
+        }
+      }
+    }
     $iterm disconnect
     $iterm connect $new
     incr moved
