@@ -669,6 +669,19 @@ gates on the allocator step find room on its routed database, where only Vt
 swaps remain. The ECO's masks are built for depth (section ECO
 implementation).
 
+Two fixes after run C2 change the levels' cells. The crossbar moves each
+register that its tree builder hung more than 40 um from its leaf buffer to
+the nearest leaf of the same tree (13 registers in C3), which took its worst
+clock slew at TT from 91.8 to 40.1 ps. The ingress repairs hold with 20 ps to
+spare in place of 10, because flat timing reads hold inside a partition some
+ps worse than the partition alone (C2: +6.7 ps alone, -1.9 ps flat at FF at
+``u_ingress3``'s memory inputs). In run C3 that took the ingress from 922 to
+3,685 hold buffers and its standard-cell area to 3,249.3 um², 9.3% over
+release 1.0's 2,973.4 um² and over the 5% that the plan otherwise allows,
+for flat hold at FF of +7.2 ps. The area lies inside the unchanged outline
+(routed utilization 62.1% against C1's 59.3%). The crossbar's area is 0.9%
+under release 1.0's and the top's 1.1% over.
+
 
 Resets
 ------

@@ -136,4 +136,156 @@ crossbar's single node, as before, so the two tool rows stay.
 Clean run C3
 ------------
 
-(figures below)
+C3 is one ``make signoff`` at commit 5af7d13 from a fresh clone with an empty
+build folder, which built every level once to the 1.0 GHz constraints, ran
+the eight sign-offs and then every project check. The machine also ran trial
+H2, the landing checks and trials E7 and E8 during it, so its times are
+longer than C2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Start (UTC, 2026-12-22)
+     - Time
+   * - ingress, RTL to GDS and views
+     - 03:51:06
+     - 37 min 11 s
+   * - crossbar, RTL to GDS and views
+     - 03:51:06
+     - 58 min 29 s
+   * - top, floorplan to GDS and views
+     - 04:49:35
+     - 36 min 25 s
+   * - ECO stage to GDS
+     - 05:26:00
+     - 27 min 12 s
+   * - whole run, to the last project check
+     - 03:51:06
+     - 3 h 6 min 57 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Level
+     - 900 MHz
+     - 1.0 GHz
+   * - ``ingress``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 27 passed
+   * - ``crossbar``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 27 passed
+   * - ``eider_xbar``, base
+     - SIGNOFF OPEN, 27 passed, open: ir (tool row)
+     - SIGNOFF OPEN, 27 passed, open: ir (tool row)
+   * - ``eider_xbar``, ECO
+     - SIGNOFF OPEN, 28 passed, open: ir (tool row)
+     - SIGNOFF FAIL, 27 passed, failed: slack; open: ir
+
+Worst slack in ps at SS / TT / FF (TNS 0 wherever the slack is positive):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Figure
+     - 900 MHz
+     - 1.0 GHz
+   * - ``ingress``
+     - setup func; hold func
+     - +62.5 / +161.8 / +188.2; +48.4 / +29.6 / +15.3
+     - +16.0 / +61.8 / +88.2; +48.4 / +29.6 / +15.3
+   * - ``crossbar``
+     - setup func; hold func
+     - +140.5 / +225.1 / +274.4; +29.0 / +25.3 / +13.1
+     - +81.6 / +181.1 / +230.4; +29.0 / +25.3 / +13.1
+   * - top, base
+     - setup func; setup shift SS; hold func
+     - +216.0 / +339.3 / +390.0; +249.6; +45.0 / +31.2 / +10.8
+     - +105.0 / +228.3 / +279.0; +138.6; +45.0 / +31.2 / +10.8
+   * - ECO
+     - setup func; setup shift SS; hold func
+     - +97.4 / +332.3 / +382.8; +243.2; +42.7 / +29.3 / +11.1
+     - -13.6 (TNS -74.7, 11 of 6,980 endpoints) / +221.3 / +271.8; +132.2;
+       +42.7 / +29.3 / +11.1
+   * - flat, base
+     - setup func SS; hold FF
+     - +147.1; +7.2
+     - +36.1; +7.2
+   * - flat, ECO
+     - setup func SS; hold FF
+     - +97.4; +6.6
+     - -13.6 (FAIL); +6.6
+
+Power at TT with the workload: ingress 22.98 / 24.16 mW, crossbar 142.44 /
+152.69 mW, slice 240.80 / 256.51 mW (ECO 240.83 / 256.55). The drop node
+(tool rows) reads 4.35% / 4.66% (VDD) and 2.10% / 2.25% (VSS) at the
+crossbar; ``make ir-split`` passes at both grades in both revisions: the
+top's own cells 0.40% / 0.41% at 900 MHz and 0.45% / 0.46% at 1.0 GHz, the
+crossbar's feed vias with its own drop 1.54% / 1.11% and 1.70% / 1.22%.
+The bench gives 57.606 Gb/s and 64.0 Gb/s a port, every grant matching the
+model.
+
+Cells and area (``make utilization``, the flow's final reports): ingress
+22,971 cells, 62.1% routed (56.5% at the floorplan), standard-cell area
+3,249.3 um², 9.3% over C1's 2,973.4 um² (3,685 hold buffers at the 20 ps
+margin, against 922 in C2; doc/plan.rst, section Speed grades); crossbar
+24,177 cells, 53.6% (47.5%), 3,355.7 um² (-0.9%); top 19,182 cells, 73.6%
+(72.9%), 2,592.1 um² (+1.1%). SLVT 11.2% of the top's cells, 1.59% overall
+(ECO 12.75% and 1.83%). The crossbar's stray-sink move took the same 13
+registers as in G1, and its routed figures equal G1's.
+
+Each fix of C2's misses held: the crossbar's clocks check passes (slew
+40.1 ps, port skew 41.8 ps), the top's electrical check passes (the port
+buffer rule of 62ef14d), flat hold at FF
+reads +7.2 ps (C2: -1.9 ps), and the ECO's hold at FF +11.1 ps (no hold
+cell was needed at its global route, 24.5 ps worst). Every project check
+passed but two: ``flat-timing-1ghz-eco`` (the ECO's setup, below) and
+``scan-flush-eider_xbar_eco``.
+
+**ECO setup at 1.0 GHz.** The worst path runs from
+``u_allocator.g_input[6].u_input.unicast0`` through the ECO's favored and
+any-favored gates (234 ps) and the base's allocator step into
+``u_allocator.selection_input[0][2]``. After 78 Vt swaps every cell on it is
+SLVT but the launching flop. On C2's base (E6) the same path had +49.1 ps:
+there the capturing register's clock arrived at 352.5 ps and the launching
+one's at 386.2 ps, with 46.8 ps of common path; in C3 at 325.3 and 391.8 ps,
+with 33.4 ps. The base's tree, which the ECO may not change, took those
+46 ps. Two more attempts on C3's ECO: the fix stage's swaps with a hold
+floor of 5 ps in place of 10 and eight rounds in place of four (E7, -12.3
+ps after 80 swaps; hold stayed at +11.1 ps, so the floor was not what
+stopped them), and each any-favored copy for the far group driving its
+long wire through a BUFx6f halfway between the groups (E8, on C3's base,
+285 cells: -13.9 ps after 80 swaps). Neither was kept. The miss stays in
+signoff/pending; a fix would have to come from the base, whose allocator
+paths from the candidacy registers would need the ECO's 234 ps as margin.
+
+**ECO scan chain 21.** The scan flush of the ECO's routed database found no
+pattern at ``scan_out[21]``. In C3's base, ``wire1134`` takes
+``u_allocator.g_input[1].u_input.request1_open`` both to allocator logic
+and, through ``wire3151`` and the port buffer, to ``scan_out[21]``, as the
+last flop of chain 21; the ECO moved every functional load of that
+register's value to its changed value, ``wire1134`` with them, and so put
+the changed value on the chain's output. Fix at commit 65dddce: a buffer
+that carries a changed value to functional loads and to a scan-only branch
+moves, and the branch stays on the frozen value (``wire3151/A`` in C3).
+Sign-off does not trace scan chains, so only the project's flush saw it.
+
+ECO revision with the scan fix (run E9)
+---------------------------------------
+
+Run E9 took the ECO's script at 65dddce on a copy of C3's build. It added
+275 cells (8 flags, 267 gates) and moved none; the hold repair at global
+route found no endpoint under its 20 ps margin and added no cell; the route
+was clean. The fix stage took the setup at 1.0 GHz from -99.8 to -9.3 ps at
+SS after 75 Vt swaps, with hold at FF +10.6 ps (the stage's own reports on
+the routed wires). The project's scan flush of the routed ECO passed on all
+24 chains: chain 21 of 837 bits, 22 of 842 and the `aclk` chain 23 of 68.
+
+E9's sign-off runs and its own checks were cut off when the machine was
+replaced, and its build is lost; no sign-off figure of E9 is quoted here.
+The clean run C4 at 65dddce builds every level again with the fix.

@@ -25,7 +25,13 @@ copy of C1's base top under the 1.0 GHz constraints, read as T3 is, with
 the register column from ``scripts/level_paths.tcl``. G1 is the trial that
 placed each level to the 1.0 GHz constraints, read as T2 is, and C2 one
 ``make signoff`` of every level at both grades, read as C1 is; E6 is the ECO
-revision on C2's base.
+revision on C2's base. G1 is also the crossbar's trial of the stray-sink
+move, routed and read by sign-off's ``clocks``, ``slack`` and ``electrical``
+checks; H1 and H2 are the ECO with hold cells at its global route on C2's
+base, and E7 and E8 trials on C3's ECO and base, each read at its fix stage
+as the flow reports it (setup at SS, hold at FF, extracted wires, 1.0 GHz).
+C3 is the clean ``make signoff`` of every level at both grades, read as C1
+is, and E9 the ECO revision with the scan fix on C3's base.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -588,6 +594,126 @@ estimates.
      - 0
      - 57,659
      - 73.6%
+   * - G1
+     - 12c5106
+     - ``crossbar``
+     - stray leaf sinks moved, routed; sign-off clocks, slack, electrical at 1.0 GHz (900 MHz: +140.5); clock slew 40.1 ps
+     - 81.6
+     - 0
+     - -
+     - 13.1
+     - 0
+     - 0
+     - 7,921
+     - 53.6%
+   * - H1
+     - d5f2c37
+     - ``eider_xbar_eco``
+     - ECO on C2's base, hold cells at global route to 10 ps, after the fix stage (flow, 1.0 GHz)
+     - 2.0
+     - -
+     - 2.0
+     - 0.9
+     - 0
+     - 0
+     - -
+     - -
+   * - H2
+     - d5f2c37
+     - ``eider_xbar_eco``
+     - the same to 20 ps (6 cells)
+     - 1.8
+     - -
+     - 1.8
+     - 16.4
+     - 0
+     - 0
+     - -
+     - -
+   * - C3
+     - 5af7d13
+     - ``ingress``
+     - sign-off at 1.0 GHz (900 MHz: +62.5); SIGNOFF PASS at both
+     - 16.0
+     - 0
+     - -
+     - 15.3
+     - 0
+     - 0
+     - 6,088
+     - 62.1%
+   * - C3
+     - 5af7d13
+     - ``crossbar``
+     - sign-off at 1.0 GHz (900 MHz: +140.5); SIGNOFF PASS at both
+     - 81.6
+     - 0
+     - -
+     - 13.1
+     - 0
+     - 0
+     - 7,921
+     - 53.6%
+   * - C3
+     - 5af7d13
+     - ``eider_xbar``
+     - sign-off at 1.0 GHz (900 MHz: +216.0); OPEN on the ir tool row at both
+     - 105.0
+     - 0
+     - -
+     - 10.8
+     - 0
+     - 0
+     - 57,612
+     - 73.6%
+   * - C3
+     - 5af7d13
+     - ``eider_xbar_eco``
+     - ECO on C3's base, sign-off at 1.0 GHz (900 MHz: +97.4, OPEN on ir); FAIL on setup at 1.0 GHz; scan chain 21 broken (own flush)
+     - -13.6
+     - -74.7
+     - -13.6
+     - 11.1
+     - 0
+     - 0
+     - 57,648
+     - 73.6%
+   * - E7
+     - 5af7d13
+     - ``eider_xbar_eco``
+     - C3's ECO, fix stage with a 5 ps hold floor and 8 rounds (flow)
+     - -12.3
+     - -
+     - -12.3
+     - 11.1
+     - -
+     - -
+     - -
+     - -
+   * - E8
+     - 5af7d13
+     - ``eider_xbar_eco``
+     - ECO on C3's base with the long any-favored wires buffered, after the fix stage (flow)
+     - -13.9
+     - -
+     - -13.9
+     - 12.6
+     - 0
+     - 0
+     - -
+     - -
+   * - E9
+     - 65dddce
+     - ``eider_xbar_eco``
+     - ECO with the scan fix on C3's base, after the fix stage (flow); sign-off not finished, the machine was replaced
+     - -9.3
+     - -
+     - -9.3
+     - 10.6
+     - 0
+     - 0
+     - -
+     - -
 
 Releases
 --------
@@ -658,6 +784,9 @@ Records
 * `2026-12-22-eco-restructure.rst`_: the ECO's any-favored logic in three
   gates for the 1.0 GHz grade (E4 before, E5 after), its proof against the
   rule as first written, and the fix stages' port and scope changes.
+* `2026-12-22-closing-1ghz.rst`_: the crossbar's stray leaf sinks (G1),
+  the ECO's hold at its global route (H1, H2), the clean run at both grades
+  (C3), the ECO's setup attempts on C3 (E7, E8) and its scan fix (E9).
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -679,3 +808,4 @@ Records
 .. _2026-12-22-1ghz-paths.rst: 2026-12-22-1ghz-paths.rst
 .. _2026-12-22-eco-restructure.rst: 2026-12-22-eco-restructure.rst
 .. _2026-12-22-two-grade-signoff.rst: 2026-12-22-two-grade-signoff.rst
+.. _2026-12-22-closing-1ghz.rst: 2026-12-22-closing-1ghz.rst

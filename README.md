@@ -10,9 +10,9 @@ into 16-cell output buffers. Configuration and event counters sit behind
 AXI4-Lite. A second revision (ECO) gives a partly served multicast cell
 priority at its remaining outputs.
 
-![routed top](runs/img/eider_xbar_c2_final.png)
+![routed top](runs/img/eider_xbar_c3_final.png)
 
-The picture is the routed top of run C2 (runs/runs.rst), built to the
+The picture is the routed top of the clean run C3 (runs/runs.rst), built to the
 1.0 GHz constraints, its own wires only:
 the four ingress partitions in the south row, the crossbar in the north, the
 allocator and the register bus in the spine between them, and the port
@@ -28,49 +28,51 @@ are the 900 MHz layout of run C1 (section Releases). Every level is now
 built to the 1.0 GHz constraints and signed off under both grades
 (doc/plan.rst, section Speed grades).
 
-Run C2 (runs/2026-12-22-two-grade-signoff.rst) is one `make signoff` at
-commit 64034cb from a fresh clone with an empty build folder, 1 h 58 min.
-The ingress gives SIGNOFF PASS at both grades. The crossbar fails one item
-at both grades, the slew of two clock pins (91.8 ps at TT against 60 ps) on
-a leaf that the tree builder stretched 84 um, so both tops fail their levels
-check with it; the top also failed one port buffer (`scan_out[22]`, fixed at
-62ef14d), and the ECO stage stopped on the new slave's netlist (fixed at
-5e60fe0). Run E6 then built the ECO revision on C2's base at commit
-c719aef: its allocator meets setup at 1.0 GHz, and hold at FF reads -8.6 ps
-on two spine registers after its reroute. Flat timing read -1.9 ps of hold
-at FF in one ingress copy (fixed at c7d8a68). The fixes are not yet
-confirmed by a clean run, and signoff/pending lists every open item. The
-design is not signed off at either grade.
+Run C3 (runs/2026-12-22-closing-1ghz.rst) is one `make signoff` at commit
+5af7d13 from a fresh clone with an empty build folder, 3 h 7 min on a
+machine shared with two trials. Both partitions give SIGNOFF PASS at both
+grades, and the base top is open at both grades on the ir tool row alone
+(SIGNOFF OPEN). The ECO revision built in C3 was open on the ir row alone
+at 900 MHz and missed setup by 13.6 ps at 1.0 GHz, and the project's scan
+flush found its chain 21 broken: the ECO had moved a base buffer that took
+a changed register both to the allocator and to `scan_out[21]`. That is
+fixed at 65dddce, and run E9 built the ECO revision again on C3's base
+with the fix (section below). Every other project check passed in C3, flat
+timing at both grades included. The design is not signed off at either
+grade, and release 1.1 is not named.
 
-Run C2 at both grades, sign-off figures in ps at SS / TT / FF (`make
-grade-table` reads them from the runs):
+Run C3 (ingress, crossbar, base top) and E9 (ECO revision), sign-off
+figures in ps at SS / TT / FF (`make grade-table` reads them from the runs):
 
 | Level | Figure | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | ingress | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed |
-| ingress | setup func; hold func | +86.5 / +165.9 / +191.7; +30.4 / +15.7 / +6.7 | +21.4 / +65.9 / +91.7; +30.4 / +15.7 / +6.7 |
-| ingress | power (TT, workload); IR drop | 22.83 mW; 0.69% | 24.01 mW; 0.76% |
-| crossbar | verdict | SIGNOFF FAIL, 26 passed, failed: clocks | SIGNOFF FAIL, 26 passed, failed: clocks |
-| crossbar | setup func; hold func | +128.9 / +215.4 / +265.7; +23.6 / +19.6 / +13.4 | +70.6 / +171.4 / +221.7; +23.6 / +19.6 / +13.4 |
-| crossbar | power; IR drop | 142.42 mW; 1.24% | 152.67 mW; 1.37% |
-| top, base | verdict | SIGNOFF FAIL, 25 passed, failed: electrical, levels; open: ir | SIGNOFF FAIL, 25 passed, failed: ir, electrical, levels |
-| top, base | setup func; setup shift SS; hold func | +215.9 / +311.4 / +365.7; +216.4; +44.0 / +29.1 / +14.3 | +104.9 / +200.4 / +254.7; +105.4; +44.0 / +29.1 / +14.3 |
-| top, base | power with the partitions; IR node (tool row) | 240.25 mW; 4.35% | 255.91 mW; 4.66% |
-| top, base | flat timing, setup func SS; hold FF | +150.9; -1.9 | +39.9; -1.9 |
-| top, base | `make ir-split`: top's own cells; crossbar feed vias with the crossbar's own drop | 0.51% / 0.42%; 1.54% / 1.10% (VDD / VSS) | 0.56% / 0.47%; 1.70% / 1.21% |
-| ECO (E6, on C2's base) | verdict | SIGNOFF FAIL, 25 passed, failed: slack, electrical, levels; open: ir | SIGNOFF FAIL, 25 passed, failed: ir, slack, electrical, levels |
-| ECO (E6) | setup func; hold func | +112.6 / +333.6 / +387.8; +26.8 / +6.0 / -8.6 | +1.6 / +222.6 / +276.8; +26.8 / +6.0 / -8.6 |
-| ECO (E6) | cells added, moved; power | 275, 0; 240.29 mW | 275, 0; 255.95 mW |
+| ingress | setup func; hold func | +62.5 / +161.8 / +188.2; +48.4 / +29.6 / +15.3 | +16.0 / +61.8 / +88.2; +48.4 / +29.6 / +15.3 |
+| ingress | power (TT, workload); IR drop | 22.98 mW; 0.68% | 24.16 mW; 0.76% |
+| crossbar | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed |
+| crossbar | setup func; hold func | +140.5 / +225.1 / +274.4; +29.0 / +25.3 / +13.1 | +81.6 / +181.1 / +230.4; +29.0 / +25.3 / +13.1 |
+| crossbar | power; IR drop; clock slew TT; port skew | 142.44 mW; 1.24%; 40.1 ps; 41.8 ps | 152.69 mW; 1.37%; 40.1 ps; 41.8 ps |
+| top, base | verdict | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF OPEN, 27 passed, open: ir (tool row) |
+| top, base | setup func; setup shift SS; hold func | +216.0 / +339.3 / +390.0; +249.6; +45.0 / +31.2 / +10.8 | +105.0 / +228.3 / +279.0; +138.6; +45.0 / +31.2 / +10.8 |
+| top, base | power with the partitions; IR node (tool row) | 240.80 mW; 4.35% | 256.51 mW; 4.66% |
+| top, base | flat timing, setup func SS; hold FF | +147.1; +7.2 | +36.1; +7.2 |
+| top, base | `make ir-split`: top's own cells; crossbar feed vias with the crossbar's own drop (VDD / VSS) | 0.40% / 0.41%; 1.54% / 1.11% | 0.45% / 0.46%; 1.70% / 1.22% |
+| top, ECO (C3, chain 21 broken) | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF FAIL: setup |
+| top, ECO (C3, chain 21 broken) | setup func; hold func | +97.4 / +332.3 / +382.8; +42.7 / +29.3 / +11.1 | -13.6 / +221.3 / +271.8 (TNS -74.7 ps, 11 endpoints); +42.7 / +29.3 / +11.1 |
+| top, ECO (C3, chain 21 broken) | flat timing, setup func SS; hold FF | +97.4; +6.6 | -13.6 |
 | bench | grants against the model, throughput | every grant matches; 57.606 Gb/s | every grant matches; 64.0 Gb/s |
 
 The LEF and pin-order view of both revisions equal release 1.0's in all
-1,298 pins (`make release-pins` on E6's build, RELEASE PINS PASS).
-Cells and utilization are the same at both grades, since the layout is one:
-ingress 20,239 placed cells and 59.3% (56.5% at the floorplan against the
-plan's 54%), crossbar 24,060 and 53.6% (47.5% against 46%), top 19,269 and
-73.6%. Standard-cell area differs from C1's by -0.1%, -1.3% and +1.5%. SLVT
-is 11.2% of the top's cells and 1.73% overall. Scan flush passes on every
-chain (4, 4 and 24), and the floorplan checks pass at every level.
+1,298 pins (`make release-pins` in C3's hand-off). Cells and utilization
+are the same at both grades, since the layout is one: ingress 22,971 placed
+cells and 62.1% routed (56.5% at the floorplan against the plan's 54%),
+crossbar 24,177 and 53.6% (47.5% against 46%), top 19,182 and 73.6%.
+Standard-cell area against release 1.0 (C1): ingress 3,249.3 um², +9.3%,
+from 3,685 hold buffers at the 20 ps hold margin that flat timing asked for
+(doc/plan.rst, section Speed grades); crossbar -0.9%; top +1.1%. SLVT is
+11.2% of the top's cells and 1.59% overall. Scan flush passes on every
+chain of the partitions and the base top (4, 4 and 24), and the floorplan
+checks pass at every level.
 
 ### Release 1.0 at 900 MHz (run C1)
 
@@ -147,7 +149,7 @@ Done for the 1.0 GHz grade:
 
 * Sign-off configurations of every level at 1.0 GHz, with the bench run at
   its period (64.0 Gb/s a port), grade files of the constraints, and `make
-  signoff` judging each level under both grades (C2).
+  signoff` judging each level under both grades (C2, C3).
 * The worst paths at 1.0 GHz grouped by cause, with a fix for each group
   (runs/2026-12-22-1ghz-paths.rst): the AXI4-Lite write readies from
   registered state, with an own bench that takes AW and W apart (`make
@@ -157,28 +159,38 @@ Done for the 1.0 GHz grade:
   written (`make formal-eco`): on C1's base under the 1.0 GHz constraints the
   allocator went from -28.3 ps with 742 Vt swaps to +1.8 ps with 70 (runs E4
   and E5, runs/2026-12-22-eco-restructure.rst).
-* Flat timing and the drop split at both grades; `make grade-table`; the
-  hand-off at both grades and `make release-pins`, which holds the LEF and
-  pin-order view to release 1.0's in every pin (run on C1's build only,
-  where the 900 MHz SDC check failed on both partitions because their
-  constraints then bounded `rst_n` to 861 ps, fixed at 8e3244c).
+* The crossbar's registers that the tree builder hangs more than 40 um from
+  their leaf move to the nearest leaf (clock slew at TT 91.8 to 40.1 ps), the
+  top's port buffer on an output shared with logic, the ingress's 20 ps hold
+  margin for flat timing, and the ECO's hold repaired at its global route
+  (trials H1 and H2 on C2's base: -8.6 to +16.4 ps at FF); each confirmed by
+  C3 (runs/2026-12-22-closing-1ghz.rst).
+* Both partitions SIGNOFF PASS at both grades and the base top open on the
+  ir tool row alone at both grades, in one clean `make signoff` (C3); flat
+  timing, the drop split, utilization, SLVT share, reset, latency and
+  AXI4-Lite checks pass on it.
 
 Open:
 
-* Crossbar clock slew at TT, 91.8 ps at two clock pins in C2 at both
-  grades, and with it the top's levels check. Clock-wire repeaters passed it
-  in trial G1 but broke port skew (58.2 ps) and were reverted.
-* Fixed after C2 and not yet confirmed by a run: the top's port buffer on
-  `scan_out[22]` (62ef14d), the ECO stage on the new slave's netlist
-  (5e60fe0, used by E6), the ingress's hold margin for flat timing (c7d8a68).
-* The ECO revision on C2's base (E6): hold at FF -8.6 ps on two spine
-  registers from `u_ingress3` after its reroute.
+* The ECO revision at 1.0 GHz misses setup by 13.6 ps at SS at 11
+  allocator endpoints in C3 (E9, with the scan fix on C3's base: -9.3 ps at the fix stage after 75 swaps; its sign-off did not finish), after Vt swaps that leave every
+  cell of its worst path SLVT but the launching flop. C3's base clocks the
+  capturing register 27 ps earlier and the launching one 6 ps later than
+  C2's base did (+49.1 ps on the same path in E6), with 13 ps less of the
+  tree shared, and the ECO may not change the base's tree. Two further
+  attempts on C3's ECO, swaps to a lower hold floor (E7, -12.3 ps) and the
+  long any-favored wires driven through buffers (E8, -13.9 ps), gained
+  nothing. In signoff/pending with `make flat-timing-1ghz-eco`.
+* The scan fix of the ECO (65dddce) is confirmed by run E9 only, on C3's
+  base, and not by a clean run; the hand-off of C3 (`build/handoff`)
+  carries C3's ECO revision with chain 21 broken, and no hand-off of E9 was
+  built.
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 4.35% (900 MHz) and 4.66% (1.0 GHz) at
-  the crossbar's node; tool rows in signoff/pending for both grades. `make
-  ir-split` stands in and passes at both grades in C2.
-* One clean `make signoff` at one commit with the fixes, `make handoff` of
-  both grades on it, and release 1.1. No commit is named release 1.1.
+  the crossbar's node, under signoff 1.6d as before; tool rows in
+  signoff/pending for both grades. `make ir-split` stands in and passes at
+  both grades in C3.
+* Release 1.1 is not named.
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided (above).
 * The top's release bar: `signoff run --release` fails on both revisions of
