@@ -289,3 +289,45 @@ the routed wires). The project's scan flush of the routed ECO passed on all
 E9's sign-off runs and its own checks were cut off when the machine was
 replaced, and its build is lost; no sign-off figure of E9 is quoted here.
 The clean run C4 at 65dddce builds every level again with the fix.
+
+Clean run C4
+------------
+
+C4 is one ``make signoff`` at 65dddce from a fresh clone with an empty
+build folder, 08:32:23 to 09:49:54 (1 h 17 min 31 s; the partitions took 17
+and 26 min, side by side, and the base top 14 min). Verdicts: ingress and
+crossbar SIGNOFF PASS at both grades (27 passed); the base top SIGNOFF OPEN
+on ir alone at both (27 passed); the ECO SIGNOFF OPEN on ir alone at 900
+MHz (28 passed) and on ir and slack at 1.0 GHz (func SS setup -9.323 ps).
+From runs/signoff.csv (C4): base top setup +216.0 / +105.0 ps, hold at FF
++10.8 ps; ECO setup +101.7 / -9.3 ps, hold at FF +10.6 ps, 275 cells
+added (none for hold), 75 Vt swaps in the fix stage. The project's checks
+all passed but ``flat-timing-1ghz-eco``; the ECO's scan flush passed on 24
+of 24 chains (20: 835, 21: 837, 22: 842, 23: 68 shifts). SLVT: the top 14.6%
+of its logic cells, 2.01% overall (``make utilization``'s own count).
+
+The ECO's worst path at 1.0 GHz in C4 (the fix stage's database, read with
+the flow's two corners)::
+
+     81.8  473.1 v u_allocator.g_input[5].u_input.unicast0$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     32.3  505.3 ^ eco_input5_unicast0_favored/Y (INVx1_ASAP7_75t_SL)
+     29.2  534.5 v eco_input5_favored0/Y (NOR3x2_ASAP7_75t_SL)
+     83.4  617.9 v eco_any_favored0_1_other0/Y (OR4x2_ASAP7_75t_SL)
+     54.8  672.8 v eco_input1_request1_open_withheld/Y (AO221x1_ASAP7_75t_SL)
+     38.3  711.1 v eco_input1_request1_open/Y (AO221x1_ASAP7_75t_SL)
+     23.8  734.9 v wire1134/Y (BUFx16f_ASAP7_75t_SL)
+     17.6  752.5 v load_slew1133/Y (BUFx2_ASAP7_75t_SL)
+     17.6  770.0 v load_slew1038/Y (BUFx2_ASAP7_75t_SL)
+     32.2  802.2 v _14402_/Y (OR3x1_ASAP7_75t_SL)
+     ...
+     -9.3   slack (VIOLATED), endpoint u_allocator.selection_input[0][7]
+
+The launching leaf arrives at 390.0 ps and the capturing one at 323.7 ps,
+with 33.4 ps of common path. All six failing endpoints pass through
+``wire1134`` and the two repeaters after it, which stand within 2 um of
+each other and of ``_14402_``: in the base they drove the scan branch to
+``scan_out[21]`` as well, which the scan fix now leaves on the frozen value,
+so for the ECO they are 59 ps of buffering that drives one gate. Taking the
+changed value past them to ``_14402_`` (the buffer and its scan branch kept
+on the frozen value) is the next attempt; it was written but not run, and
+is not in this commit.

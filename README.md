@@ -28,6 +28,22 @@ are the 900 MHz layout of run C1 (section Releases). Every level is now
 built to the 1.0 GHz constraints and signed off under both grades
 (doc/plan.rst, section Speed grades).
 
+Run C4 is the latest clean `make signoff`: commit 65dddce, a fresh clone
+with an empty build folder, from 08:32:23 to 09:49:54 (1 h 17 min 31 s).
+Both partitions give SIGNOFF PASS at both grades (27 passed each); the base
+top is SIGNOFF OPEN on the ir tool row alone at both grades (27 passed),
+setup at SS +216.0 ps (900 MHz) and +105.0 ps (1.0 GHz), hold at FF
++10.8 ps; the ECO revision is SIGNOFF OPEN on the ir row alone at 900 MHz
+(28 passed; setup +101.7 ps, hold at FF +10.6 ps) and open on ir and slack
+at 1.0 GHz: setup -9.3 ps at SS (signoff/pending). With the scan fix the
+ECO's 24 chains all flush (chain 21 after 837 shifts). Every project check
+passed in C4 but `flat-timing-1ghz-eco` (-9.3 ps, the same paths). 275
+cells added by the ECO, none for hold, 75 Vt swaps. Sign-off figures of C4
+are in runs/signoff.csv. The table below is C3's, whose partition and
+base-top slacks C4 repeats where read (runs/signoff.csv); C4's drop,
+power and utilization figures are not copied into it. The hand-off was not
+built from C4, and release 1.1 is not named.
+
 Run C3 (runs/2026-12-22-closing-1ghz.rst) is one `make signoff` at commit
 5af7d13 from a fresh clone with an empty build folder, 3 h 7 min on a
 machine shared with two trials. Both partitions give SIGNOFF PASS at both
@@ -172,8 +188,8 @@ Done for the 1.0 GHz grade:
 
 Open:
 
-* The ECO revision at 1.0 GHz misses setup by 13.6 ps at SS at 11
-  allocator endpoints in C3 (E9, with the scan fix on C3's base: -9.3 ps at the fix stage after 75 swaps; its sign-off did not finish), after Vt swaps that leave every
+* The ECO revision at 1.0 GHz misses setup by 9.3 ps at SS at 6 allocator
+  endpoints in C4 (13.6 ps at 11 in C3), after Vt swaps that leave every
   cell of its worst path SLVT but the launching flop. C3's base clocks the
   capturing register 27 ps earlier and the launching one 6 ps later than
   C2's base did (+49.1 ps on the same path in E6), with 13 ps less of the
@@ -181,10 +197,10 @@ Open:
   attempts on C3's ECO, swaps to a lower hold floor (E7, -12.3 ps) and the
   long any-favored wires driven through buffers (E8, -13.9 ps), gained
   nothing. In signoff/pending with `make flat-timing-1ghz-eco`.
-* The scan fix of the ECO (65dddce) is confirmed by run E9 only, on C3's
-  base, and not by a clean run; the hand-off of C3 (`build/handoff`)
-  carries C3's ECO revision with chain 21 broken, and no hand-off of E9 was
-  built.
+* The scan fix of the ECO (65dddce) is confirmed by the clean run C4 (24
+  of 24 chains). No hand-off was built from C4; C3's hand-off run did not
+  finish (its machine was replaced), so both grades' hand-off views of the
+  final layout are open, and release 1.1 is not named.
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 4.35% (900 MHz) and 4.66% (1.0 GHz) at
   the crossbar's node, under signoff 1.6d as before; tool rows in
