@@ -174,13 +174,63 @@ proc scan_only {iterm} {
   return 1
 }
 
+# A buffer or delay cell that also feeds a scan-only branch (directly or
+# through buffers).
+proc has_scan_branch {inst} {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [scan_only $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The load that a buffer's functional load stands for: past each plain
+# buffer that drives exactly one load within 10 um of it, a repeater that
+# only carried the value on, the load after it.
+proc past_repeaters {iterm} {
+  while {1} {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return $iterm
+    }
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $iterm
+    }
+    set next [lindex $loads 0]
+    lassign [$inst getLocation] x y
+    lassign [[$next getInst] getLocation] next_x next_y
+    if {[ord::dbu_to_microns [expr {abs($next_x - $x) + abs($next_y - $y)}]] > 10.0} {
+      return $iterm
+    }
+    puts "repeater [$inst getName] passed to [[$next getInst] getName]/[[$next getMTerm] getName]"
+    set iterm $next
+  }
+}
+
 # Every functional load of a net moves to the changed value, the new cells
 # of the change excepted, since they read the frozen one. The new driver is
 # placed at the loads' centroid.
+# A plain buffer that carries the value to functional loads and to a
+# scan-only branch stays on the frozen value with the branch, and its
+# functional loads move instead, each past the repeaters before it. In run
+# C3 the base's wire1134 took request1_open of input 1 both to the
+# allocator and through wire3151 to scan_out[21]; moving it put the changed
+# value on the chain's output, and chain 21's flush failed. Moving the
+# buffer and putting the branch back on the frozen value (run C4) left the
+# changed value behind the buffer and two repeaters, 59 ps within 2 um, on
+# the ECO's worst path at 1.0 GHz. Those cells stay in place, unloaded, as
+# the base placement is frozen. A delay cell (HB) is a hold fix of the
+# path after it, so it moves with its functional loads, and its scan
+# branch goes back to the frozen value.
 proc move_loads {old new} {
-  set moved 0
-  set xs {}
-  set ys {}
+  set targets {}
   foreach iterm [$old getITerms] {
     if {![$iterm isInputSignal] || [dict exists $::eco_cells [[$iterm getInst] getName]]} {
       continue
@@ -188,13 +238,18 @@ proc move_loads {old new} {
     if {[scan_only $iterm]} {
       continue
     }
-    # A buffer that carries the value to functional loads and to a scan-only
-    # branch moves, and the branch stays on the frozen value. In run C3 the
-    # base's wire1134 took request1_open of input 1 both to the allocator and
-    # through wire3151 to scan_out[21], so the ECO put its changed value on
-    # the chain's output, and the scan flush of chain 21 failed.
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] && [has_scan_branch $inst]} {
+      if {[regexp {^BUF} $master]} {
+        puts "buffer [$inst getName] kept on [$old getName] with its scan branch"
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal] && ![scan_only $load]} {
+            lappend targets [past_repeaters $load]
+          }
+        }
+        continue
+      }
       foreach load [[[$inst findITerm Y] getNet] getITerms] {
         if {[$load isInputSignal] && [scan_only $load]} {
           $load disconnect
@@ -203,6 +258,12 @@ proc move_loads {old new} {
         }
       }
     }
+    lappend targets $iterm
+  }
+  set moved 0
+  set xs {}
+  set ys {}
+  foreach iterm $targets {
     $iterm disconnect
     $iterm connect $new
     incr moved
