@@ -264,8 +264,25 @@ proc move_loads {old new} {
   set xs {}
   set ys {}
   foreach iterm $targets {
+    set from [$iterm getNet]
     $iterm disconnect
     $iterm connect $new
+    # A repeater passed by leaves its output net with no load. The router
+    # stops on a pin that no guide visits (DRT-0222, load_slew1038/Y on the
+    # first try), so the empty net goes, and the cell's output stays open.
+    set loads 0
+    foreach other [$from getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [$from getBTerms] eq ""} {
+      foreach other [$from getITerms] {
+        puts "output [[$other getInst] getName]/[[$other getMTerm] getName] left open"
+        $other disconnect
+      }
+      odb::dbNet_destroy $from
+    }
     incr moved
     lassign [$iterm getAvgXY] - load_x load_y
     lappend xs $load_x
