@@ -5,7 +5,13 @@
 # moves and no wire changes. A swap that takes hold at FF below the hold
 # margin, or below its worst before the swaps where that is lower, is taken
 # back. Failing paths elsewhere are the base top's own and are left alone.
+# A path fails here below 5 ps of slack: trial E11 (the ECO with the changed
+# value taken past the base's repeaters) stopped its swaps at +0.1 ps, and
+# the stage's two corners in one session differ from sign-off's one corner
+# a session, so the swaps leave that margin where hold allows.
+set ::eco_setup_margin 5.0
 proc setup_swaps {} {
+  set margin $::eco_setup_margin
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
   set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
@@ -15,7 +21,7 @@ proc setup_swaps {} {
     # Paths are read before any swap, since a swap invalidates them.
     set targets {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0] {
+                    -endpoint_path_count 1 -slack_max $margin] {
       if {![string match u_allocator.* [get_full_name [get_property $path endpoint]]]} {
         continue
       }
@@ -47,7 +53,7 @@ proc setup_swaps {} {
             set slack [get_property $path slack]
           }
         }
-        if {$slack eq "" || $slack >= 0} {
+        if {$slack eq "" || $slack >= $margin} {
           break
         }
         set inst [[ord::get_db_block] findInst $name]
