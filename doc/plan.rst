@@ -365,13 +365,29 @@ eight sets of random states with sources biased towards 0 or 1 as well, and
 the stage stops on any difference. The change adds 273 cells (8 flags and
 265 SLVT gates) and moves none.
 
+A register's output may reach a scan input as well as logic, directly or
+through buffers, and a load that only reaches scan inputs keeps the frozen
+value, so that every chain shifts as in the base revision. Where one plain
+buffer of the base carries the value both to logic and to such a scan-only
+branch, the buffer stays on the frozen value with its branch, and each of
+its logic loads moves to the masked value instead, past every plain buffer
+that drives exactly one load within 10 um of it: such repeaters served the
+branch's wire, and for the changed value they are delay. The passed
+repeaters keep their places with their outputs open. On the base of run C4
+this applied once, to ``request1_open`` of input 1 (``wire1134`` and two
+repeaters, 59 ps, runs/2026-12-22-release-1.1.rst). A delay cell (HB) is
+a hold fix of the path after it, so it moves with its logic loads, and its
+scan branch goes back to the frozen value.
+
 The fill is removed, the new cells are legalized among the locked base
 cells, and every signal net is routed again from a new global route. The
 detailed router cannot take up a routed database and route only the changed
 nets (it routed every net again over the old wires). On the extracted wires
 the stage after routing fixes hold as on the base top, and then setup by
-giving cells of failing paths to allocator registers the next faster Vt,
-which moves no cell.
+giving cells of allocator paths with less than 5 ps of setup slack the next
+faster Vt, which moves no cell, unless a swap takes hold at FF below its
+margin. The 5 ps allow for the stage's two corners in one session, where
+sign-off reads one corner a session.
 
 
 Memories

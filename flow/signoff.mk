@@ -94,13 +94,16 @@ handoff: FORCE
 # constraints differs only by rounding ("eider-xbar integration notes",
 # section Views), so the LEF, Liberty and pin order are handed off once and
 # the SDC and reports for each grade.
+# The views with their checks, the SDC with its check and the reports read
+# nothing of each other, so the three run side by side, each in its own
+# order, with each chain's output kept together; every part runs even when
+# an earlier one of its chain fails.
+HANDOFF_CHAIN_views = handoff-views handoff-views-check pin-order release-pins
+HANDOFF_CHAIN_sdc = handoff-sdc handoff-sdc-check
+HANDOFF_CHAIN_reports = handoff-reports
+
 handoff-files: FORCE
-	@failed=0; \
-	for target in handoff-views handoff-views-check handoff-sdc handoff-sdc-check pin-order release-pins \
-	    handoff-reports; do \
-	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; failed=1; }; \
-	done; \
-	exit $$failed
+	@$(MAKE) --no-print-directory -k -j 3 -O handoff-chain-views handoff-chain-sdc handoff-chain-reports
 	@rm -rf $(HANDOFF_DIR)
 	@for level in ingress crossbar eider_xbar eider_xbar_eco; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
@@ -128,4 +131,12 @@ handoff-files: FORCE
 	@cp -r build/handoff-reports/eco_1ghz $(HANDOFF_DIR)/eider_xbar_eco/reports_1ghz
 	@ls -R $(HANDOFF_DIR)
 
-.PHONY: signoff handoff handoff-files $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix build-,$(SIGNOFF_RUNS))
+handoff-chain-views handoff-chain-sdc handoff-chain-reports: handoff-chain-%: FORCE
+	@failed=0; \
+	for target in $(HANDOFF_CHAIN_$*); do \
+	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; failed=1; }; \
+	done; \
+	exit $$failed
+
+.PHONY: signoff handoff handoff-files $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix build-,$(SIGNOFF_RUNS)) \
+        handoff-chain-views handoff-chain-sdc handoff-chain-reports
