@@ -360,7 +360,7 @@ shift. The scan flop has only an inverting output, so a chain of odd length
 returns its pattern inverted. The ECO revision adds its 8 flags to the top's
 ``clk`` chains, each just ahead of the ``hit0`` register of its input, and its
 partitions are those of the base revision. The lengths are those of the scan
-flush of every level's final database in run C1.
+flush of every level's final database in run C5 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -400,12 +400,12 @@ flush of every level's final database in run C1.
      - top
      - ``clk``
      - 835, 835, 836
-     - 838, 840, 836
+     - 835, 837, 842
    * - 23
      - top
      - ``aclk``
-     - 47
-     - 47
+     - 68
+     - 68
 
 
 Port timing budgets
@@ -656,11 +656,13 @@ tells the revisions apart by the ``REVISION`` register.
 The values are ``BLOCK_REVISION`` in ``rtl/eider_pkg.sv`` and in the patch
 ``eco/allocator_priority.patch``. The ECO is a script on the base top's final
 database (``flow/eider_xbar_eco/eco.tcl``), and the patched RTL serves as the
-reference for equivalence. In run C1 it added 277 cells (8 flags and 269 SLVT
-gates), resized 27 by Vt swaps and moved none. The partitions, the floorplan, the pins,
+reference for equivalence. In run C5 it added 275 cells (8 flags and 267 SLVT
+gates), resized 21 by Vt swaps and moved none (C1: 277 cells and 27 swaps). The partitions, the floorplan, the pins,
 the supply grid and the clock tree are those of the base revision, and the
 checks under Pin placement and Views hold the two pin tables and the two LEFs
 equal, so either revision can stand at any of the 16 places. Only the tables
 of the Liberty views differ. The ECO's worst setup path lies inside the
-allocator step, with 3.6 ps of slack at SS in C1, where the base
-revision's worst is the AXI4-Lite path with 39.4 ps.
+allocator step, with 116.3 ps of slack at SS at 900 MHz and 5.3 ps at 1.0
+GHz in C5, where the base revision has 216.0 and 105.0 ps (C1, at 900 MHz
+only: 3.6 ps in the ECO's allocator step and 39.4 ps on the base's
+AXI4-Lite path).

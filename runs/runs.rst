@@ -31,7 +31,9 @@ checks; H1 and H2 are the ECO with hold cells at its global route on C2's
 base, and E7 and E8 trials on C3's ECO and base, each read at its fix stage
 as the flow reports it (setup at SS, hold at FF, extracted wires, 1.0 GHz).
 C3 is the clean ``make signoff`` of every level at both grades, read as C1
-is, and E9 the ECO revision with the scan fix on C3's base.
+is, and E9 the ECO revision with the scan fix on C3's base. C4 and C5 are
+clean runs read as C3; E10 to E12 are the ECO on a base top built again at
+a555392 (C4's flow), read at its fix stage as E7 is.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -714,6 +716,102 @@ estimates.
      - 0
      - -
      - -
+   * - C4
+     - 65dddce
+     - ``eider_xbar_eco``
+     - ECO on C4's base, sign-off at 1.0 GHz (900 MHz: +101.7, OPEN on ir); OPEN on ir and slack at 1.0 GHz; partitions and base top as C3
+     - -9.3
+     - -
+     - -9.3
+     - 10.6
+     - 0
+     - 0
+     - -
+     - -
+   * - E10
+     - 6e60269
+     - ``eider_xbar_eco``
+     - ECO with the changed value past the base's repeaters, on the base rebuilt at a555392; stopped at the start of detailed route (DRT-0222)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E11
+     - 23f3583
+     - ``eider_xbar_eco``
+     - E10 with the passed repeater's empty net removed, after the fix stage (flow)
+     - 0.1
+     - -
+     - 0.1
+     - 10.2
+     - 0
+     - 0
+     - -
+     - -
+   * - E12
+     - 76351bf
+     - ``eider_xbar_eco``
+     - E11's route with swaps to 5 ps of setup slack, fix stage (flow); sign-off slack at 1.0 GHz +5.26 (``--only slack,frozen``)
+     - 5.3
+     - -
+     - 5.3
+     - 10.2
+     - 0
+     - 0
+     - -
+     - -
+   * - C5
+     - 503b8ec
+     - ``ingress``
+     - sign-off at 1.0 GHz (900 MHz: +62.5); SIGNOFF PASS at both
+     - 16.0
+     - 0
+     - -
+     - 15.3
+     - 0
+     - 0
+     - 6,088
+     - 62.1%
+   * - C5
+     - 503b8ec
+     - ``crossbar``
+     - sign-off at 1.0 GHz (900 MHz: +140.5); SIGNOFF PASS at both
+     - 81.6
+     - 0
+     - -
+     - 13.1
+     - 0
+     - 0
+     - 7,921
+     - 53.6%
+   * - C5
+     - 503b8ec
+     - ``eider_xbar``
+     - sign-off at 1.0 GHz (900 MHz: +216.0); OPEN on the ir tool row at both
+     - 105.0
+     - 0
+     - -
+     - 10.8
+     - 0
+     - 0
+     - 57,612
+     - 73.6%
+   * - C5
+     - 503b8ec
+     - ``eider_xbar_eco``
+     - ECO on C5's base, sign-off at 1.0 GHz (900 MHz: +116.3); OPEN on the ir tool row at both; 24 of 24 chains flush
+     - 5.3
+     - 0
+     - 5.3
+     - 10.2
+     - 0
+     - 0
+     - 57,648
+     - 73.6%
 
 Releases
 --------
@@ -787,6 +885,9 @@ Records
 * `2026-12-22-closing-1ghz.rst`_: the crossbar's stray leaf sinks (G1),
   the ECO's hold at its global route (H1, H2), the clean run at both grades
   (C3), the ECO's setup attempts on C3 (E7, E8) and its scan fix (E9).
+* `2026-12-22-release-1.1.rst`_: the ECO's changed value past the base's
+  repeaters and its 5 ps swap margin (E10 to E12), and the clean run C5 of
+  release 1.1.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -809,3 +910,4 @@ Records
 .. _2026-12-22-eco-restructure.rst: 2026-12-22-eco-restructure.rst
 .. _2026-12-22-two-grade-signoff.rst: 2026-12-22-two-grade-signoff.rst
 .. _2026-12-22-closing-1ghz.rst: 2026-12-22-closing-1ghz.rst
+.. _2026-12-22-release-1.1.rst: 2026-12-22-release-1.1.rst

@@ -47,14 +47,14 @@ eider_xbar-eco,core_area_um2,78282.4
 eider_xbar-eco,die_area_um2,79868.5
 eider_xbar-eco,excepted_endpoints,4012
 eider_xbar-eco,exceptions,5
-eider_xbar-eco,hold_slack_ns,0.010596
+eider_xbar-eco,hold_slack_ns,0.010226
 eider_xbar-eco,max_delays_ns,3.333
 eider_xbar-eco,period_ns,1.111
-eider_xbar-eco,power_mw,240.841
-eider_xbar-eco,setup_slack_ns,0.101677
+eider_xbar-eco,power_mw,240.834
+eider_xbar-eco,setup_slack_ns,0.11626
 eider_xbar-eco,synth_cells,14667
 eider_xbar-eco,timed_endpoints,15219
-eider_xbar-eco,wire_length_um,179315
+eider_xbar-eco,wire_length_um,179310
 eider_xbar_1ghz-base,bench_port_gbps,64
 eider_xbar_1ghz-base,cell_area_um2,2592.15
 eider_xbar_1ghz-base,core_area_um2,78282.4
@@ -75,14 +75,14 @@ eider_xbar_1ghz-eco,core_area_um2,78282.4
 eider_xbar_1ghz-eco,die_area_um2,79868.5
 eider_xbar_1ghz-eco,excepted_endpoints,4012
 eider_xbar_1ghz-eco,exceptions,5
-eider_xbar_1ghz-eco,hold_slack_ns,0.010596
+eider_xbar_1ghz-eco,hold_slack_ns,0.010226
 eider_xbar_1ghz-eco,max_delays_ns,3
 eider_xbar_1ghz-eco,period_ns,1
-eider_xbar_1ghz-eco,power_mw,256.562
-eider_xbar_1ghz-eco,setup_slack_ns,-0.009323
+eider_xbar_1ghz-eco,power_mw,256.554
+eider_xbar_1ghz-eco,setup_slack_ns,0.00526
 eider_xbar_1ghz-eco,synth_cells,14667
 eider_xbar_1ghz-eco,timed_endpoints,15219
-eider_xbar_1ghz-eco,wire_length_um,179315
+eider_xbar_1ghz-eco,wire_length_um,179310
 ingress,bench_port_gbps,57.606
 ingress,cell_area_um2,3249.3
 ingress,core_area_um2,9797.88

@@ -13,7 +13,8 @@ priority at its remaining outputs.
 ![routed top](runs/img/eider_xbar_c3_final.png)
 
 The picture is the routed top of the clean run C3 (runs/runs.rst), built to the
-1.0 GHz constraints, its own wires only:
+1.0 GHz constraints, its own wires only; C5, the run of release 1.1, drew
+the same file (runs/img/eider_xbar_eco_c5_final.png is C5's ECO revision):
 the four ingress partitions in the south row, the crossbar in the north, the
 allocator and the register bus in the spine between them, and the port
 buffers and hold cells in the strip under the ingress row.
@@ -28,67 +29,63 @@ are the 900 MHz layout of run C1 (section Releases). Every level is now
 built to the 1.0 GHz constraints and signed off under both grades
 (doc/plan.rst, section Speed grades).
 
-Run C4 is the latest clean `make signoff`: commit 65dddce, a fresh clone
-with an empty build folder, from 08:32:23 to 09:49:54 (1 h 17 min 31 s).
-Both partitions give SIGNOFF PASS at both grades (27 passed each); the base
-top is SIGNOFF OPEN on the ir tool row alone at both grades (27 passed),
-setup at SS +216.0 ps (900 MHz) and +105.0 ps (1.0 GHz), hold at FF
-+10.8 ps; the ECO revision is SIGNOFF OPEN on the ir row alone at 900 MHz
-(28 passed; setup +101.7 ps, hold at FF +10.6 ps) and open on ir and slack
-at 1.0 GHz: setup -9.3 ps at SS (signoff/pending). With the scan fix the
-ECO's 24 chains all flush (chain 21 after 837 shifts). Every project check
-passed in C4 but `flat-timing-1ghz-eco` (-9.3 ps, the same paths). 275
-cells added by the ECO, none for hold, 75 Vt swaps. Sign-off figures of C4
-are in runs/signoff.csv. The table below is C3's, whose partition and
-base-top slacks C4 repeats where read (runs/signoff.csv); C4's drop,
-power and utilization figures are not copied into it. The hand-off was not
-built from C4, and release 1.1 is not named.
+Run C5 is the clean `make signoff` of release 1.1: commit 503b8ec, a fresh
+clone with an empty build folder, from 18:23:37 to 20:59:12 (2 h 35 min 35 s,
+on a machine that builds about half as fast as C4's). Both partitions give
+SIGNOFF PASS at both grades (27 passed each); the base top and the ECO
+revision are SIGNOFF OPEN at both grades on the ir tool row alone (27 and 28
+passed), and every project check passed: flat timing of both revisions at
+both grades, the drop split, the feed points, utilization and SLVT share,
+the four-state reset on the final netlists, latency, the AXI4-Lite split
+writes, the floorplans and the scan flush of every chain of every level.
+The ECO's setup at 1.0 GHz, -9.3 ps in C4, is +5.3 ps: its changed value
+no longer runs through three base repeaters, and its Vt swaps leave 5 ps
+of margin (runs/2026-12-22-release-1.1.rst, trials E10 to E12). The
+partitions and the base top of C5 are those of C3 and C4: every sign-off
+figure of them is the same, and the base top's picture above is the same
+file, byte for byte.
 
-Run C3 (runs/2026-12-22-closing-1ghz.rst) is one `make signoff` at commit
-5af7d13 from a fresh clone with an empty build folder, 3 h 7 min on a
-machine shared with two trials. Both partitions give SIGNOFF PASS at both
-grades, and the base top is open at both grades on the ir tool row alone
-(SIGNOFF OPEN). The ECO revision built in C3 was open on the ir row alone
-at 900 MHz and missed setup by 13.6 ps at 1.0 GHz, and the project's scan
-flush found its chain 21 broken: the ECO had moved a base buffer that took
-a changed register both to the allocator and to `scan_out[21]`. That is
-fixed at 65dddce, and run E9 built the ECO revision again on C3's base
-with the fix (section below). Every other project check passed in C3, flat
-timing at both grades included. The design is not signed off at either
-grade, and release 1.1 is not named.
-
-Run C3 (ingress, crossbar, base top) and E9 (ECO revision), sign-off
-figures in ps at SS / TT / FF (`make grade-table` reads them from the runs):
+Run C5 (commit 503b8ec), sign-off figures in ps at SS / TT / FF (`make
+grade-table` reads them from the runs; runs/signoff.csv holds them). TNS is
+0 for setup and hold in every mode, at every corner and both grades, since
+no slack is negative:
 
 | Level | Figure | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | ingress | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed |
-| ingress | setup func; hold func | +62.5 / +161.8 / +188.2; +48.4 / +29.6 / +15.3 | +16.0 / +61.8 / +88.2; +48.4 / +29.6 / +15.3 |
-| ingress | power (TT, workload); IR drop | 22.98 mW; 0.68% | 24.16 mW; 0.76% |
+| ingress | setup func; setup shift; hold func | +62.5 / +161.8 / +188.2; +116.0 / +161.8 / +188.2; +48.4 / +29.6 / +15.3 | +16.0 / +61.8 / +88.2; +16.0 / +61.8 / +88.2; +48.4 / +29.6 / +15.3 |
+| ingress | power (TT, workload); IR drop; port skew; clock slew TT | 22.98 mW; 0.68%; 15.9 ps; 24.4 ps | 24.16 mW; 0.76%; 15.9 ps; 24.4 ps |
 | crossbar | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed |
-| crossbar | setup func; hold func | +140.5 / +225.1 / +274.4; +29.0 / +25.3 / +13.1 | +81.6 / +181.1 / +230.4; +29.0 / +25.3 / +13.1 |
-| crossbar | power; IR drop; clock slew TT; port skew | 142.44 mW; 1.24%; 40.1 ps; 41.8 ps | 152.69 mW; 1.37%; 40.1 ps; 41.8 ps |
+| crossbar | setup func; setup shift; hold func | +140.5 / +225.1 / +274.4; +310.3 / +465.5 / +547.8; +29.0 / +25.3 / +13.1 | +81.6 / +181.1 / +230.4; +210.3 / +365.5 / +447.8; +29.0 / +25.3 / +13.1 |
+| crossbar | power; IR drop; port skew; clock slew TT | 142.44 mW; 1.24%; 41.8 ps; 40.1 ps | 152.69 mW; 1.37%; 41.8 ps; 40.1 ps |
 | top, base | verdict | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF OPEN, 27 passed, open: ir (tool row) |
-| top, base | setup func; setup shift SS; hold func | +216.0 / +339.3 / +390.0; +249.6; +45.0 / +31.2 / +10.8 | +105.0 / +228.3 / +279.0; +138.6; +45.0 / +31.2 / +10.8 |
-| top, base | power with the partitions; IR node (tool row) | 240.80 mW; 4.35% | 256.51 mW; 4.66% |
-| top, base | flat timing, setup func SS; hold FF | +147.1; +7.2 | +36.1; +7.2 |
+| top, base | setup func; setup shift; hold func | +216.0 / +339.3 / +390.0; +249.6 / +339.3 / +390.0; +45.0 / +31.2 / +10.8 | +105.0 / +228.3 / +279.0; +138.6 / +228.3 / +279.0; +45.0 / +31.2 / +10.8 |
+| top, base | power with the partitions; IR node (tool row); port skew; clock slew TT | 240.80 mW; 4.35%; 29.6 ps; 37.1 ps | 256.51 mW; 4.66%; 29.6 ps; 37.1 ps |
+| top, base | flat timing: setup func SS; hold func FF; setup shift SS; hold shift FF | +147.1; +7.2; +216.8; +8.9 | +36.1; +7.2; +105.8; +8.9 |
 | top, base | `make ir-split`: top's own cells; crossbar feed vias with the crossbar's own drop (VDD / VSS) | 0.40% / 0.41%; 1.54% / 1.11% | 0.45% / 0.46%; 1.70% / 1.22% |
-| top, ECO (C3, chain 21 broken) | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF FAIL: setup |
-| top, ECO (C3, chain 21 broken) | setup func; hold func | +97.4 / +332.3 / +382.8; +42.7 / +29.3 / +11.1 | -13.6 / +221.3 / +271.8 (TNS -74.7 ps, 11 endpoints); +42.7 / +29.3 / +11.1 |
-| top, ECO (C3, chain 21 broken) | flat timing, setup func SS; hold FF | +97.4; +6.6 | -13.6 |
+| top, ECO | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF OPEN, 28 passed, open: ir (tool row) |
+| top, ECO | setup func; setup shift; hold func | +116.3 / +330.1 / +380.4; +241.4 / +330.1 / +380.4; +42.7 / +29.1 / +10.2 | +5.3 / +219.1 / +269.4; +130.4 / +219.1 / +269.4; +42.7 / +29.1 / +10.2 |
+| top, ECO | power with the partitions; IR node (tool row); port skew; clock slew TT | 240.83 mW; 4.35%; 27.3 ps; 43.6 ps | 256.55 mW; 4.66%; 27.3 ps; 43.6 ps |
+| top, ECO | flat timing: setup func SS; hold func FF; setup shift SS; hold shift FF | +116.3; +6.6; +205.7; +7.5 | +5.3; +6.6; +94.7; +7.5 |
+| top, ECO | cells added; for hold; Vt swaps; scan flush | 275; 0; 21; 24 of 24 chains | (one layout) |
 | bench | grants against the model, throughput | every grant matches; 57.606 Gb/s | every grant matches; 64.0 Gb/s |
 
-The LEF and pin-order view of both revisions equal release 1.0's in all
-1,298 pins (`make release-pins` in C3's hand-off). Cells and utilization
-are the same at both grades, since the layout is one: ingress 22,971 placed
-cells and 62.1% routed (56.5% at the floorplan against the plan's 54%),
-crossbar 24,177 and 53.6% (47.5% against 46%), top 19,182 and 73.6%.
-Standard-cell area against release 1.0 (C1): ingress 3,249.3 um², +9.3%,
-from 3,685 hold buffers at the 20 ps hold margin that flat timing asked for
-(doc/plan.rst, section Speed grades); crossbar -0.9%; top +1.1%. SLVT is
-11.2% of the top's cells and 1.59% overall. Scan flush passes on every
-chain of the partitions and the base top (4, 4 and 24), and the floorplan
-checks pass at every level.
+Cells and utilization are the same at both grades, since the layout is
+one (C5, the sign-off runs' figures): ingress 22,971 placed cells and
+62.1% routed (56.5% at the floorplan against the plan's 54%), crossbar
+24,177 and 53.6% (47.5% against 46%), top 19,182 and 73.6%, the ECO
+revision 19,457. Standard-cell area against release 1.0 (C1), as read in
+C3, whose levels C5 repeats: ingress 3,249.3 um², +9.3%, from 3,685 hold
+buffers at the 20 ps hold margin that flat timing asked for (doc/plan.rst,
+section Speed grades); crossbar -0.9%; top +1.1%. SLVT (`make utilization`
+on the final databases, C5): the top 11.21% of its logic cells (2,136 of
+19,060), the ECO revision 12.49% (2,414 of 19,335), the partitions none,
+1.59% overall (1.80% with the ECO). Scan flush passes on every chain (4, 4,
+24 and the ECO's 24), and the floorplan checks pass at every level.
+
+Runs C3 (5af7d13) and C4 (65dddce) are the clean runs before C5, each with
+the ECO at 1.0 GHz short (-13.6 ps with its chain 21 broken, then -9.3 ps);
+runs/2026-12-22-closing-1ghz.rst and runs/runs.rst give their figures.
 
 ### Release 1.0 at 900 MHz (run C1)
 
@@ -185,32 +182,32 @@ Done for the 1.0 GHz grade:
   ir tool row alone at both grades, in one clean `make signoff` (C3); flat
   timing, the drop split, utilization, SLVT share, reset, latency and
   AXI4-Lite checks pass on it.
+* The ECO's scan fix (65dddce): a base buffer that also feeds a scan-only
+  branch leaves the branch on the frozen value (C4, 24 of 24 chains).
+* The ECO's changed value taken past the base's repeaters where a base
+  buffer also feeds a scan-only branch, and its Vt swaps to 5 ps of setup
+  margin (trials E10 to E12): the ECO at 1.0 GHz from -9.3 ps (C4) to +5.3
+  ps, with hold at FF +10.2 ps and its 24 chains flushing.
+* Both partitions SIGNOFF PASS at both grades, the base top and the ECO
+  revision open on the ir tool row alone at both grades, and every project
+  check passing, in one clean `make signoff` (C5 at 503b8ec).
 
 Open:
 
-* The ECO revision at 1.0 GHz misses setup by 9.3 ps at SS at 6 allocator
-  endpoints in C4 (13.6 ps at 11 in C3), after Vt swaps that leave every
-  cell of its worst path SLVT but the launching flop. C3's base clocks the
-  capturing register 27 ps earlier and the launching one 6 ps later than
-  C2's base did (+49.1 ps on the same path in E6), with 13 ps less of the
-  tree shared, and the ECO may not change the base's tree. Two further
-  attempts on C3's ECO, swaps to a lower hold floor (E7, -12.3 ps) and the
-  long any-favored wires driven through buffers (E8, -13.9 ps), gained
-  nothing. In signoff/pending with `make flat-timing-1ghz-eco`.
-* The scan fix of the ECO (65dddce) is confirmed by the clean run C4 (24
-  of 24 chains). No hand-off was built from C4; C3's hand-off run did not
-  finish (its machine was replaced), so both grades' hand-off views of the
-  final layout are open, and release 1.1 is not named.
+* The hand-off of C5 (`make handoff` on its build) and the naming of
+  release 1.1, which follows a hand-off whose checks all pass.
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 4.35% (900 MHz) and 4.66% (1.0 GHz) at
-  the crossbar's node, under signoff 1.6d as before; tool rows in
-  signoff/pending for both grades. `make ir-split` stands in and passes at
-  both grades in C3.
-* Release 1.1 is not named.
+  the crossbar's node, under signoff 1.6d as before (tried again in C5);
+  tool rows in signoff/pending for both grades. `make ir-split` stands in
+  and passes at both grades and in both revisions in C5.
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided (above).
 * The top's release bar: `signoff run --release` fails on both revisions of
-  the top, on the ir tool row alone (section Releases, C1).
+  the top, on the ir tool row alone (section Releases, C1); it was not run
+  on C5.
+* The ECO's setup margin at 1.0 GHz is 5.3 ps at SS, in the allocator step
+  (u_allocator.g_input[7].u_input.won to u_allocator.selection_input[0][14]).
 
 ## Releases
 
