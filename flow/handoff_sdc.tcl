@@ -37,3 +37,57 @@ puts -nonewline $channel [read $raw]
 close $raw
 close $channel
 file delete $::env(OUT).raw
+
+# In shift mode test_mode holds every clock gate's enable at 1, and OpenSTA
+# then passes no rising edge through the gate (signoff help closing, asap7),
+# so the gated registers drop out of the mean clock arrival here, and the
+# port budgets count from another register than in sign-off, whose shift
+# runs keep the functional mode's register at each corner (C5's crossbar at
+# SS: u_input6.data_q[18] in sign-off, u_output0...entries_q[11] here, and
+# hold 41.9 ps against sign-off's 29.0). The shift file therefore takes the
+# reference register of each clock from the functional file of its corner
+# and grade, which make handoff-sdc writes first.
+proc reference_pins {path} {
+  set pins [dict create]
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line - clock pin]} {
+      if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
+        error "$path: clock $clock has two reference pins"
+      }
+      dict set pins $clock $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+if {$::env(MODE) eq "shift"} {
+  set func_file [string map {_shift_ _func_} $::env(OUT)]
+  if {$func_file eq $::env(OUT) || ![file exists $func_file]} {
+    error "no functional SDC $func_file for the shift mode's reference registers"
+  }
+  set func_pins [reference_pins $func_file]
+  set channel [open $::env(OUT)]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set replaced 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line - clock pin]} {
+      if {![dict exists $func_pins $clock]} {
+        error "$func_file has no reference register of clock $clock"
+      }
+      set func_pin [dict get $func_pins $clock]
+      if {$func_pin ne $pin} {
+        set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$func_pin\}\]"] $line]
+        incr replaced
+      }
+    }
+    lappend out $line
+  }
+  set channel [open $::env(OUT) w]
+  puts $channel [join $out \n]
+  close $channel
+  puts "shift reference registers taken from [file tail $func_file]: $replaced constraints changed"
+}
