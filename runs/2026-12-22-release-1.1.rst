@@ -173,3 +173,44 @@ The project's checks after the sign-off runs all passed:
 The ECO stage of C5 repeats E12: 275 cells added, none for hold, 0 route
 and antenna violations, setup -90.6 ps before the swaps, 21 swaps, +5.3 ps
 after, hold +10.2 ps. Its worst path is E12's above.
+
+Hand-off of C5
+--------------
+
+``make handoff`` ran twice on C5's build, from the clone of C5 brought
+forward to the commit that runs the hand-off's three parts side by side
+(0e769db; none of the level's stages or sign-off inputs changed, and make
+rebuilt no stage).
+
+H1, at 0e769db, 21:01 to 21:30:30 (29 min): the views of both revisions
+equal in the LEF (10,974 lines) and in 1,317 pins and 1,929 arcs at SS, TT
+and FF; the pin-order view of both revisions in the neighbor's order, and
+the two equal in 1,847 rows; both revisions' LEF and pin order equal to
+release 1.0's in all 1,298 pins (``make release-pins``); the standalone
+SDC of ingress and both top revisions within 1 ps of sign-off at every mode
+and corner of both grades. The crossbar's failed in shift mode at both
+grades: hold 41.9 / 29.8 / 18.1 ps at SS / TT / FF against sign-off's 29.0 /
+25.3 / 13.1. Its port budgets counted from another register: with
+``test_mode`` at 1 every clock gate's enable is held at 1, OpenSTA then
+passes no edge through the gate, and the gated registers drop out of the
+mean clock arrival that the constraints measure, while sign-off's shift
+runs keep the functional mode's register at each corner (the crossbar's at
+SS: ``u_input6.data_q[18]`` in sign-off, ``u_output0.u_egress.u_order.
+entries_q[11]`` in the hand-off SDC). The ingress's shift SDC had the same
+difference and passed its check by chance of equal slack.
+
+The fix (a789a64): the shift SDC takes each clock's reference register from
+the functional SDC of its corner and grade. The crossbar's SDC written
+again and checked at both grades then passed, every figure within 1 ps of
+sign-off.
+
+H2, at a789a64, 21:38:48 to 22:07:47 (29 min), every part passed: the
+views of both revisions equal (LEF, and 1,317 pins and 1,929 arcs at each
+corner), the pin-order view in the neighbor's order in both revisions and
+equal between them, the LEF and pin order of both revisions equal to
+release 1.0's in all 1,298 pins, and the standalone SDC of all four levels
+at both grades within 1 ps of sign-off at every mode and corner. The
+hand-off folder holds, for each revision of the top, GDS, netlist, SPEF,
+LEF, Liberty at SS, TT and FF, SDC per mode, corner and grade and the
+reports of both grades, and for each partition the same views (runs/handoff/c5.rst
+gives the timing tables of the reports).

@@ -816,8 +816,8 @@ estimates.
 Releases
 --------
 
-A release is named by its commit. Neither release was built or signed off
-again, because both carry the RTL, constraints and flow of C1.
+A release is named by its commit. Releases 1.0 and 1.0.1 carry the RTL,
+constraints and flow of C1, and release 1.1 those of C5.
 
 .. list-table::
    :header-rows: 1
@@ -834,6 +834,10 @@ again, because both carry the RTL, constraints and flow of C1.
      - C1, with ``make ir-split``, ``make ir-split-eco`` and ``make
        macro-power`` read again on its output
        (`2026-12-21-feed-via-currents.rst`_, `2026-12-21-macro-power.rst`_)
+   * - 1.1
+     - the commit that adds this row
+     - C5, with ``make handoff`` (H2) on its build at a789a64
+       (`2026-12-22-release-1.1.rst`_, handoff/c5.rst)
 
 Records
 -------

@@ -194,8 +194,6 @@ Done for the 1.0 GHz grade:
 
 Open:
 
-* The hand-off of C5 (`make handoff` on its build) and the naming of
-  release 1.1, which follows a hand-off whose checks all pass.
 * Top: the drop analysis gives each partition's current to one node on one
   M6 pin, so the top's ir check reads 4.35% (900 MHz) and 4.66% (1.0 GHz) at
   the crossbar's node, under signoff 1.6d as before (tried again in C5);
@@ -212,6 +210,30 @@ Open:
 ## Releases
 
 Releases are named by their commit, since tags do not reach a clone.
+
+Release 1.1 is the commit that adds this paragraph: the 1.0 GHz speed grade of the same
+slice, both revisions, one layout signed off at 900 MHz and 1.0 GHz. Its
+RTL, constraints and flow are those of the clean run C5 (503b8ec, section
+Status), and the commits after C5 record it, run the hand-off's three parts
+side by side (0e769db) and write the hand-off's shift-mode SDC with the
+functional mode's reference registers (a789a64), which changes no stage of
+any level. The hand-off is `make handoff` on C5's build at a789a64 (run H2,
+runs/2026-12-22-release-1.1.rst): every part passed (29 min): the views of both revisions equal in pins
+and arcs, the standalone SDC of every level within 1 ps of sign-off at
+every mode, corner and grade, the pin-order view in the neighbor's order,
+and the LEF and pin-order view of both revisions equal to release 1.0's in
+all 1,298 pins (`make release-pins`).
+
+* Sign-off (C5): both partitions SIGNOFF PASS at both grades; the base top
+  and the ECO revision SIGNOFF OPEN at both grades on the ir tool row
+  alone, as release 1.0; every project check passes.
+* The 1.0 GHz bench: every grant matches the model, 64.0 Gb/s a port.
+* The same outline, partitions, pins and pin order, supply straps and
+  layers as release 1.0.
+* Not signed off: both revisions of the top, on the ir tool row (the
+  single node at the crossbar, 4.35% / 4.66% at 900 MHz / 1.0 GHz), for
+  which `make ir-split` stands in and passes. `signoff run --release` was
+  not run on C5.
 
 Release 1.0 is commit 43a1c8f. Its RTL, constraints and flow are those of
 run C1 (commit 623d31e), and the commits after C1 change documents, run
@@ -243,11 +265,8 @@ view in the neighbor's order in both revisions (runs/handoff/c1-base.rst and
 c1-eco.rst). The SDC and the reports are now written for each speed grade,
 and the LEF, Liberty and pin-order view serve both. `make release-pins`
 holds the LEF and pin-order view of both revisions to release 1.0's in every
-pin. The two-grade hand-off ran once, on C1's build (`make handoff-files`,
-46 min 30 s): the views, pin order, release pins and every 1.0 GHz SDC check
-passed, and the 900 MHz SDC check failed on both partitions, whose
-constraints then bounded `rst_n` to 861 ps in place of release 1.0's 850 ps
-(fixed at 8e3244c). It has not run on C2.
+pin. The two-grade hand-off ran on C5's build (H2, 29 min with its three parts
+side by side) with every check passing (section Release 1.1 above).
 
 | Revision or level | Deliverables in build/handoff |
 |---|---|
