@@ -835,7 +835,7 @@ constraints and flow of C1, and release 1.1 those of C5.
        macro-power`` read again on its output
        (`2026-12-21-feed-via-currents.rst`_, `2026-12-21-macro-power.rst`_)
    * - 1.1
-     - the commit that adds this row
+     - 0f96858
      - C5, with ``make handoff`` (H2) on its build at a789a64
        (`2026-12-22-release-1.1.rst`_, handoff/c5.rst)
 

@@ -211,7 +211,7 @@ Open:
 
 Releases are named by their commit, since tags do not reach a clone.
 
-Release 1.1 is the commit that adds this paragraph: the 1.0 GHz speed grade of the same
+Release 1.1 is commit 0f96858: the 1.0 GHz speed grade of the same
 slice, both revisions, one layout signed off at 900 MHz and 1.0 GHz. Its
 RTL, constraints and flow are those of the clean run C5 (503b8ec, section
 Status), and the commits after C5 record it, run the hand-off's three parts
