@@ -16,8 +16,8 @@ built again with ``make signoff`` in the working checkout at a555392
 (whose flow for ingress, crossbar and the base top is C4's, 65dddce), from
 an empty build folder, 16:05:46 to 17:31:27: ingress in 34 min 34 s,
 crossbar in 51 min 41 s (side by side, on a machine shared with another
-build from 16:48), the base top in 34 min. Its sign-off runs were stopped by
-hand, since C5 makes them; only its ECO stage was read.
+build from 16:48), the base top in 34 min. Its sign-off runs were stopped
+unfinished, since C5 makes them; only its ECO stage was read.
 
 Trials
 ------
@@ -118,7 +118,7 @@ Clean run C5
 C5 is one ``make signoff`` at 503b8ec from a fresh clone with an empty
 build folder, 18:23:37 to 20:59:12 (2 h 35 min 35 s; ingress 32 min and
 crossbar 50 min side by side, the base top 28 min, the ECO 23 min, the
-project's checks 26 min). Three earlier starts of it were stopped by hand
+project's checks 26 min). Three earlier starts of it were stopped
 and their folders removed: at 6e60269 (16:48 to 17:50, when E10 stopped in
 detailed route), at 23f3583 (17:51 to 18:13, for E12's margin) and at
 76351bf (18:13 to 18:23, when E12 showed that the pending row of C4's miss
