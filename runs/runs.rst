@@ -817,27 +817,40 @@ Releases
 --------
 
 A release is named by its commit. Releases 1.0 and 1.0.1 carry the RTL,
-constraints and flow of C1, and release 1.1 those of C5.
+constraints and flow of C1, and release 1.1 those of C5. Each release's
+tables of targets and figures, as read at the release, are in *Release
+history* (`history.rst`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 8 10 36 46
 
    * - Release
      - Commit
      - Runs that stand for it
+     - Sign-off
    * - 1.0
      - 43a1c8f
-     - C1, with its ``signoff run --release`` at 8a5f49d and ``make handoff``
+     - C1 (623d31e), with its ``signoff run --release`` at 8a5f49d and
+       ``make handoff``
+     - 900 MHz. Both partitions SIGNOFF PASS, both revisions of the top
+       open on the ir tool row alone (4.36% and 2.10% at the crossbar's
+       node). ECO setup +3.6 ps at SS. ``signoff run --release`` fails on
+       the tops' ir row.
    * - 1.0.1
      - 7113e05
      - C1, with ``make ir-split``, ``make ir-split-eco`` and ``make
        macro-power`` read again on its output
        (`2026-12-21-feed-via-currents.rst`_, `2026-12-21-macro-power.rst`_)
+     - As release 1.0. ``make ir-split`` passes on C1 in both revisions.
    * - 1.1
      - 0f96858
-     - C5, with ``make handoff`` (H2) on its build at a789a64
+     - C5 (503b8ec), with ``make handoff`` (H2) on its build at a789a64
        (`2026-12-22-release-1.1.rst`_, handoff/c5.rst)
+     - 900 MHz and 1.0 GHz. Both partitions SIGNOFF PASS at both grades,
+       both revisions of the top open on the ir tool row alone (4.35% and
+       4.66% at the crossbar's node). ECO setup +5.3 ps at SS at 1.0 GHz.
+       Every hand-off check passes.
 
 Records
 -------
@@ -915,3 +928,4 @@ Records
 .. _2026-12-22-two-grade-signoff.rst: 2026-12-22-two-grade-signoff.rst
 .. _2026-12-22-closing-1ghz.rst: 2026-12-22-closing-1ghz.rst
 .. _2026-12-22-release-1.1.rst: 2026-12-22-release-1.1.rst
+.. _history.rst: history.rst
