@@ -124,10 +124,13 @@ to the architecture get the same review.
        floorplan holds.
      - No change to the limits, because the estimates move by about half with
        synthesis settings alone and the ceiling only catches gross errors. The
-       planned sizes (14,000, 20,000, 19,000) stay in the specification, the
-       first synthesis is reported against them, and area is held by the
-       utilization targets and, from RTL freeze, a die-area goal.
-     - first-synthesis cell report, utilization check
+       estimates (14,000, 20,000 and 19,000 cells for the top, ingress and
+       crossbar) stay as the base of the ceilings. The planned sizes derive
+       from the synthesis at commit 7340f44 (run P4: 14,693, 18,663 and
+       15,582 cells), and area is held by the utilization targets and, from
+       RTL freeze, a die-area goal.
+     - synthesis cell report (P4), utilization check, placed cells at
+       sign-off (run C5: 19,182, 22,971 and 24,177)
    * - R12
      - medium
      - The ECO flag is set by a win at output k and read at k+1, inside the
