@@ -27,12 +27,13 @@ stay open on the ir tool row (see Open items). Older releases and runs are in
 
 ## Targets and results
 
-Each row is one target and names the run and commit of its figures. Slack is at
-SS / TT / FF, with `clk` at 1.111 and 1.000 ns in functional mode and at 10 ns
-in shift. No slack is negative, so every TNS is 0. Cells and utilization are
-the same at both grades, since the layout is one. Paths through the SRAMs rest
-on typical-only memory models and are estimates, as is the power ([Release
-history](runs/history.rst), run C5).
+Each row is one target and names the run and commit of its figures, and `make
+grade-table` prints the first four columns of the sign-off rows from a new run.
+Slack is at SS / TT / FF, with `clk` at 1.111 and 1.000 ns in functional mode
+and at 10 ns in shift. No slack is negative, so every TNS is 0. Cells and
+utilization are the same at both grades, since the layout is one. Paths through
+the SRAMs rest on typical-only memory models and are estimates, as is the power
+([Release history](runs/history.rst), run C5).
 
 | Level | Figure | 900 MHz | 1.0 GHz | Target | Run |
 |---|---|---|---|---|---|
