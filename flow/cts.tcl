@@ -240,6 +240,30 @@ if {$held ne ""} {
   }
   puts [format "macro clock target %.1f ps, %d delay buffers, arrival %.1f to %.1f ps" $target $delays \
     [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
+
+  # clock entry buffer
+  # The clock pin's net feeds the register tree and the memory tree, so in
+  # the top's flat timing the wire from the top's leaf to both roots lay
+  # outside the common clock path of a register-to-memory path, and its
+  # derate read 7 ps less hold at FF than the partition alone (run C5,
+  # u_ingress3 write data). One buffer at the pin makes that wire common.
+  set entry_net [get_nets [$source getName]]
+  set entry_loads [get_pins -of_objects $entry_net -filter "direction==input"]
+  set port_bterm [lindex [$source getBTerms] 0]
+  if {$port_bterm ne "" && $port_bterm ne "NULL"} {
+    set box [[lindex [$port_bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell $tree_buffer -net $entry_net -load_pins $entry_loads \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name clkbuf_entry -net_name clknet_entry
+    foreach net [$block getNets] {
+      if {[string match clknet_entry* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    puts "clock entry buffer at [$port_bterm getName] drives [llength $entry_loads] roots"
+  } else {
+    error "the memory tree's source net [$source getName] has no clock port"
+  }
 }
 
 # clock balance

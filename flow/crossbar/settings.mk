@@ -28,11 +28,12 @@ MAX_ROUTING_LAYER = M6
 PLACE_DENSITY = 0.55
 
 # clock tree and repair
-# Hold is repaired with 20 ps to spare, because hold inside a partition reads
-# worse in flat timing than in the partition alone: with 10, run T4's flat
-# timing read -1.4 ps at FF at three endpoints inside the crossbar.
+# Hold is repaired to the specification's 10 ps. Run C5 repaired to 20 ps,
+# because with 10 run T4's flat timing read -1.4 ps at FF at three endpoints
+# inside the crossbar. Its clock pin's net fed both the register and the
+# memory trees, as the ingress's did (flow/cts.tcl, clock entry buffer).
 SETUP_MARGIN = 0
-HOLD_MARGIN = 20
+HOLD_MARGIN = 10
 # The memories need 50 ps of hold on every input and take 218 ps to read, so
 # they are clocked ahead of their registers.
 MACRO_CLOCK_LEAD = 40

@@ -29,12 +29,13 @@ MAX_ROUTING_LAYER = M6
 PLACE_DENSITY = 0.65
 
 # clock tree and repair
-# Hold is repaired with 20 ps to spare, because hold inside a partition reads
-# worse in flat timing than in the partition alone: with 10, run C2's routed
-# ingress read +6.7 ps at FF alone, and its copy u_ingress3 -1.9 ps in flat
-# timing at four SRAM inputs.
+# Hold is repaired to the specification's 10 ps. Run C5 repaired to 20 ps,
+# because run C2's u_ingress3 read 8.6 ps less hold at its memory inputs in
+# flat timing than the partition alone. That gap came from the clock pin's
+# net feeding two trees (flow/cts.tcl, clock entry buffer), and at 20 ps
+# three quarters of the 3,700 hold cells sat on scan links.
 SETUP_MARGIN = 0
-HOLD_MARGIN = 20
+HOLD_MARGIN = 10
 # The memories need 50 ps of hold on every input and take 218 ps to read, so
 # they are clocked ahead of their registers.
 MACRO_CLOCK_LEAD = 40
