@@ -843,12 +843,21 @@ M5. The memories are kept off the register tree and get a small tree of their
 own from the clock pin, which clocks them 40 ps ahead of the registers' mean
 arrival at SS. Every memory input needs 50 ps of hold and a read takes 218 ps,
 so the early clock saves hold cells on the write data and costs only write
-setup. Hold is repaired at both corners with 10 ps to spare, with the ``HB``
-delay cells allowed for it, and every port that would meet logic gets a
-buffer. After the top's detailed route, endpoints still under 10 ps of hold
-at FF on the extracted wires get slower Vt on their data-path cells
-(``flow/eider_xbar/fix.tcl``), which has the same footprint and pins, so no
-wire is routed again.
+setup. Both trees hang on one entry buffer next to the clock pin. Without it
+the top's wire to the pin lay outside the common clock path of a path from a
+register to a memory, and flat timing read its derate as 7 ps less hold than
+the partition alone.
+
+Hold is repaired at both corners with 10 ps to spare, with the ``HB`` delay
+cells allowed for it, and every port that would meet logic gets a buffer. At
+the top's global route, functional endpoints are repaired to 30 ps and scan
+links to 10 ps, because extraction reads a path that crosses a partition's
+edge or runs along the spine up to 40 ps worse than the global route's
+estimate, and a scan link at most 17 ps worse (run C5). After the detailed
+route of the top and of the crossbar, endpoints under 10 ps at FF on the
+extracted wires get slower Vt on their data-path cells, and those still
+under 5 ps a delay cell next to the pin, with only the changed nets routed
+again (``flow/fix.tcl``, ``flow/hold_cells.tcl``).
 
 
 Scan

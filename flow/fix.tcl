@@ -18,12 +18,10 @@ read_spef -corner fast $level_dir/6_route.spef
 report_stage 6_fix_before "routed, before the hold fix, extracted"
 
 # Hold on the extracted wires
-# Run T6 missed hold at FF by 0.3 ps at sign-off at one endpoint whose
-# capture leaf the global route read 30 ps early. A new buffer there would
-# take another detailed route of the whole top, so the data path is slowed
-# instead by giving its cells the next slower Vt, which has the same
-# footprint and pins and leaves every wire as it is. A swap that lowers
-# the worst setup slack is taken back.
+# Endpoints under the margin first get the next slower Vt on their
+# data-path cells, which has the same footprint and pins and leaves every
+# wire as it is. A swap that lowers the worst setup slack is taken back.
+# What remains gets delay cells (flow/hold_cells.tcl).
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set margin $::env(HOLD_MARGIN)
@@ -75,11 +73,21 @@ foreach target $targets {
 }
 
 set report [open $level_dir/reports/6_fix.rpt w]
-puts $report "$::env(DESIGN) hold fix on the routed database by Vt swaps"
+puts $report "$::env(DESIGN) hold fix on the routed database, Vt swaps and then hold cells"
 puts $report "cells swapped [llength $swaps]"
 foreach swap $swaps {
   puts $report "  $swap"
 }
+
+# Cells are added only under 5 ps. On extracted wires this stage reads what
+# sign-off reads (10.8 ps worst at FF in run C5, both), and the global route
+# leaves the scan links at 10 ps of its own estimate, which extraction
+# reads a few ps either side.
+if {$::env(PARTITIONS) ne ""} {
+  source flow/eider_xbar/gcells.tcl
+}
+source flow/hold_cells.tcl
+add_hold_cells 5.0 $report
 puts $report [format "hold wns fast %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 puts $report [format "setup wns slow %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
 close $report

@@ -140,12 +140,35 @@ proc repair_design {args} {
   repair_design_default -slew_margin 45 -cap_margin 10 {*}$args
 }
 
-# Hold margin at global route
-# Run T5 repaired hold here to the stage's 10 ps, and extraction then read
-# two endpoints 12 ps worse at FF (spine_req_bitmap_q[3] to
-# u_allocator.request_bitmap[3], -2.2 ps at sign-off), behind a leaf buffer
-# that drives its sinks in 69 ps. The tree stage keeps its 10 ps.
+# Hold margins at global route
+# Extraction read hold at FF worse than the global route's estimate, by
+# class of endpoint (run C5's top, the same netlist read both ways):
+#   scan links (SI pins), 1,002 endpoints: 1.7 ps median, 7.5 ps at the
+#   first percentile, 16.7 ps worst
+#   other endpoints of the top: 1.8 ps median, 20.6 ps worst, at spine
+#   registers fed by an ingress partition
+#   the partitions' input pins: 15.0 ps median, 31.6 ps worst
+#   the allocator's request registers, fed from the spine: 40.0 ps worst
+# The functional paths are repaired to 30 ps, as in run T5, where 10 left
+# spine_req_bitmap_q[3] to u_allocator.request_bitmap[3] at -2.2 ps at
+# sign-off. The scan links keep the tree stage's 10 ps, since at 30 they
+# took 2,400 of the top's 2,886 hold cells in run C5. The fix stage on the
+# extracted wires takes up what these margins leave (flow/fix.tcl).
 set ::env(HOLD_MARGIN) 30
+set ::scan_hold_margin 10
+rename repair_timing repair_timing_default
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [repair_timing_default {*}$args]
+  }
+  set scan_pins [get_pins -hierarchical */SI]
+  set_false_path -hold -to $scan_pins
+  repair_timing_default {*}$args
+  unset_path_exceptions -hold -to $scan_pins
+  set index [lsearch -exact $args -hold_margin]
+  lset args [expr {$index + 1}] $::scan_hold_margin
+  repair_timing_default {*}$args
+}
 
 source flow/eider_xbar/gcells.tcl
 source flow/grt.tcl

@@ -76,8 +76,10 @@ ROUTE_SCRIPT = flow/route_8.tcl
 ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0
 
 # hold on the routed wires
-# Run T6 missed hold at FF by 0.3 ps at one endpoint after the detailed
-# route, so the top repairs hold once more on extracted wires
-# (flow/eider_xbar/fix.tcl), to the tree stage's 10 ps.
-FIX_SCRIPT = flow/eider_xbar/fix.tcl
-FINAL_SCRIPT = flow/eider_xbar/final.tcl
+# The top repairs hold once more on extracted wires, to the tree stage's
+# 10 ps: Vt swaps first, which move no wire, then a delay cell at each
+# endpoint still under it, with only the changed nets routed again
+# (flow/fix.tcl, flow/hold_cells.tcl).
+FIX_SCRIPT = flow/fix.tcl
+FIX_FILES = flow/hold_cells.tcl flow/eider_xbar/gcells.tcl
+FINAL_SCRIPT = flow/final_fix.tcl

@@ -91,4 +91,11 @@ proc write_db {path} {
   write_db_default $path
 }
 
-source flow/eider_xbar/fix.tcl
+# hold cells on the extracted wires count among the ECO's 300 added cells,
+# five kept in reserve
+set route_report [open $::env(LEVEL_DIR)/reports/6_route.rpt]
+regexp -line {^cells added (\d+)} [read $route_report] - eco_added
+close $route_report
+set ::hold_cell_limit [expr {295 - $eco_added}]
+
+source flow/fix.tcl

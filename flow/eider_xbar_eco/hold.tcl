@@ -12,7 +12,10 @@
 # lowering the worst setup slack at SS below zero or below its value before.
 # The cells count among the ECO's added cells, and are legalized with the
 # locked base cells around them. Endpoints at ports are left to the ports'
-# budgets.
+# budgets. The base top left its scan links at 10 ps of its own global
+# route's estimate, which this route reads a few ps either side, so scan
+# links get a cell here only under 5 ps.
+set ::scan_hold_margin 5
 proc eco_hold_buffers {limit} {
   set block [ord::get_db_block]
   set slow [sta::find_scene slow]
@@ -22,12 +25,17 @@ proc eco_hold_buffers {limit} {
   set candidates {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
                   HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 20000 \
                   -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-    if {[sta::sta_to_db_pin [get_property $path endpoint]] eq "NULL"} {
+    set pin [get_property $path endpoint]
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
       continue
     }
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    set slack [get_property $path slack]
+    if {[get_property $pin lib_pin_name] eq "SI" && $slack >= $::scan_hold_margin} {
+      continue
+    }
+    lappend endpoints [list [get_full_name $pin] $slack]
   }
   set report [open $::env(LEVEL_DIR)/reports/6_route_hold.rpt w]
   puts $report "$::env(DESIGN) ECO: hold at FF on the global route's wires"
@@ -49,10 +57,11 @@ proc eco_hold_buffers {limit} {
     set buffer [get_full_name $inst]
     incr index
     set chosen ""
+    set target [expr {[string match */SI $name] ? $::scan_hold_margin : $margin}]
     foreach cell $candidates {
       replace_cell [get_cells $buffer] [lindex [get_lib_cells $cell] 0]
       set after [get_property [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] slack]
-      if {$after >= $margin
+      if {$after >= $target
           && [sta::time_sta_ui [sta::worst_slack_scene $slow max]] >= $setup_floor} {
         set chosen $cell
         break

@@ -25,7 +25,7 @@ ECO_HOLD_MARGIN = 20
 ROUTE_EXTRA_VARIABLES = ECO_HOLD_MARGIN
 export ECO_HOLD_MARGIN
 FIX_SCRIPT = flow/eider_xbar_eco/fix.tcl
-FIX_FILES = flow/eider_xbar/fix.tcl
+FIX_FILES = flow/fix.tcl flow/hold_cells.tcl flow/eider_xbar/gcells.tcl
 export MACRO_LIBS
 
 # The base top is brought up to date first, but only a change of its final
