@@ -130,7 +130,7 @@ to the architecture get the same review.
        15,582 cells), and area is held by the utilization targets and, from
        RTL freeze, a die-area goal.
      - synthesis cell report (P4), utilization check, placed cells at
-       sign-off (run C5: 19,182, 22,971 and 24,177)
+       sign-off (run C6: 17,562, 20,240 and 22,717)
    * - R12
      - medium
      - The ECO flag is set by a win at output k and read at k+1, inside the

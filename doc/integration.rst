@@ -360,7 +360,7 @@ shift. The scan flop has only an inverting output, so a chain of odd length
 returns its pattern inverted. The ECO revision adds its 8 flags to the top's
 ``clk`` chains, each just ahead of the ``hit0`` register of its input, and its
 partitions are those of the base revision. The lengths are those of the scan
-flush of every level's final database in run C5 (release 1.1).
+flush of every level's final database in run C6 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ flush of every level's final database in run C5 (release 1.1).
      - top
      - ``clk``
      - 835, 835, 836
-     - 835, 837, 842
+     - 835, 839, 840
    * - 23
      - top
      - ``aclk``
@@ -656,15 +656,17 @@ tells the revisions apart by the ``REVISION`` register.
 The values are ``BLOCK_REVISION`` in ``rtl/eider_pkg.sv`` and in the patch
 ``eco/allocator_priority.patch``. The ECO is a script on the base top's final
 database (``flow/eider_xbar_eco/eco.tcl``), and the patched RTL serves as the
-reference for equivalence. In run C5 (release 1.1) it added 275 cells, none of
-them for hold, resized 21 by Vt swaps and moved none, and the ECO top has
-19,457 placed cells against the base's 19,182. Run E9 added the same 275 as 8
+reference for equivalence. In run C6 (release 1.2) it added 281 cells (275
+from its script, 2 hold cells at its global route and 4 at its fix stage),
+resized 35 by Vt swaps and moved none, and the ECO top has 17,843 placed
+cells against the base's 17,562. Run C5 (release 1.1) added 275 with 21
+swaps. Run E9 added the same 275 as 8
 flags and 267 gates, and run C1 (release 1.0) added 277 (8 flags and 269
 gates) with 27 swaps. The partitions, the floorplan, the pins, the supply grid
 and the clock tree are those of the base revision, and the checks under Pin
 placement and Views hold the two pin tables and the two LEFs equal, so either
 revision can stand at any of the 16 places. Only the tables of the Liberty
 views differ. The ECO's worst setup path lies inside the allocator step, with
-116.3 ps of slack at SS at 900 MHz and 5.3 ps at 1.0 GHz in C5, where the base
-revision has 216.0 and 105.0 ps (C1, at 900 MHz only: 3.6 ps in the ECO's
+122.7 ps of slack at SS at 900 MHz and 11.7 ps at 1.0 GHz in C6, where the base
+revision has 224.1 and 113.1 ps (C1, at 900 MHz only: 3.6 ps in the ECO's
 allocator step and 39.4 ps on the base's AXI4-Lite path).

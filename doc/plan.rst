@@ -373,17 +373,22 @@ branch, the buffer stays on the frozen value with its branch, and each of
 its logic loads moves to the masked value instead, past every plain buffer
 that drives exactly one load within 10 um of it: such repeaters served the
 branch's wire, and for the changed value they are delay. The passed
-repeaters keep their places with their outputs open. On the base of run C4
+repeaters keep their places with their outputs open (``load_slew1133`` and
+``load_slew1038`` in run C5, none in run C6). They are not removed, because sign-off's frozen
+placement check fails on a start cell that is gone unless its name is
+listed as an exception, and these names change with every build of the
+base top. On the base of run C4
 this applied once, to ``request1_open`` of input 1 (``wire1134`` and two
 repeaters, 59 ps, runs/2026-12-22-release-1.1.rst). A delay cell (HB) is
 a hold fix of the path after it, so it moves with its logic loads, and its
 scan branch goes back to the frozen value.
 
 The fill is removed, the new cells are legalized among the locked base
-cells, and every signal net is routed again from a new global route. The
-detailed router cannot take up a routed database and route only the changed
-nets (it routed every net again over the old wires). On the extracted wires
-the stage after routing fixes hold as on the base top, and then setup by
+cells, and every signal net is routed again from a new global route. An
+early trial gave the detailed router the routed database with no global route
+of the change, and it routed every net again over the old wires. On the
+extracted wires the stage after routing fixes hold as on the base top, with
+any delay cells counted among the ECO's 300, and then setup by
 giving cells of allocator paths with less than 5 ps of setup slack the next
 faster Vt, which moves no cell, unless a swap takes hold at FF below its
 margin. The 5 ps allow for the stage's two corners in one session, where
@@ -688,15 +693,13 @@ implementation).
 Two fixes after run C2 change the levels' cells. The crossbar moves each
 register that its tree builder hung more than 40 um from its leaf buffer to
 the nearest leaf of the same tree (13 registers in C3), which took its worst
-clock slew at TT from 91.8 to 40.1 ps. The ingress repairs hold with 20 ps to
-spare in place of 10, because flat timing reads hold inside a partition some
-ps worse than the partition alone (C2: +6.7 ps alone, -1.9 ps flat at FF at
-``u_ingress3``'s memory inputs). In run C3 that took the ingress from 922 to
-3,685 hold buffers and its standard-cell area to 3,249.3 um², 9.3% over
-release 1.0's 2,973.4 um² and over the 5% that the plan otherwise allows,
-for flat hold at FF of +7.2 ps. The area lies inside the unchanged outline
-(routed utilization 62.1% against C1's 59.3%). The crossbar's area is 0.9%
-under release 1.0's and the top's 1.1% over.
+clock slew at TT from 91.8 to 40.1 ps. From C3 to C5 the partitions repaired
+hold with 20 ps to spare, because flat timing read hold inside a partition
+some ps worse than the partition alone (C2: +6.7 ps alone, -1.9 ps flat at
+FF at ``u_ingress3``'s memory inputs), which took the ingress to 3,700 hold
+cells and 3,249.3 um² of standard cells. That gap came from the clock pin's
+net feeding two trees, and since the clock entry buffer (section Clock tree)
+both partitions repair to 10 ps again (runs/2026-12-23-hold-at-cause.rst).
 
 
 Resets

@@ -33,7 +33,10 @@ as the flow reports it (setup at SS, hold at FF, extracted wires, 1.0 GHz).
 C3 is the clean ``make signoff`` of every level at both grades, read as C1
 is, and E9 the ECO revision with the scan fix on C3's base. C4 and C5 are
 clean runs read as C3; E10 to E12 are the ECO on a base top built again at
-a555392 (C4's flow), read at its fix stage as E7 is.
+a555392 (C4's flow), read at its fix stage as E7 is. K1 is the trial of
+hold repaired at its causes, from C5's placement, read by sign-off for the
+partitions (900 MHz) and at the fix stage for the top and its ECO
+(1.0 GHz), and C6 the clean run of release 1.2, read as C3 is.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -812,12 +815,109 @@ estimates.
      - 0
      - 57,648
      - 73.6%
+   * - K1
+     - ccaf975
+     - ``ingress``
+     - clock entry buffer, hold to 10 ps; sign-off at 900 MHz, 27 passed (record aside); 968 hold cells
+     - 92.3
+     - 0
+     - -
+     - 8.1
+     - 0
+     - 0
+     - 5,810
+     - 59.3%
+   * - K1
+     - ccaf975
+     - ``crossbar``
+     - as the ingress; sign-off at 900 MHz, 27 passed (record aside); 2,209 hold cells; the flow read -1.8 ps of hold
+     - 150.6
+     - 0
+     - -
+     - 7.6
+     - 0
+     - 0
+     - 7,771
+     - 52.6%
+   * - K1
+     - 9961e23
+     - ``eider_xbar``
+     - functional hold 30 ps, scan links 10 ps at global route, fix stage with 1 swap and 4 hold cells (flow, 1.0 GHz)
+     - 113.1
+     - 0
+     - -
+     - 2.4
+     - 0
+     - 0
+     - -
+     - -
+   * - K1
+     - 9961e23
+     - ``eider_xbar_eco``
+     - ECO on K1's base, 277 + 4 cells, 38 setup swaps (flow, 1.0 GHz)
+     - 11.7
+     - 0
+     - 11.7
+     - 2.7
+     - 0
+     - 0
+     - -
+     - -
+   * - C6
+     - 27e8e36
+     - ``ingress``
+     - sign-off at 1.0 GHz (900 MHz: +92.3); SIGNOFF PASS at both, also with ``--release``
+     - 22.3
+     - 0
+     - -
+     - 8.1
+     - 0
+     - 0
+     - 5,810
+     - 59.3%
+   * - C6
+     - 27e8e36
+     - ``crossbar``
+     - sign-off at 1.0 GHz (900 MHz: +150.6); SIGNOFF PASS at both, also with ``--release``
+     - 99.0
+     - 0
+     - -
+     - 7.6
+     - 0
+     - 0
+     - 7,771
+     - 52.6%
+   * - C6
+     - 27e8e36
+     - ``eider_xbar``
+     - sign-off at 1.0 GHz (900 MHz: +224.1); OPEN on the ir tool row at both
+     - 113.1
+     - 0
+     - -
+     - 6.8
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C6
+     - 27e8e36
+     - ``eider_xbar_eco``
+     - ECO on C6's base, sign-off at 1.0 GHz (900 MHz: +122.7); OPEN on the ir tool row at both; 281 cells added; 24 of 24 chains flush
+     - 11.7
+     - 0
+     - 11.7
+     - 5.6
+     - 0
+     - 0
+     - -
+     - 73.4%
 
 Releases
 --------
 
 A release is named by its commit. Releases 1.0 and 1.0.1 carry the RTL,
-constraints and flow of C1, and release 1.1 those of C5. Each release's
+constraints and flow of C1, release 1.1 those of C5, and release 1.2 those
+of C6. Each release's
 tables of targets and figures, as read at the release, are in *Release
 history* (`history.rst`_).
 
@@ -851,6 +951,16 @@ history* (`history.rst`_).
        both revisions of the top open on the ir tool row alone (4.35% and
        4.66% at the crossbar's node). ECO setup +5.3 ps at SS at 1.0 GHz.
        Every hand-off check passes.
+   * - 1.2
+     - 27e8e36
+     - C6 (27e8e36), with ``make handoff`` (H3) and ``signoff run --release``
+       for every level at both grades on its build, at the same commit
+       (`2026-12-23-hold-at-cause.rst`_)
+     - 900 MHz and 1.0 GHz. Both partitions SIGNOFF PASS at both grades,
+       also with ``--release``; both revisions of the top open on the ir
+       tool row alone (4.34% and 4.65% at the crossbar's node), and
+       ``--release`` fails them on that row alone. ECO setup +11.7 ps at SS
+       at 1.0 GHz. 7,322 hold cells in the slice (C5: 21,320).
 
 Records
 -------
@@ -905,6 +1015,8 @@ Records
 * `2026-12-22-release-1.1.rst`_: the ECO's changed value past the base's
   repeaters and its 5 ps swap margin (E10 to E12), and the clean run C5 of
   release 1.1.
+* `2026-12-23-hold-at-cause.rst`_: the hold cells of C5 by class, their
+  causes and fixes, trial K1 and the clean run C6 of release 1.2.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
@@ -929,3 +1041,4 @@ Records
 .. _2026-12-22-closing-1ghz.rst: 2026-12-22-closing-1ghz.rst
 .. _2026-12-22-release-1.1.rst: 2026-12-22-release-1.1.rst
 .. _history.rst: history.rst
+.. _2026-12-23-hold-at-cause.rst: 2026-12-23-hold-at-cause.rst

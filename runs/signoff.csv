@@ -1,113 +1,113 @@
 name,figure,value
 crossbar,bench_port_gbps,57.606
-crossbar,cell_area_um2,3355.73
+crossbar,cell_area_um2,3205.98
 crossbar,core_area_um2,14764.9
 crossbar,die_area_um2,15114.7
 crossbar,excepted_endpoints,896
 crossbar,exceptions,4
-crossbar,hold_slack_ns,0.013099
+crossbar,hold_slack_ns,0.007571
 crossbar,max_delays_ns,0.85
 crossbar,period_ns,1.111
-crossbar,power_mw,142.437
-crossbar,setup_slack_ns,0.140499
+crossbar,power_mw,142.233
+crossbar,setup_slack_ns,0.150638
 crossbar,synth_cells,15582
 crossbar,timed_endpoints,15765
-crossbar,wire_length_um,286266
+crossbar,wire_length_um,282755
 crossbar_1ghz,bench_port_gbps,64
-crossbar_1ghz,cell_area_um2,3355.73
+crossbar_1ghz,cell_area_um2,3205.98
 crossbar_1ghz,core_area_um2,14764.9
 crossbar_1ghz,die_area_um2,15114.7
 crossbar_1ghz,excepted_endpoints,896
 crossbar_1ghz,exceptions,4
-crossbar_1ghz,hold_slack_ns,0.013099
+crossbar_1ghz,hold_slack_ns,0.007571
 crossbar_1ghz,max_delays_ns,0.75
 crossbar_1ghz,period_ns,1
-crossbar_1ghz,power_mw,152.689
-crossbar_1ghz,setup_slack_ns,0.081642
+crossbar_1ghz,power_mw,152.462
+crossbar_1ghz,setup_slack_ns,0.099006
 crossbar_1ghz,synth_cells,15582
 crossbar_1ghz,timed_endpoints,15765
-crossbar_1ghz,wire_length_um,286266
+crossbar_1ghz,wire_length_um,282755
 eider_xbar-base,bench_port_gbps,57.606
-eider_xbar-base,cell_area_um2,2592.15
+eider_xbar-base,cell_area_um2,2427.72
 eider_xbar-base,core_area_um2,78282.4
 eider_xbar-base,die_area_um2,79868.5
 eider_xbar-base,excepted_endpoints,3996
 eider_xbar-base,exceptions,5
-eider_xbar-base,hold_slack_ns,0.010811
+eider_xbar-base,hold_slack_ns,0.006799
 eider_xbar-base,max_delays_ns,3.333
 eider_xbar-base,period_ns,1.111
-eider_xbar-base,power_mw,240.795
-eider_xbar-base,setup_slack_ns,0.216008
+eider_xbar-base,power_mw,240.003
+eider_xbar-base,setup_slack_ns,0.224058
 eider_xbar-base,synth_cells,14651
 eider_xbar-base,timed_endpoints,15187
-eider_xbar-base,wire_length_um,175479
+eider_xbar-base,wire_length_um,174279
 eider_xbar-eco,bench_port_gbps,57.606
-eider_xbar-eco,cell_area_um2,2627.86
+eider_xbar-eco,cell_area_um2,2463.92
 eider_xbar-eco,core_area_um2,78282.4
 eider_xbar-eco,die_area_um2,79868.5
 eider_xbar-eco,excepted_endpoints,4012
 eider_xbar-eco,exceptions,5
-eider_xbar-eco,hold_slack_ns,0.010226
+eider_xbar-eco,hold_slack_ns,0.005626
 eider_xbar-eco,max_delays_ns,3.333
 eider_xbar-eco,period_ns,1.111
-eider_xbar-eco,power_mw,240.834
-eider_xbar-eco,setup_slack_ns,0.11626
+eider_xbar-eco,power_mw,240.056
+eider_xbar-eco,setup_slack_ns,0.122696
 eider_xbar-eco,synth_cells,14667
 eider_xbar-eco,timed_endpoints,15219
-eider_xbar-eco,wire_length_um,179310
+eider_xbar-eco,wire_length_um,178085
 eider_xbar_1ghz-base,bench_port_gbps,64
-eider_xbar_1ghz-base,cell_area_um2,2592.15
+eider_xbar_1ghz-base,cell_area_um2,2427.72
 eider_xbar_1ghz-base,core_area_um2,78282.4
 eider_xbar_1ghz-base,die_area_um2,79868.5
 eider_xbar_1ghz-base,excepted_endpoints,3996
 eider_xbar_1ghz-base,exceptions,5
-eider_xbar_1ghz-base,hold_slack_ns,0.010811
+eider_xbar_1ghz-base,hold_slack_ns,0.006799
 eider_xbar_1ghz-base,max_delays_ns,3
 eider_xbar_1ghz-base,period_ns,1
-eider_xbar_1ghz-base,power_mw,256.512
-eider_xbar_1ghz-base,setup_slack_ns,0.105008
+eider_xbar_1ghz-base,power_mw,255.631
+eider_xbar_1ghz-base,setup_slack_ns,0.113058
 eider_xbar_1ghz-base,synth_cells,14651
 eider_xbar_1ghz-base,timed_endpoints,15187
-eider_xbar_1ghz-base,wire_length_um,175479
+eider_xbar_1ghz-base,wire_length_um,174279
 eider_xbar_1ghz-eco,bench_port_gbps,64
-eider_xbar_1ghz-eco,cell_area_um2,2627.86
+eider_xbar_1ghz-eco,cell_area_um2,2463.92
 eider_xbar_1ghz-eco,core_area_um2,78282.4
 eider_xbar_1ghz-eco,die_area_um2,79868.5
 eider_xbar_1ghz-eco,excepted_endpoints,4012
 eider_xbar_1ghz-eco,exceptions,5
-eider_xbar_1ghz-eco,hold_slack_ns,0.010226
+eider_xbar_1ghz-eco,hold_slack_ns,0.005626
 eider_xbar_1ghz-eco,max_delays_ns,3
 eider_xbar_1ghz-eco,period_ns,1
-eider_xbar_1ghz-eco,power_mw,256.554
-eider_xbar_1ghz-eco,setup_slack_ns,0.00526
+eider_xbar_1ghz-eco,power_mw,255.69
+eider_xbar_1ghz-eco,setup_slack_ns,0.011696
 eider_xbar_1ghz-eco,synth_cells,14667
 eider_xbar_1ghz-eco,timed_endpoints,15219
-eider_xbar_1ghz-eco,wire_length_um,179310
+eider_xbar_1ghz-eco,wire_length_um,178085
 ingress,bench_port_gbps,57.606
-ingress,cell_area_um2,3249.3
+ingress,cell_area_um2,2970.73
 ingress,core_area_um2,9797.88
 ingress,die_area_um2,9934.93
 ingress,excepted_endpoints,1006
 ingress,exceptions,4
-ingress,hold_slack_ns,0.015331
+ingress,hold_slack_ns,0.008071
 ingress,max_delays_ns,0.85
 ingress,period_ns,1.111
-ingress,power_mw,22.9751
-ingress,setup_slack_ns,0.062504
+ingress,power_mw,22.8432
+ingress,setup_slack_ns,0.092321
 ingress,synth_cells,18663
 ingress,timed_endpoints,15981
-ingress,wire_length_um,112441
+ingress,wire_length_um,109243
 ingress_1ghz,bench_port_gbps,64
-ingress_1ghz,cell_area_um2,3249.3
+ingress_1ghz,cell_area_um2,2970.73
 ingress_1ghz,core_area_um2,9797.88
 ingress_1ghz,die_area_um2,9934.93
 ingress_1ghz,excepted_endpoints,1006
 ingress_1ghz,exceptions,4
-ingress_1ghz,hold_slack_ns,0.015331
+ingress_1ghz,hold_slack_ns,0.008071
 ingress_1ghz,max_delays_ns,0.75
 ingress_1ghz,period_ns,1
-ingress_1ghz,power_mw,24.1628
-ingress_1ghz,setup_slack_ns,0.015991
+ingress_1ghz,power_mw,24.0164
+ingress_1ghz,setup_slack_ns,0.022295
 ingress_1ghz,synth_cells,18663
 ingress_1ghz,timed_endpoints,15981
-ingress_1ghz,wire_length_um,112441
+ingress_1ghz,wire_length_um,109243

@@ -10,19 +10,24 @@ into 16-cell output buffers. Configuration and event counters sit behind
 AXI4-Lite. A second revision (ECO) gives a partly served multicast cell
 priority at its remaining outputs.
 
-![Routed top of the ECO revision, run C5](runs/img/eider_xbar_eco_c5_final.png)
+![Routed top of the ECO revision, run C6](runs/img/eider_xbar_eco_c6_final.png)
 
-Routed top of the ECO revision in run C5, its own wires only: the ingress row in
+Routed top of the ECO revision in run C6, its own wires only: the ingress row in
 the south, the crossbar in the north, and the allocator in the spine between.
 
 ## Status
 
-Release 1.1 is commit 0f96858, built by the clean `make signoff` run C5 at
-commit 503b8ec and handed off as run H2 at commit a789a64. The RTL is frozen
-(*eider-xbar specification*, section RTL freeze) but for the AXI4-Lite write
-readies, which follow registered state since the 1.0 GHz work. Both partitions
-pass sign-off at both grades. The top is not signed off, since both revisions
-stay open on the ir tool row (see Open items). Older releases and runs are in
+Release 1.2 is commit 27e8e36. The clean `make signoff` run C6 and the
+hand-off H3 were run at that commit from a fresh clone with an empty build
+folder, and `signoff run --release` on C6's build for every level at both
+grades. The records of those runs follow in later commits. Release 1.2
+repairs hold at its causes (runs/2026-12-23-hold-at-cause.rst): the slice
+has 7,322 hold cells in place of C5's 21,320, and no level's area grew. The
+RTL is frozen (*eider-xbar specification*, section RTL freeze) but for the
+AXI4-Lite write readies, which follow registered state since the 1.0 GHz
+work. Both partitions pass sign-off at both grades, also with `--release`.
+The top is not signed off, since both revisions stay open on the ir tool row
+(see Open items). Older releases and runs are in
 [Release history](runs/history.rst) and [Runs](runs/runs.rst).
 
 ## Targets and results
@@ -37,50 +42,59 @@ the SRAMs rest on typical-only memory models and are estimates, as is the power
 
 | Level | Figure | 900 MHz | 1.0 GHz | Target | Run |
 |---|---|---|---|---|---|
-| ingress | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS | C5, 503b8ec |
-| ingress | setup slack func SS / TT / FF (ps) | +62.5 / +161.8 / +188.2 | +16.0 / +61.8 / +88.2 | at least 0 | C5, 503b8ec |
-| ingress | setup slack shift SS / TT / FF (ps) | +116.0 / +161.8 / +188.2 | +16.0 / +61.8 / +88.2 | at least 0 | C5, 503b8ec |
-| ingress | hold slack func SS / TT / FF (ps) | +48.4 / +29.6 / +15.3 | +48.4 / +29.6 / +15.3 | at least 0 | C5, 503b8ec |
-| ingress | static IR drop, worst rail (%) | 0.68 | 0.76 | 1.5, half of the slice's 3 | C5, 503b8ec |
-| ingress | port skew (ps) | 15.9 | 15.9 | 5% of the period | C5, 503b8ec |
-| ingress | clock slew, TT (ps) | 24.4 | 24.4 | 60 | C5, 503b8ec |
-| ingress | placed cells | 22,971 | 22,971 | about 20,000, ceiling 40,000 | C5, 503b8ec |
-| ingress | utilization (%) | 62.1 routed, 56.5 at the floorplan | 62.1 routed, 56.5 at the floorplan | 54 at the floorplan | C5, 503b8ec |
-| crossbar | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS | C5, 503b8ec |
-| crossbar | setup slack func SS / TT / FF (ps) | +140.5 / +225.1 / +274.4 | +81.6 / +181.1 / +230.4 | at least 0 | C5, 503b8ec |
-| crossbar | setup slack shift SS / TT / FF (ps) | +310.3 / +465.5 / +547.8 | +210.3 / +365.5 / +447.8 | at least 0 | C5, 503b8ec |
-| crossbar | hold slack func SS / TT / FF (ps) | +29.0 / +25.3 / +13.1 | +29.0 / +25.3 / +13.1 | at least 0 | C5, 503b8ec |
-| crossbar | static IR drop, worst rail (%) | 1.24 | 1.37 | 1.5, half of the slice's 3 | C5, 503b8ec |
-| crossbar | port skew (ps) | 41.8 | 41.8 | 5% of the period | C5, 503b8ec |
-| crossbar | clock slew, TT (ps) | 40.1 | 40.1 | 60 | C5, 503b8ec |
-| crossbar | placed cells | 24,177 | 24,177 | about 19,000, ceiling 38,000 | C5, 503b8ec |
-| crossbar | utilization (%) | 53.6 routed, 47.5 at the floorplan | 53.6 routed, 47.5 at the floorplan | 46 at the floorplan | C5, 503b8ec |
-| top, base | verdict | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF PASS | C5, 503b8ec |
-| top, base | setup slack func SS / TT / FF (ps) | +216.0 / +339.3 / +390.0 | +105.0 / +228.3 / +279.0 | at least 0 | C5, 503b8ec |
-| top, base | setup slack shift SS / TT / FF (ps) | +249.6 / +339.3 / +390.0 | +138.6 / +228.3 / +279.0 | at least 0 | C5, 503b8ec |
-| top, base | hold slack func SS / TT / FF (ps) | +45.0 / +31.2 / +10.8 | +45.0 / +31.2 / +10.8 | at least 0 | C5, 503b8ec |
-| top, base | flat timing, setup func SS / hold func FF / setup shift SS / hold shift FF (ps) | +147.1 / +7.2 / +216.8 / +8.9 | +36.1 / +7.2 / +105.8 / +8.9 | at least 0 | C5, 503b8ec |
-| top, base | static IR drop, worst rail (%) | 4.35, tool row at one node | 4.66, tool row at one node | 1.5 | C5, 503b8ec |
-| top, base | `make ir-split`, top's own cells, VDD / VSS (%) | 0.40 / 0.41 | 0.45 / 0.46 | 1.5 | C5, 503b8ec |
-| top, base | `make ir-split`, crossbar feed vias with the crossbar's own drop, VDD / VSS (%) | 1.54 / 1.11 | 1.70 / 1.22 | 3 | C5, 503b8ec |
-| top, base | port skew (ps) | 29.6 | 29.6 | 5% of the period | C5, 503b8ec |
-| top, base | clock slew, TT (ps) | 37.1 | 37.1 | 60 | C5, 503b8ec |
-| top, base | placed cells | 19,182 | 19,182 | about 14,000, ceiling 28,000 | C5, 503b8ec |
-| top, ECO | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF PASS | C5, 503b8ec |
-| top, ECO | setup slack func SS / TT / FF (ps) | +116.3 / +330.1 / +380.4 | +5.3 / +219.1 / +269.4 | at least 0 | C5, 503b8ec |
-| top, ECO | setup slack shift SS / TT / FF (ps) | +241.4 / +330.1 / +380.4 | +130.4 / +219.1 / +269.4 | at least 0 | C5, 503b8ec |
-| top, ECO | hold slack func SS / TT / FF (ps) | +42.7 / +29.1 / +10.2 | +42.7 / +29.1 / +10.2 | at least 0 | C5, 503b8ec |
-| top, ECO | flat timing, setup func SS / hold func FF / setup shift SS / hold shift FF (ps) | +116.3 / +6.6 / +205.7 / +7.5 | +5.3 / +6.6 / +94.7 / +7.5 | at least 0 | C5, 503b8ec |
-| top, ECO | static IR drop, worst rail (%) | 4.35, tool row at one node | 4.66, tool row at one node | 1.5 | C5, 503b8ec |
-| top, ECO | port skew (ps) | 27.3 | 27.3 | 5% of the period | C5, 503b8ec |
-| top, ECO | clock slew, TT (ps) | 43.6 | 43.6 | 60 | C5, 503b8ec |
-| top, ECO | placed cells | 19,457 | 19,457 | ceiling 28,000 | C5, 503b8ec |
-| top, ECO | cells added or moved | 275 added, 0 for hold, 0 moved, 21 Vt swaps | 275 added, 0 for hold, 0 moved, 21 Vt swaps | at most 300 | C5, 503b8ec |
-| slice | SLVT share of the cells (%) | 1.59, 1.80 with the ECO | 1.59, 1.80 with the ECO | at most 32 | C5, 503b8ec |
-| slice | scan flush, chains that shift | ingress 4 of 4, crossbar 4 of 4, top 24 of 24, ECO 24 of 24 | ingress 4 of 4, crossbar 4 of 4, top 24 of 24, ECO 24 of 24 | every chain | C5, 503b8ec |
-| slice | grants against the reference model | every grant matches | every grant matches | every grant matches | C5, 503b8ec |
-| slice | throughput per port (Gb/s) | 57.606 | 64.0 | at least 57.6 and 64.0 | C5, 503b8ec |
-| slice | grant to first beat in the output buffer, uncontended (cycles) | 8 | 8 | at most 10 | C5, 503b8ec |
+| ingress | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS | C6, 27e8e36 |
+| ingress | setup slack func SS / TT / FF (ps) | +92.3 / +166.7 / +192.3 | +22.3 / +66.7 / +92.3 | at least 0 | C6, 27e8e36 |
+| ingress | setup slack shift SS / TT / FF (ps) | +122.3 / +166.7 / +192.3 | +22.3 / +66.7 / +92.3 | at least 0 | C6, 27e8e36 |
+| ingress | hold slack func SS / TT / FF (ps) | +29.3 / +15.3 / +8.1 | +29.3 / +15.3 / +8.1 | at least 0 | C6, 27e8e36 |
+| ingress | static IR drop, worst rail (%) | 0.69 | 0.76 | 1.5, half of the slice's 3 | C6, 27e8e36 |
+| ingress | port skew (ps) | 14.9 | 14.9 | 5% of the period | C6, 27e8e36 |
+| ingress | clock slew, TT (ps) | 24.9 | 24.9 | 60 | C6, 27e8e36 |
+| ingress | placed cells | 20,240 | 20,240 | about 20,000, ceiling 40,000 | C6, 27e8e36 |
+| ingress | standard-cell area (um²) | 2,970.7 | 2,970.7 | at most 3,033 (release 1.0 plus 2%) | C6, 27e8e36 |
+| ingress | hold cells | 968 | 968 | at most half of the slice total of C5 | C6, 27e8e36 |
+| ingress | utilization (%) | 59.3 routed, 56.9 at the floorplan | 59.3 routed, 56.9 at the floorplan | 54 at the floorplan | C6, 27e8e36 |
+| crossbar | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS | C6, 27e8e36 |
+| crossbar | setup slack func SS / TT / FF (ps) | +150.6 / +233.9 / +283.9 | +99.0 / +189.9 / +239.9 | at least 0 | C6, 27e8e36 |
+| crossbar | setup slack shift SS / TT / FF (ps) | +324.2 / +478.8 / +560.3 | +224.2 / +378.8 / +460.3 | at least 0 | C6, 27e8e36 |
+| crossbar | hold slack func SS / TT / FF (ps) | +31.5 / +15.7 / +7.6 | +31.5 / +15.7 / +7.6 | at least 0 | C6, 27e8e36 |
+| crossbar | static IR drop, worst rail (%) | 1.24 | 1.37 | 1.5, half of the slice's 3 | C6, 27e8e36 |
+| crossbar | port skew (ps) | 48.4 | 48.4 | 5% of the period | C6, 27e8e36 |
+| crossbar | clock slew, TT (ps) | 37.0 | 37.0 | 60 | C6, 27e8e36 |
+| crossbar | placed cells | 22,717 | 22,717 | about 19,000, ceiling 38,000 | C6, 27e8e36 |
+| crossbar | standard-cell area (um²) | 3,206.0 | 3,206.0 | at most C5's 3,355.7 | C6, 27e8e36 |
+| crossbar | hold cells | 2,209 | 2,209 | at most half of the slice total of C5 | C6, 27e8e36 |
+| crossbar | utilization (%) | 52.6 routed, 49.0 at the floorplan | 52.6 routed, 49.0 at the floorplan | 46 at the floorplan | C6, 27e8e36 |
+| top, base | verdict | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF PASS | C6, 27e8e36 |
+| top, base | setup slack func SS / TT / FF (ps) | +224.1 / +334.9 / +387.8 | +113.1 / +223.9 / +276.8 | at least 0 | C6, 27e8e36 |
+| top, base | setup slack shift SS / TT / FF (ps) | +242.3 / +334.9 / +387.8 | +131.3 / +223.9 / +276.8 | at least 0 | C6, 27e8e36 |
+| top, base | hold slack func SS / TT / FF (ps) | +31.1 / +16.1 / +6.8 | +31.1 / +16.1 / +6.8 | at least 0 | C6, 27e8e36 |
+| top, base | flat timing, setup func SS / hold func FF / setup shift SS / hold shift FF (ps) | +167.8 / +6.8 / +206.8 / +6.8 | +56.8 / +6.8 / +95.8 / +6.8 | at least 0 | C6, 27e8e36 |
+| top, base | static IR drop, worst rail (%) | 4.34, tool row at one node | 4.65, tool row at one node | 1.5 | C6, 27e8e36 |
+| top, base | `make ir-split`, top's own cells, VDD / VSS (%) | 0.36 / 0.49 | 0.40 / 0.55 | 1.5 | C6, 27e8e36 |
+| top, base | `make ir-split`, crossbar feed vias with the crossbar's own drop, VDD / VSS (%) | 1.54 / 1.10 | 1.70 / 1.21 | 3 | C6, 27e8e36 |
+| top, base | port skew (ps) | 25.6 | 25.6 | 5% of the period | C6, 27e8e36 |
+| top, base | clock slew, TT (ps) | 44.9 | 44.9 | 60 | C6, 27e8e36 |
+| top, base | placed cells | 17,562 | 17,562 | about 14,000, ceiling 28,000 | C6, 27e8e36 |
+| top, base | standard-cell area (um²) | 2,427.7 | 2,427.7 | at most C5's 2,592.1 | C6, 27e8e36 |
+| top, base | hold cells | 1,241 | 1,241 | at most half of the slice total of C5 | C6, 27e8e36 |
+| top, ECO | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF PASS | C6, 27e8e36 |
+| top, ECO | setup slack func SS / TT / FF (ps) | +122.7 / +328.0 / +379.6 | +11.7 / +217.0 / +268.6 | at least 0 | C6, 27e8e36 |
+| top, ECO | setup slack shift SS / TT / FF (ps) | +239.7 / +328.0 / +379.6 | +128.7 / +217.0 / +268.6 | at least 0 | C6, 27e8e36 |
+| top, ECO | hold slack func SS / TT / FF (ps) | +28.4 / +13.3 / +5.6 | +28.4 / +13.3 / +5.6 | at least 0 | C6, 27e8e36 |
+| top, ECO | flat timing, setup func SS / hold func FF / setup shift SS / hold shift FF (ps) | +122.7 / +5.6 / +204.5 / +5.6 | +11.7 / +5.6 / +93.5 / +5.6 | at least 0 | C6, 27e8e36 |
+| top, ECO | static IR drop, worst rail (%) | 4.34, tool row at one node | 4.65, tool row at one node | 1.5 | C6, 27e8e36 |
+| top, ECO | port skew (ps) | 27.9 | 27.9 | 5% of the period | C6, 27e8e36 |
+| top, ECO | clock slew, TT (ps) | 43.3 | 43.3 | 60 | C6, 27e8e36 |
+| top, ECO | placed cells | 17,843 | 17,843 | ceiling 28,000 | C6, 27e8e36 |
+| top, ECO | standard-cell area (um²) | 2,463.9 | 2,463.9 | at most C5's 2,627.9 | C6, 27e8e36 |
+| top, ECO | cells added or moved | 281 added (6 for hold), 0 moved, 35 Vt swaps | 281 added (6 for hold), 0 moved, 35 Vt swaps | at most 300 | C6, 27e8e36 |
+| slice | hold cells, four ingress copies, crossbar and top | 7,322 | 7,322 | at most 10,660 (half of C5's 21,320) | C6, 27e8e36 |
+| slice | placed cells, four ingress copies, crossbar and top | 121,239 | 121,239 | about 113,000 planned | C6, 27e8e36 |
+| slice | SLVT share of the cells (%) | 1.77, 2.01 with the ECO | 1.77, 2.01 with the ECO | at most 32 | C6, 27e8e36 |
+| slice | scan flush, chains that shift | ingress 4 of 4, crossbar 4 of 4, top 24 of 24, ECO 24 of 24 | ingress 4 of 4, crossbar 4 of 4, top 24 of 24, ECO 24 of 24 | every chain | C6, 27e8e36 |
+| slice | grants against the reference model | every grant matches | every grant matches | every grant matches | C6, 27e8e36 |
+| slice | throughput per port (Gb/s) | 57.606 | 64.0 | at least 57.6 and 64.0 | C6, 27e8e36 |
+| slice | grant to first beat in the output buffer, uncontended (cycles) | 8 | 8 | at most 10 | C6, 27e8e36 |
 | slice | hand-off, standalone SDC against sign-off, every level, mode and corner | within 1 ps | within 1 ps | within 1 ps | H2, a789a64 |
 | slice | hand-off, LEF and pin order of both revisions against release 1.0 | equal in all 1,298 pins | equal in all 1,298 pins | equal | H2, a789a64 |
 
@@ -88,17 +102,23 @@ the SRAMs rest on typical-only memory models and are estimates, as is the power
 
 * The top's ir check, in both revisions and at both grades. Sign-off's drop
   analysis gives each partition's current to one node on one M6 pin, and reads
-  4.35% (900 MHz) and 4.66% (1.0 GHz) at the crossbar's node, under signoff
-  1.6d as before. These are tool rows in signoff/pending. `make ir-split`
-  stands in and passes at both grades and in both revisions in C5.
-* `signoff run --release` failed on both revisions of the top in release 1.0
-  (run C1) on the ir tool row alone, since a release admits no open item. It
-  was not run on C5.
+  4.34% (900 MHz) and 4.65% (1.0 GHz) at the crossbar's node in C6, under
+  signoff 1.6d as before. These are tool rows in signoff/pending. `make
+  ir-split` stands in and passes at both grades and in both revisions.
+* `signoff run --release` on C6 passes both partitions at both grades and
+  fails both revisions of the top at both grades on the ir row alone, since a
+  release admits no open item (28 and 29 other checks passed).
+* The slice places 121,239 cells, 7.3% over the specification's plan of about
+  113,000. The largest remaining hold classes are the ingress's port inputs
+  (543 cells a copy) and the crossbar's memory and port inputs (983 and 937).
+  The ingress's `eg_*` inputs arrive at least 101 ps after its mean clock on
+  the routed top at FF, so a minimum input budget of about 90 ps would save a
+  cell on each of 234 endpoints a copy. That budget was not changed, since it
+  needs another build of every level with flat hold confirmed again.
 * The ingress comparison for mutant 98 at the partition's outputs is undecided
   after 28 min (`make formal-ingress98-partition`). The mutant changes no
   output of `ingress_receive`, as `make formal-mutants` proves.
-* The ECO's setup margin at 1.0 GHz is 5.3 ps at SS, in the allocator step
-  (u_allocator.g_input[7].u_input.won to u_allocator.selection_input[0][14]).
+* The ECO's setup margin at 1.0 GHz is 11.7 ps at SS, in the allocator step.
 
 ## Build and test
 
@@ -114,23 +134,15 @@ proof against the rule as first written with its bad case. At commit 08570b0,
 4 min 56 s.
 
     make place-ingress            # one level through placement (build/LEVEL)
-    make place-eider_xbar         # the top, with the partitions' views
     make gds-eider_xbar_eco       # the ECO revision, a script on the base top's final database
     make gds-ingress              # clock tree, routing, fill, extraction and GDS
     make signoff-ingress          # a level to GDS, then the sign-off command
     make signoff                  # every level side by side, sign-off --record, own checks, times in build/signoff/times.log
     make handoff                  # hand-off views, standalone SDC, pin order and reports of both revisions, after make signoff
-    make pin-order                # pin-order view of both revisions, held to the neighbor's order
-    make handoff-reports          # timing, clock, slew, IR and power reports of both revisions
-    make allocator-slack-eider_xbar
     make utilization              # utilization and SLVT share of the placed levels
-    make reset-known latency      # four-state reset state, grant-to-write latency
-    make axi-split                # AXI4-Lite slave with AW and W taken apart
     make flat-timing              # every level's final netlist and SPEF, flat, SS and FF
     make ir-split                 # the top's own drop and its feed vias at the partitions' own currents (R14)
-    make ir-nodes                 # how the top's drop analysis feeds each partition's node
-    make macro-power              # each level's power as the analysis carries it and at the specification's macro figures
-    make coverage                 # line and branch coverage of every bench
+    scripts/hold_census.sh build OUT   # hold cells of every level by class
     make formal-mutants           # proofs for the surviving mutants (formal/)
     make ci                       # the landing checks, as .ci/run calls them
 
