@@ -466,3 +466,25 @@ limit of 5% of the period (50 ps at 1.0 GHz).
 
 The ECO passed no repeater in C6 (two in C5), so no cell was left with an
 open output.
+
+Hand-off and release check of C6
+--------------------------------
+
+``make handoff`` ran on C6's build at 27e8e36 (run H3, 03:05:23 to
+03:33:12, 27 min 49 s), with make rebuilding no stage. Every part passed:
+the views of both revisions equal (LEF, 1,317 pins and 1,929 arcs at SS, TT
+and FF), the standalone SDC of all four levels at both grades within 1 ps
+of sign-off, the pin-order view of both revisions in the neighbor's order
+and equal (1,847 rows), and the LEF and pin-order view of both revisions
+equal to release 1.0's in all 1,298 pins. Timing tables are in
+handoff/c6.rst.
+
+``signoff run --release`` on C6's build, each level and grade in a folder of
+its own: ingress and crossbar SIGNOFF PASS at both grades (28 checks
+passed); the base top and the ECO revision SIGNOFF FAIL at both grades on
+``ir`` alone (28 and 29 checks passed), since a release admits no open item
+and the ir tool rows stay pending. Release 1.2 is commit 27e8e36.
+
+Not done: the ingress's minimum input budget for its ``eg_*`` inputs (see
+Port inputs) and a scan order that follows the clock leaves, which would
+take most of the remaining scan-link cells.

@@ -955,7 +955,7 @@ history* (`history.rst`_).
      - 27e8e36
      - C6 (27e8e36), with ``make handoff`` (H3) and ``signoff run --release``
        for every level at both grades on its build, at the same commit
-       (`2026-12-23-hold-at-cause.rst`_)
+       (`2026-12-23-hold-at-cause.rst`_, handoff/c6.rst)
      - 900 MHz and 1.0 GHz. Both partitions SIGNOFF PASS at both grades,
        also with ``--release``; both revisions of the top open on the ir
        tool row alone (4.34% and 4.65% at the crossbar's node), and
@@ -1018,7 +1018,8 @@ Records
 * `2026-12-23-hold-at-cause.rst`_: the hold cells of C5 by class, their
   causes and fixes, trial K1 and the clean run C6 of release 1.2.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
-  reports of both revisions of C1 (``make handoff``); handoff/t7-base.rst
+  reports of both revisions of C1 (``make handoff``); handoff/c5.rst and
+  handoff/c6.rst the hand-off timing of C5 and C6; handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst

@@ -95,8 +95,8 @@ the SRAMs rest on typical-only memory models and are estimates, as is the power
 | slice | grants against the reference model | every grant matches | every grant matches | every grant matches | C6, 27e8e36 |
 | slice | throughput per port (Gb/s) | 57.606 | 64.0 | at least 57.6 and 64.0 | C6, 27e8e36 |
 | slice | grant to first beat in the output buffer, uncontended (cycles) | 8 | 8 | at most 10 | C6, 27e8e36 |
-| slice | hand-off, standalone SDC against sign-off, every level, mode and corner | within 1 ps | within 1 ps | within 1 ps | H2, a789a64 |
-| slice | hand-off, LEF and pin order of both revisions against release 1.0 | equal in all 1,298 pins | equal in all 1,298 pins | equal | H2, a789a64 |
+| slice | hand-off, standalone SDC against sign-off, every level, mode and corner | within 1 ps | within 1 ps | within 1 ps | H3, 27e8e36 |
+| slice | hand-off, LEF and pin order of both revisions against release 1.0 | equal in all 1,298 pins | equal in all 1,298 pins | equal | H3, 27e8e36 |
 
 ## Open items
 
@@ -129,9 +129,9 @@ its floorplan, scan flush and SLVT checks, the failing case of each project
 check, a bad allocator that the unicast bench must reject, and `signoff run
 --early` on every level, the bad case of the ECO's check before routing, the
 lock, design and bench checks of the 1.0 GHz configurations, and the ECO's
-proof against the rule as first written with its bad case. At commit 08570b0,
+proof against the rule as first written with its bad case. At commit 9215e51,
 `.ci/run` from a clean clone with an empty HOME passed its 13 steps in
-4 min 56 s.
+3 min 45 s.
 
     make place-ingress            # one level through placement (build/LEVEL)
     make gds-eider_xbar_eco       # the ECO revision, a script on the base top's final database
