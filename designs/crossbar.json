@@ -28,6 +28,7 @@
       "rtl/alloc*.sv",
       "rtl/ingress*.sv",
       "rtl/axi*.sv",
+      "rtl/revision_ties.sv",
       "rtl/event_counters.sv",
       "rtl/eider_xbar.sv",
       "tb/eider_model.sv",

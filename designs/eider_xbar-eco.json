@@ -11,6 +11,7 @@
     "build/eco/rtl/xbar_*.sv",
     "build/eco/rtl/crossbar.sv",
     "build/eco/rtl/axi*.sv",
+    "build/eco/rtl/revision_ties.sv",
     "build/eco/rtl/event_counters.sv",
     "build/eco/rtl/eider_xbar.sv"
   ],

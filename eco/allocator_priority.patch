@@ -67,14 +67,14 @@
 +++ b/rtl/allocator.sv
 @@ -84,6 +84,10 @@
  
-   logic [NUM_PORTS-1:0]           candidate0;
-   logic [NUM_PORTS-1:0]           candidate1;
+   (* keep *) logic [NUM_PORTS-1:0] candidate0;
+   (* keep *) logic [NUM_PORTS-1:0] candidate1;
 +  logic [NUM_PORTS-1:0]           favored0;
 +  logic [NUM_PORTS-1:0]           favored1;
 +  logic [NUM_PORTS-1:0]           compete0;
 +  logic [NUM_PORTS-1:0]           compete1;
-   logic [NUM_PORTS-1:0]           win0;
-   logic [NUM_PORTS-1:0]           win1;
+   (* keep *) logic [NUM_PORTS-1:0] win0;
+   (* keep *) logic [NUM_PORTS-1:0] win1;
    logic                           any0;
 @@ -208,6 +212,8 @@
        .issue             (issue),

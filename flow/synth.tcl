@@ -104,7 +104,11 @@ set flops [scan [tee -q -s result.string select -count t:DFF*] %d]
 set buffers [scan [tee -q -s result.string select -count t:BUF* t:INV*] %d]
 set macros [scan [tee -q -s result.string select -count t:fake*] %d]
 set stat [open $out/reports/synth_stat.txt]
-regexp {Chip area[^:]*: ([0-9.]+)} [read $stat] -> area
+# a hierarchy ends with the area of the whole top
+set text [read $stat]
+if {![regexp {Chip area for top module[^:]*: ([0-9.]+)} $text -> area]} {
+  regexp {Chip area[^:]*: ([0-9.]+)} $text -> area
+}
 close $stat
 puts $report [format "%-24s %8d" "kit cells" $total]
 puts $report [format "%-24s %8d" "  flops" $flops]

@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module alloc_arbiter
   import eider_pkg::*;
 (

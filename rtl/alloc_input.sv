@@ -60,7 +60,7 @@ module alloc_input
   logic [NUM_PORTS-1:0]  clear;
   logic                  push;
   logic                  push_to_head;
-  logic                  pop;
+  (* keep *) logic       pop;
   logic                  residual_elsewhere;
 
   logic                  free0;

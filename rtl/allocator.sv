@@ -82,10 +82,10 @@ module allocator
   logic                           slot_end;
   logic                           issue;
 
-  logic [NUM_PORTS-1:0]           candidate0;
-  logic [NUM_PORTS-1:0]           candidate1;
-  logic [NUM_PORTS-1:0]           win0;
-  logic [NUM_PORTS-1:0]           win1;
+  (* keep *) logic [NUM_PORTS-1:0] candidate0;
+  (* keep *) logic [NUM_PORTS-1:0] candidate1;
+  (* keep *) logic [NUM_PORTS-1:0] win0;
+  (* keep *) logic [NUM_PORTS-1:0] win1;
   logic                           any0;
   logic                           any1;
   logic [PORT_BITS-1:0]           winner0;

@@ -62,6 +62,7 @@ module axi_lite_slave
   logic        read_base;
   logic        read_counter;
   logic [31:0] read_value;
+  logic [31:0] revision;
   logic        rvalid_q;
   logic [1:0]  rresp_q;
   logic [31:0] rdata_q;
@@ -141,6 +142,9 @@ module axi_lite_slave
     end
   end
 
+  // revision from tie cells
+  revision_ties #(.VALUE(BLOCK_REVISION)) u_revision (.value(revision));
+
   // read data mux
   assign counter_index = s_axi_araddr[6:2];
 
@@ -149,7 +153,7 @@ module axi_lite_slave
     if (read_base) begin
       case (s_axi_araddr[3:2])
         WORD_ID: read_value = BLOCK_ID;
-        WORD_REVISION: read_value = BLOCK_REVISION;
+        WORD_REVISION: read_value = revision;
         WORD_PORT_ENABLE: read_value = {24'h0, port_enable_q};
         default: read_value = '0;
       endcase

@@ -44,7 +44,7 @@ module eider_xbar
   input  logic           test_mode
 );
 
-  logic rst;
+  (* keep *) logic rst;
   logic axi_rst;
 
   logic [7:0]   ingress_req_valid;

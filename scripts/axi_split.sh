@@ -15,7 +15,8 @@ if [ ! -f "$slave" ]; then
 fi
 
 iverilog -g2012 -o "$out/bench.vvp" -s axi_split_tb \
-  rtl/eider_pkg.sv rtl/reset_sync.sv "$slave" tests/axi_split_tb.sv > "$out/compile.log" 2>&1 \
+  rtl/eider_pkg.sv rtl/reset_sync.sv rtl/revision_ties.sv "$slave" tests/axi_split_tb.sv \
+  "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > "$out/compile.log" 2>&1 \
   || { echo "FAIL axi_split: compile"; tail -n 20 "$out/compile.log"; exit 1; }
 
 timeout 60 vvp -n "$out/bench.vvp" > "$out/bench.log" 2>&1

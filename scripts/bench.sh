@@ -27,9 +27,10 @@ for replacement in "$@"; do
   fi
 done
 
-# the clock gate takes its model from the scan cells, as the kit's is not read here
+# the clock gate takes its model from the scan cells and the tie cells theirs from the kit
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
   --top-module eider_xbar_tb -Mdir "$out/obj" tb/scan_cells.v models/*.v "${sources[@]}" \
+  "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   tb/eider_model.sv tb/eider_links.sv tb/eider_xbar_tb.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 # shellcheck disable=SC2086

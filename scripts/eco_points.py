@@ -73,6 +73,9 @@ def read_macro_directions(paths):
 
 def compile_function(text):
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    # a tie cell's constant holds in every simulated state
+    if expression.strip() == "1":
+        expression = str(MASK)
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
     return names, compile(expression, "<liberty>", "eval")
 
@@ -295,8 +298,9 @@ def points(netlist, liberty_dir, out_path, directions):
     mask0 = [register(f"u_allocator.mask0[{k}]", MASK if k == PORTS - 1 else None) for k in range(PORTS)]
     mask1 = [register(f"u_allocator.mask1[{k}]", MASK if k == PORTS - 1 else None) for k in range(PORTS)]
 
-    # Engine 1's candidacy is changed at its registers, so only engine 0's
-    # needs nets of its own.
+    # The metal-only revision cuts both engines' candidacies at their roots.
+    # Engine 1's is kept as a net by the base RTL, and the all-layer revision
+    # changes it at its registers.
     targets = {}
     candidate0 = []
     candidate1 = []
@@ -318,6 +322,7 @@ def points(netlist, liberty_dir, out_path, directions):
         candidate0.append(((hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open)) & MASK)
         candidate1.append((((hit1 & ~unicast1) | unicast_candidate1) & ~held) & MASK)
         targets[f"candidate0 {i}"] = candidate0[i]
+        targets[f"candidate1 {i}"] = candidate1[i]
     win0 = arbiter(candidate0, mask0)
     win1 = arbiter(candidate1, mask1)
     for i in range(PORTS):

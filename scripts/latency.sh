@@ -27,7 +27,8 @@ for replacement in "$@"; do
 done
 
 iverilog -g2012 -o "$out/latency.vvp" -s latency_tb \
-  tb/cell_source.sv tb/latency_tb.sv tb/scan_cells.v models/*.v "${sources[@]}" > "$out/compile.log" 2>&1 \
+  tb/cell_source.sv tb/latency_tb.sv tb/scan_cells.v models/*.v "${sources[@]}" \
+  "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > "$out/compile.log" 2>&1 \
   || { tail -n 20 "$out/compile.log"; exit 1; }
 timeout 300 vvp -n "$out/latency.vvp" > "$out/latency.log" 2>&1 || true
 grep -E '^(lone|pair|FAIL|rows|LATENCY)' "$out/latency.log" || tail -n 20 "$out/latency.log"

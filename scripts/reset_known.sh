@@ -29,7 +29,8 @@ case $kind in
         exit 1
       fi
     done
-    models=(tb/scan_cells.v)
+    # the kit's models give the revision tie cells
+    models=(tb/scan_cells.v "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
     ;;
   netlist)
     sources=("$@")
