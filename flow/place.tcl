@@ -43,6 +43,9 @@ foreach {tie pin} [list TIELOx1_ASAP7_75t_$primary L TIEHIx1_ASAP7_75t_$primary 
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[info exists ::env(PLACE_SPARES)] && $::env(PLACE_SPARES) ne ""} {
+  source $::env(PLACE_SPARES)
+}
 if {$::env(SCAN_CHAINS) ne ""} {
   source flow/scan_stitch.tcl
 }

@@ -153,8 +153,67 @@ foreach iterm [[$block findInst u_crossbar] getITerms] {
   }
 }
 
+# spare pool
+# Each family is drawn in four bins, SLVT and LVT at a small and a larger
+# drive, in turn. Loop clusters go to the inputs' state registers and the
+# picks once placement has found them (flow/eider_xbar/spares.tcl), the fence
+# grid and the spine spares stay where they are put here. A cluster of about
+# eight spares shares one TIEHI and one TIELO.
+set spare_drives {
+  INV {INVx1 INVx2} NAND2 {NAND2xp5 NAND2x1} NOR2 {NOR2xp33 NOR2x1}
+  NAND3 {NAND3xp33 NAND3x1} NOR3 {NOR3xp33 NOR3x1} NAND4 {NAND4xp25 NAND4xp75}
+  NOR4 {NOR4xp25 NOR4xp75} AOI21 {AOI21xp5 AOI21x1} OAI21 {OAI21xp5 OAI21x1}
+  AOI22 {AOI22xp5 AOI22x1} OAI22 {OAI22xp5 OAI22x1} AO21 {AO21x1 AO21x2}
+  AO22 {AO22x1 AO22x2} OA21 {OA21x2 OA21x2} OR2 {OR2x2 OR2x4} BUF {BUFx2 BUFx4}
+  HB {HB1xp67 HB2xp67}
+}
+set spare_recipes {
+  input {NAND2 7 OAI21 5 INV 6 NAND4 4 NOR2 4 AOI21 2 AOI22 2 NOR3 2}
+  pick {OAI21 12 NAND4 4 NAND2 4 INV 4 NOR2 2 AOI21 2}
+  fence {INV 4 NAND2 4 NOR2 4 NAND3 4 NOR4 2 OAI22 2 AOI21 2 OAI21 4 BUF 4 HB 4}
+  spine {INV 4 NAND2 4 NOR2 4 AOI21 2 OAI21 2 BUF 4 HB 2}
+}
+set spare_flop_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+set spare_flops_per_input 2
+set spare_cluster_size 8
+
+proc spare_masters {recipe} {
+  set db [ord::get_db]
+  set masters {}
+  foreach {family count} $recipe {
+    lassign [dict get $::spare_drives $family] small large
+    for {set i 0} {$i < $count} {incr i} {
+      set vt [lindex {SL L SL L} [expr {$i % 4}]]
+      set cell [lindex [list $small $small $large $large] [expr {$i % 4}]]
+      set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+      if {$master eq "NULL"} {
+        error "no spare master ${cell}_ASAP7_75t_$vt"
+      }
+      lappend masters $master
+    }
+  }
+  return $masters
+}
+
+proc master_area {masters} {
+  set area 0
+  foreach master $masters {
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+set tie_high [$db findMaster TIEHIx1_ASAP7_75t_R]
+set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
+set fence_pool [expr {8 * [master_area [spare_masters [dict get $spare_recipes input]]]
+  + 2 * [master_area [spare_masters [dict get $spare_recipes pick]]]
+  + [master_area [spare_masters [dict get $spare_recipes fence]]]
+  + 8 * $spare_flops_per_input * [master_area [list [$db findMaster SDFHx1_ASAP7_75t_L]]]}]
+
+# allocator fence
 # Flops are counted at the size of the scan flops that replace them later in
-# this stage.
+# this stage. The fence also holds the loop clusters and the fence grid of
+# the spare pool at the same density.
 set area 0
 foreach inst [dict keys $allocator] {
   set master [$inst getMaster]
@@ -164,6 +223,8 @@ foreach inst [dict keys $allocator] {
   }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
+set allocator_area $area
+set area [expr {$area + $fence_pool}]
 set fence_height [expr {$spine_top - $spine_bottom - 2 * $halo_y}]
 set fence_width [expr {$area / $::env(ALLOCATOR_DENSITY) / $fence_height}]
 set region [odb::dbRegion_create $block allocator]
@@ -177,77 +238,143 @@ set group [odb::dbGroup_create $region allocator]
 foreach inst [dict keys $allocator] {
   $group addInst $inst
 }
-puts [format "allocator fence %.1f x %.1f um for %d cells, %.0f um2" \
-  $fence_width $fence_height [dict size $allocator] $area]
+puts [format "allocator fence %.1f x %.1f um for %d cells, %.0f um2 and %.1f um2 of spares" \
+  $fence_width $fence_height [dict size $allocator] $allocator_area $fence_pool]
 
 # spare cells
-# A metal-only change needs gates and flops already placed where the change
-# lands, so a mix of them is spread over the allocator fence on a grid of
-# about square cells, every kind evenly along it. Left to global placement,
-# they piled up at the fence's west edge. They are held FIRM, so that
-# placement and the tree stage keep them where they stand.
+# A spare gate has every input on its cluster's TIELO and its output open, and
+# a spare flop its D there and its clock on clk, so that it is a sink of the
+# tree and a link of a chain. Gates and ties are dont_touch, flops are not,
+# because the tree builder stops at a dont_touch sink.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set spare_count 0
+set spare_cells {}
+
+proc spare_clusters {region index masters} {
+  set block [ord::get_db_block]
+  set clusters {}
+  for {set first 0} {$first < [llength $masters]} {incr first $::spare_cluster_size} {
+    set number [llength $clusters]
+    set prefix spare_${region}${index}
+    set high [odb::dbInst_create $block $::tie_high ${prefix}_tiehi$number]
+    set low [odb::dbInst_create $block $::tie_low ${prefix}_tielo$number]
+    set high_net [odb::dbNet_create $block ${prefix}_high$number]
+    set low_net [odb::dbNet_create $block ${prefix}_low$number]
+    [$high findITerm H] connect $high_net
+    [$low findITerm L] connect $low_net
+    $high setDoNotTouch 1
+    $low setDoNotTouch 1
+    set cluster [list $high $low]
+    foreach master [lrange $masters $first [expr {$first + $::spare_cluster_size - 1}]] {
+      set inst [odb::dbInst_create $block $master ${prefix}_$::spare_count]
+      incr ::spare_count
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {$master eq $::spare_flop_master && [$mterm getName] eq "CLK"} {
+          [$inst findITerm CLK] connect $::clock_net
+        } else {
+          [$inst findITerm [$mterm getName]] connect $low_net
+        }
+      }
+      if {$master ne $::spare_flop_master} {
+        $inst setDoNotTouch 1
+      }
+      lappend cluster $inst
+    }
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+# A cluster is laid in a block of abutting cells about 4 um wide from its
+# corner at (x, y), held FIRM.
+proc place_cluster {cells x y} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  set row_height 0
+  set left [ord::microns_to_dbu $x]
+  set bottom [ord::microns_to_dbu $y]
+  set reach [ord::microns_to_dbu 4.0]
+  set cursor $left
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$cursor + $width > $left + $reach} {
+      set cursor $left
+      set bottom [expr {$bottom + [[$inst getMaster] getHeight]}]
+    }
+    set found ""
+    foreach row $rows {
+      set box [$row getBBox]
+      if {$bottom >= [$box yMin] && $bottom < [$box yMax] && $cursor >= [$box xMin] && $cursor < [$box xMax]} {
+        set found $row
+      }
+    }
+    if {$found eq ""} {
+      error "no row under spare cell [$inst getName]"
+    }
+    set origin [$found getOrigin]
+    set site [[$found getSite] getWidth]
+    set cursor [expr {[lindex $origin 0] + ($cursor - [lindex $origin 0] + $site - 1) / $site * $site}]
+    $inst setOrient [$found getOrient]
+    $inst setLocation $cursor [lindex $origin 1]
+    $inst setPlacementStatus FIRM
+    set cursor [expr {$cursor + $width}]
+  }
+}
+
+# loop clusters, inside the fence until placement moves them
+for {set input 0} {$input < 8} {incr input} {
+  set masters [spare_masters [dict get $spare_recipes input]]
+  for {set i 0} {$i < $spare_flops_per_input} {incr i} {
+    lappend masters $spare_flop_master
+  }
+  foreach cluster [spare_clusters input $input $masters] {
+    foreach inst $cluster {
+      $group addInst $inst
+      lappend spare_cells $inst
+    }
+  }
+}
+for {set engine 0} {$engine < 2} {incr engine} {
+  foreach cluster [spare_clusters pick $engine [spare_masters [dict get $spare_recipes pick]]] {
+    foreach inst $cluster {
+      $group addInst $inst
+      lappend spare_cells $inst
+    }
+  }
+}
+
+# fence grid and spine spares
+# Clusters of the fence grid are spread along the fence's middle row band,
+# and those of the spine stand in a column beside each end of the fence.
 set fence_x [expr {$centre - $fence_width / 2}]
 set fence_y [expr {$spine_bottom + $halo_y}]
-set spares {
-  NAND2xp5_ASAP7_75t_R 24
-  NOR2xp33_ASAP7_75t_R 24
-  INVx1_ASAP7_75t_R 16
-  AO22x1_ASAP7_75t_R 16
-  OAI21xp5_ASAP7_75t_R 16
-  BUFx2_ASAP7_75t_L 8
-  DFFHQNx1_ASAP7_75t_L 16
+set grid {}
+set clusters [spare_clusters fence "" [spare_masters [dict get $spare_recipes fence]]]
+set step [expr {$fence_width / [llength $clusters]}]
+set i 0
+foreach cluster $clusters {
+  set y [expr {$fence_y + ($i % 2 ? 0.25 : 0.6) * $fence_height}]
+  place_cluster $cluster [expr {$fence_x + ($i + 0.5) * $step - 2.0}] $y
+  foreach inst $cluster {
+    $group addInst $inst
+    lappend grid $inst
+  }
+  incr i
 }
-set total [tcl::mathop::+ {*}[dict values $spares]]
-set order {}
-foreach {name number} $spares {
-  for {set i 0} {$i < $number} {incr i} {
-    lappend order [list [expr {($i + 0.5) / $number}] $name]
+foreach side {west east} x [list [expr {$fence_x - 5.0}] [expr {$fence_x + $fence_width + 1.0}]] {
+  set clusters [spare_clusters spine_$side "" [spare_masters [dict get $spare_recipes spine]]]
+  set i 0
+  foreach cluster $clusters {
+    place_cluster $cluster $x [expr {$fence_y + ($i + 0.5) * $fence_height / [llength $clusters] - 1.0}]
+    set grid [concat $grid $cluster]
+    incr i
   }
 }
-set order [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}]
-set grid_rows [expr {max(1, round(sqrt($total * $fence_height / $fence_width)))}]
-set grid_columns [expr {int(ceil(double($total) / $grid_rows))}]
 
-# Each spare gets a tie cell of its own beside it. The ties are RVT because
-# placement gives every load of the LVT tie its own tie cell wherever global
-# placement puts it, which the fence would push outside.
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
-set tie_width [$tie_master getWidth]
-set rows [$block getRows]
-set count 0
-foreach name $order {
-  set master [$db findMaster $name]
-  set x [ord::microns_to_dbu [expr {$fence_x + ($count % $grid_columns + 0.5) * $fence_width / $grid_columns}]]
-  set y [ord::microns_to_dbu [expr {$fence_y + ($count / $grid_columns + 0.5) * $fence_height / $grid_rows}]]
-  set found ""
-  foreach row $rows {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-      set found $row
-    }
-  }
-  if {$found eq ""} {
-    error "no row under spare cell $count"
-  }
-  set origin [$found getOrigin]
-  set site [[$found getSite] getWidth]
-  set x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) / $site * $site}]
-  set y [lindex $origin 1]
-
-  set inst [odb::dbInst_create $block $master spare_$count]
-  set tie [odb::dbInst_create $block $tie_master spare_tie_$count]
-  set net [odb::dbNet_create $block spare_low_$count]
-  [$tie findITerm L] connect $net
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
-      [$inst findITerm [$mterm getName]] connect $net
-    }
-  }
-  foreach cell [list $tie $inst] left [list [expr {$x - $tie_width}] $x] {
-    $cell setOrient [$found getOrient]
-    $cell setLocation $left $y
-    $cell setPlacementStatus FIRM
-  }
-  incr count
-}
-puts [format "spare cells %d on a grid of %d by %d over the allocator fence" $count $grid_columns $grid_rows]
+set pool [concat $spare_cells $grid]
+puts [format "spare pool: %d cells, %.1f um2, of which %d in loop clusters placed after global placement" \
+  [llength $pool] [master_area [lmap inst $pool {$inst getMaster}]] [llength $spare_cells]]

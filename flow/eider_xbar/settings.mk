@@ -7,7 +7,7 @@ DESIGN = eider_xbar
 SYNTH_FILES = rtl/eider_pkg.sv rtl/reset_sync.sv rtl/clock_gate.sv \
               rtl/sram_sp_256x128.sv rtl/sram_1r1w_128x64.sv \
               $(sort $(wildcard rtl/alloc*.sv rtl/ingress*.sv rtl/xbar_*.sv)) rtl/crossbar.sv \
-              $(sort $(wildcard rtl/axi*.sv)) rtl/event_counters.sv rtl/eider_xbar.sv
+              $(sort $(wildcard rtl/axi*.sv)) rtl/revision_ties.sv rtl/event_counters.sv rtl/eider_xbar.sv
 SYNTH_BLACKBOXES = ingress crossbar
 SYNTH_MACROS = fakeram_256x128 fakeregfile_128x64
 SYNTH_VT = LVT RVT SLVT
@@ -45,6 +45,9 @@ PDN_SCRIPT = flow/eider_xbar/pdn.tcl
 # placement
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.55
+# The spare pool's loop clusters and the revision ties are moved beside the
+# cells that they serve once global placement has found those.
+PLACE_SPARES = flow/eider_xbar/spares.tcl
 
 # scan
 # Chains 0 to 19 run through the partitions. The top's own flops shift in
