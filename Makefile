@@ -27,6 +27,7 @@ include flow/eco.mk
 include flow/synth.mk
 -include flow/pnr.mk
 include flow/checks.mk
+include flow/masks.mk
 include flow/axi_split.mk
 include flow/signoff.mk
 include flow/handoff.mk

@@ -127,6 +127,10 @@ flat-timing-eco: FORCE
 	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_eco \
 	  FLAT_TOP_NETLIST=build/eider_xbar_eco/$(FLAT_SOURCE).v FLAT_TOP_SPEF=build/eider_xbar_eco/$(FLAT_SOURCE).spef
 
+flat-timing-metal: FORCE
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_metal \
+	  FLAT_TOP_NETLIST=build/eider_xbar_metal/$(FLAT_SOURCE).v FLAT_TOP_SPEF=build/eider_xbar_metal/$(FLAT_SOURCE).spef
+
 # the same layouts under the constraints of the 1.0 GHz grade
 flat-timing-1ghz: FORCE
 	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_1ghz FLAT_SDC=constraints/eider_xbar_1ghz.sdc
@@ -134,6 +138,10 @@ flat-timing-1ghz: FORCE
 flat-timing-1ghz-eco: FORCE
 	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_1ghz_eco FLAT_SDC=constraints/eider_xbar_1ghz.sdc \
 	  FLAT_TOP_NETLIST=build/eider_xbar_eco/$(FLAT_SOURCE).v FLAT_TOP_SPEF=build/eider_xbar_eco/$(FLAT_SOURCE).spef
+
+flat-timing-1ghz-metal: FORCE
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS_DIR)/flat_timing_1ghz_metal FLAT_SDC=constraints/eider_xbar_1ghz.sdc \
+	  FLAT_TOP_NETLIST=build/eider_xbar_metal/$(FLAT_SOURCE).v FLAT_TOP_SPEF=build/eider_xbar_metal/$(FLAT_SOURCE).spef
 
 flat-timing-placed: FORCE
 	@mkdir -p $(FLAT_VIEWS)
@@ -147,7 +155,8 @@ flat-timing-placed: FORCE
 	  FLAT_INGRESS_SPEF=$(FLAT_VIEWS)/ingress.spef FLAT_CROSSBAR_SPEF=$(FLAT_VIEWS)/crossbar.spef CLOCK_TREE_BUILT=0 \
 	  scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing_placed
 
-.PHONY: flat-timing flat-timing-eco flat-timing-1ghz flat-timing-1ghz-eco flat-timing-placed
+.PHONY: flat-timing flat-timing-eco flat-timing-metal flat-timing-1ghz flat-timing-1ghz-eco \
+        flat-timing-1ghz-metal flat-timing-placed
 
 # The small case links u_crossbar to a netlist whose module has another name,
 # then runs with a missing parasitics file and with a netlist that sta cannot
@@ -200,6 +209,9 @@ ir-split: FORCE
 ir-split-eco: FORCE
 	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar-eco/ir
 
+ir-split-metal: FORCE
+	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar-metal/ir
+
 # the 1.0 GHz grade's runs, at its power
 IR_SPLIT_OWN_1GHZ = ingress=build/signoff/ingress_1ghz/ir crossbar=build/signoff/crossbar_1ghz/ir
 
@@ -209,6 +221,10 @@ ir-split-1ghz: FORCE
 
 ir-split-1ghz-eco: FORCE
 	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar_1ghz-eco/ir \
+	  IR_SPLIT_OWN="$(IR_SPLIT_OWN_1GHZ)"
+
+ir-split-1ghz-metal: FORCE
+	@$(MAKE) --no-print-directory ir-split IR_SPLIT_DIR=build/signoff/eider_xbar_1ghz-metal/ir \
 	  IR_SPLIT_OWN="$(IR_SPLIT_OWN_1GHZ)"
 
 # The bad case has a top cell 3% under the supply and a line that is no
@@ -261,7 +277,7 @@ ir-nodes-case: FORCE
 	  echo "ir_nodes did not reject the bad case"; exit 1; \
 	fi
 
-.PHONY: ir-split ir-split-eco ir-split-1ghz ir-split-1ghz-eco ir-split-case ir-nodes ir-nodes-case
+.PHONY: ir-split ir-split-eco ir-split-metal ir-split-1ghz ir-split-1ghz-eco ir-split-1ghz-metal ir-split-case ir-nodes ir-nodes-case
 
 # macro power
 # Each level's power at the workload as sign-off's power check carries it
@@ -299,9 +315,12 @@ own-checks: FORCE
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar ingress crossbar,build/$(l)/7_final.v)'" \
 	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar_eco ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final" \
+	    "reset-known-netlist RESET_NETLISTS='$(foreach l,eider_xbar_metal ingress crossbar,build/$(l)/7_final.v)'" \
 	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_eco ingress crossbar'" \
-	    flat-timing flat-timing-eco flat-timing-1ghz flat-timing-1ghz-eco ir-split ir-split-eco \
-	    ir-split-1ghz ir-split-1ghz-eco; do \
+	    "utilization UTILIZATION_SOURCE=7_final UTILIZATION_LEVELS='eider_xbar_metal ingress crossbar'" \
+	    flat-timing flat-timing-eco flat-timing-metal flat-timing-1ghz flat-timing-1ghz-eco \
+	    flat-timing-1ghz-metal ir-split ir-split-eco ir-split-metal ir-split-1ghz ir-split-1ghz-eco \
+	    ir-split-1ghz-metal mask-diff; do \
 	  eval $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -6,8 +6,8 @@
 # each level's own make runs one stage at a time, since its goals share stages.
 # Both speed grades sign off the same layout, so each level is built once
 # and judged under both configurations.
-SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco \
-               ingress_1ghz crossbar_1ghz eider_xbar_1ghz eider_xbar_1ghz_eco
+SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco eider_xbar_metal \
+               ingress_1ghz crossbar_1ghz eider_xbar_1ghz eider_xbar_1ghz_eco eider_xbar_1ghz_metal
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES_ingress ?= 3
 SIGNOFF_CORES_crossbar ?= 4
@@ -17,6 +17,8 @@ SIGNOFF_CORES_ingress_1ghz ?= 3
 SIGNOFF_CORES_crossbar_1ghz ?= 4
 SIGNOFF_CORES_eider_xbar_1ghz ?= 5
 SIGNOFF_CORES_eider_xbar_1ghz_eco ?= 5
+SIGNOFF_CORES_eider_xbar_metal ?= 5
+SIGNOFF_CORES_eider_xbar_1ghz_metal ?= 5
 SIGNOFF_OUT_ingress = build/signoff/ingress
 SIGNOFF_OUT_crossbar = build/signoff/crossbar
 SIGNOFF_OUT_eider_xbar = build/signoff/eider_xbar-base
@@ -25,8 +27,12 @@ SIGNOFF_OUT_ingress_1ghz = build/signoff/ingress_1ghz
 SIGNOFF_OUT_crossbar_1ghz = build/signoff/crossbar_1ghz
 SIGNOFF_OUT_eider_xbar_1ghz = build/signoff/eider_xbar_1ghz-base
 SIGNOFF_OUT_eider_xbar_1ghz_eco = build/signoff/eider_xbar_1ghz-eco
+SIGNOFF_OUT_eider_xbar_metal = build/signoff/eider_xbar-metal
+SIGNOFF_OUT_eider_xbar_1ghz_metal = build/signoff/eider_xbar_1ghz-metal
 SIGNOFF_ARGS_eider_xbar_eco = -D variant=eco
 SIGNOFF_ARGS_eider_xbar_1ghz_eco = -D variant=eco
+SIGNOFF_ARGS_eider_xbar_metal = -D variant=metal
+SIGNOFF_ARGS_eider_xbar_1ghz_metal = -D variant=metal
 SIGNOFF_LOG = build/signoff/times.log
 
 define stamp_time
@@ -43,19 +49,27 @@ build-eider_xbar: build-ingress build-crossbar
 	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar
 	$(call stamp_time,$@ end)
 
-build-eider_xbar_eco: build-eider_xbar
+# The two ECO revisions share the patched RTL's copy under build/eco, whose
+# stamp is not written safely by two makes at once, so they are built in turn.
+build-eider_xbar_eco: build-eider_xbar build-eider_xbar_metal
 	$(call stamp_time,$@ start)
 	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar_eco
+	$(call stamp_time,$@ end)
+
+build-eider_xbar_metal: build-eider_xbar
+	$(call stamp_time,$@ start)
+	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar_metal
 	$(call stamp_time,$@ end)
 
 signoff-ingress signoff-ingress_1ghz: build-ingress
 signoff-crossbar signoff-crossbar_1ghz: build-crossbar
 signoff-eider_xbar signoff-eider_xbar_1ghz: build-eider_xbar
 signoff-eider_xbar_eco signoff-eider_xbar_1ghz_eco: build-eider_xbar_eco
+signoff-eider_xbar_metal signoff-eider_xbar_1ghz_metal: build-eider_xbar_metal
 
 $(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%:
 	$(call stamp_time,$@ start)
-	signoff run signoff/$(subst _eco,,$*).toml $(SIGNOFF_ARGS_$*) -j $(SIGNOFF_CORES_$*) $(SIGNOFF_FLAGS) \
+	signoff run signoff/$(subst _metal,,$(subst _eco,,$*)).toml $(SIGNOFF_ARGS_$*) -j $(SIGNOFF_CORES_$*) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT_$*) > build/signoff/$*.log 2>&1; \
 	status=$$?; tail -n 40 build/signoff/$*.log; exit $$status
 	$(call stamp_time,$@ end)
@@ -69,7 +83,8 @@ signoff: FORCE
 	$(MAKE) --no-print-directory -k -j 5 $(addprefix signoff-,$(SIGNOFF_RUNS)) || failed=1; \
 	for check in own-checks ir-nodes "utilization" partition-sources \
 	    check-floorplan-ingress check-floorplan-crossbar check-floorplan-eider_xbar \
-	    scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar scan-flush-eider_xbar_eco; do \
+	    scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar scan-flush-eider_xbar_eco \
+	    scan-flush-eider_xbar_metal; do \
 	  eval $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \
 	done; \
 	git diff --exit-code signoff/*.sources.toml \

@@ -25,8 +25,9 @@ step coverage bash -c 'scripts/coverage.sh && make coverage-case'
 step design-partitions bash -c 'signoff run signoff/ingress.toml --only lock,design --out build/signoff/ci-ingress && signoff run signoff/crossbar.toml --only lock,design --out build/signoff/ci-crossbar && signoff run signoff/ingress_1ghz.toml --only lock,design --out build/signoff/ci-ingress_1ghz && signoff run signoff/crossbar_1ghz.toml --only lock,design --out build/signoff/ci-crossbar_1ghz'
 
 # four-state reset, grant latency and AXI4-Lite split writes on the RTL, and the bad cases of the SLVT, flat
-# timing, top scan flush, IR split, IR nodes, macro power, ECO and release pin checks
-step own-checks bash -c 'make reset-known && make reset-known-case && make latency && make latency-case && make axi-split && make axi-split-case && make utilization-case && make flat-timing-case && make scan-flush-top-case && make ir-split-case && make ir-nodes-case && make macro-power-case && make grade-table-case && make eco-check-case && make release-pins-case'
+# timing, top scan flush, IR split, IR nodes, macro power, ECO, spare mapping, mask comparison and
+# release pin checks
+step own-checks bash -c 'make reset-known && make reset-known-case && make latency && make latency-case && make axi-split && make axi-split-case && make utilization-case && make flat-timing-case && make scan-flush-top-case && make ir-split-case && make ir-nodes-case && make macro-power-case && make grade-table-case && make eco-check-case && make eco-spares-case && make mask-diff-case && make release-pins-case'
 
 # ingress partition through global placement, then its floorplan, scan flush, SLVT share and early checks
 step ingress bash -c 'make place-ingress && make check-floorplan-ingress && make check-floorplan-case && make check-floorplan-top-case && make scan-flush-ingress && make scan-flush-case && make utilization UTILIZATION_LEVELS=ingress && signoff run signoff/ingress.toml --early build/ingress/4_place.odb --out build/signoff/ci-ingress-early'

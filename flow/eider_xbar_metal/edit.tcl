@@ -1,0 +1,227 @@
+set platform $::env(PLATFORM_DIR)
+set level_dir $::env(LEVEL_DIR)
+set base_dir [file dirname $level_dir]/eider_xbar
+
+read_db $base_dir/7_final.odb
+source flow/libraries.tcl
+source flow/eider_xbar_metal/common.tcl
+source $level_dir/eco_points.tcl
+set patch_ports {}
+set patch_cells {}
+source $level_dir/patch/patch.tcl
+source $level_dir/6_assign.tcl
+set block [ord::get_db_block]
+set changed {}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "net $name exists"
+  }
+  return $net
+}
+
+# Edits only: a pin leaves its net for another. dont_touch is cleared on the
+# cells that the change uses, since odb refuses to reconnect them.
+proc move_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::changed [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::changed [$net getName] $net
+}
+
+set mode flow
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# global route of the changed nets only, on the top's layers and guides
+# (flow/eider_xbar/grt.tcl), M8 in the range with no capacity
+set_routing_layers -signal M2-M8 -clock M4-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_global_routing_layer_adjustment M8 1.0
+source flow/eider_xbar/gcells.tcl
+global_route -start_incremental
+
+# cells of the change
+foreach {name spare} $assign_cells {
+  set inst [find_inst $spare]
+  $inst setDoNotTouch 0
+  set used($name) $inst
+}
+
+# patch nets
+# Ports become base nets: a request drives its candidacy's root, and the
+# root's old driver gives the patch the base candidacy on a net of its own.
+# Grants, pops and the reset are read from the nearest net of their own
+# function, registers from QN, and the flags from their spare flops.
+set port_key {}
+foreach port $patch_ports {
+  lassign $port name direction net
+  if {[regexp {^candidate([01])\[([0-7])\]$} $name -> engine input]} {
+    set root [find_net $assign_root($engine,$input)]
+    set base [new_net eco_candidate${engine}_$input]
+    move_pin [$root getFirstOutput] $base
+    set patch_net($net) $base
+  } elseif {[regexp {^compete([01])\[([0-7])\]$} $name -> engine input]} {
+    set patch_net($net) [find_net $assign_root($engine,$input)]
+  } elseif {[regexp {^won_d\[([0-7])\]$} $name -> input]} {
+    set flag [find_inst $assign_flag($input)]
+    set patch_net($net) [new_net eco_won${input}_d]
+    move_pin [$flag findITerm D] $patch_net($net)
+  } elseif {[regexp {^won_n\[([0-7])\]$} $name -> input]} {
+    set flag [find_inst $assign_flag($input)]
+    set qn [$flag findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      move_pin $qn [new_net eco_won${input}_n]
+    }
+    set patch_net($net) [$qn getNet]
+  } elseif {[regexp {^(hit0|hit0_open|hit1|unicast0|unicast1)_n\[([0-7])\]$} $name -> register input]} {
+    set patch_net($net) [register_qn $input $register]
+  } elseif {[regexp {^residual_n\[([0-9]+)\]$} $name -> bit]} {
+    set patch_net($net) [register_qn [expr {$bit / 8}] "residual\[[expr {$bit % 8}]\]"]
+  } elseif {[regexp {^(win[01]|pop)\[([0-7])\]$} $name -> kind input]} {
+    dict set port_key $net $kind,$input
+  } elseif {$name eq "rst"} {
+    dict set port_key $net rst
+  } else {
+    error "patch port $name has no base net"
+  }
+}
+
+# extra roots of a candidacy take their loads from the root that the patch drives
+foreach extra $assign_extra_roots {
+  lassign $extra engine input name polarity root_polarity
+  if {$polarity ne $root_polarity} {
+    error "candidate$engine of input $input has roots of both polarities"
+  }
+  set root [find_net $assign_root($engine,$input)]
+  foreach iterm [[find_net $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_pin $iterm $root
+    }
+  }
+}
+
+foreach cell $patch_cells {
+  lassign $cell name kind pins
+  set inst $used($name)
+  foreach {pin net} $pins {
+    if {[dict exists $port_key $net]} {
+      set target [nearest [dict get $port_key $net] [centre $inst]]
+    } else {
+      if {![info exists patch_net($net)]} {
+        set patch_net($net) [new_net eco_$net]
+      }
+      set target $patch_net($net)
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "[$inst getName] has no pin $pin"
+    }
+    move_pin $iterm $target
+  }
+}
+
+# revision
+# Each bit whose value the change flips moves from one tie to the other.
+proc revision {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  if {![regexp {BLOCK_REVISION = 32'h([0-9a-fA-F_]+);} $text -> value]} {
+    error "no BLOCK_REVISION in $path"
+  }
+  return [expr {"0x[string map {_ {}} $value]"}]
+}
+set flipped [expr {[revision rtl/eider_pkg.sv] ^ [revision build/eco/rtl/eider_pkg.sv]}]
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {!(($flipped >> $bit) & 1)} {
+    continue
+  }
+  set prefix [string map {[ \\[ ] \\]} "u_axi_lite_slave.u_revision.g_bit\[$bit\]"]
+  set high [[find_inst $prefix.u_high] findITerm H]
+  set low [[find_inst $prefix.u_low] findITerm L]
+  foreach {from to} [list $low $high $high $low] {
+    if {[$from getNet] ne "NULL" && [llength [[$from getNet] getITerms]] > 1} {
+      set value [$from getNet]
+      [$from getInst] setDoNotTouch 0
+      [$to getInst] setDoNotTouch 0
+      $from disconnect
+      if {[$to getNet] ne "NULL"} {
+        dict set changed [[$to getNet] getName] [$to getNet]
+        $to disconnect
+      }
+      move_pin $to $value
+      break
+    }
+  }
+}
+
+# changed nets lose their wires and are routed again
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $level_dir/reports/6_edit_congestion.rpt
+
+set out [open $level_dir/6_edit_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $out $name
+}
+close $out
+
+write_db $level_dir/6_edit.odb
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $level_dir/6_edit.v
+
+# the changed netlist against the resynthesized RTL: every register's next
+# state, output and macro input on random states. The check pairs registers
+# by name, so its copy of the netlist gives each flag's spare flop the name
+# of its register in the RTL.
+set in [open $level_dir/1_synth_flat.v]
+set reference [read $in]
+close $in
+set in [open $level_dir/6_edit.v]
+set netlist [read $in]
+close $in
+for {set input 0} {$input < 8} {incr input} {
+  set prefix "\\u_allocator.g_input\[$input\].u_input.won\$"
+  set start [string first $prefix $reference]
+  if {$start < 0} {
+    error "no flag register of input $input in $level_dir/1_synth_flat.v"
+  }
+  regexp {^\S+} [string range $reference $start [expr {$start + 200}]] register
+  set count [regsub " $assign_flag($input) \\(" $netlist " [string map {\\ \\\\ & \\&} $register] (" netlist]
+  if {$count != 1} {
+    error "flag $assign_flag($input) of input $input found $count times in $level_dir/6_edit.v"
+  }
+}
+set out [open $level_dir/6_edit_check.v w]
+puts -nonewline $out $netlist
+close $out
+puts [exec python3 scripts/eco_points.py check $level_dir/6_edit_check.v $level_dir/1_synth_flat.v \
+  $platform/lib/NLDM {*}$::env(MACRO_LIBS) 2>@1]
+
+# timing at the global route, for judging the mapped change
+source flow/stage_report.tcl
+estimate_parasitics -global_routing
+report_stage 6_edit "spares wired, changed nets globally routed"
+sta::redirect_file_begin $level_dir/reports/6_edit_paths.rpt
+report_checks -path_delay max -scenes slow -through [get_nets eco_*] -group_path_count 10 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -through [get_nets eco_*] -group_path_count 10 -digits 1
+sta::redirect_file_end
+puts "[llength [dict keys $changed]] nets changed"
