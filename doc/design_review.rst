@@ -211,6 +211,59 @@ to the architecture get the same review.
        slot that takes the head; the ingress frees the entry only then.
      - ``+test=shared``: 16 heads taken by both slots in the shared cycle,
        checking both payloads
+   * - R22
+     - serious
+     - The all-layer change is 267 gates and 6 hold cells. A fence pool of
+       about 300 gates over about 40 type, drive and Vt bins would be 91% used
+       before hold repair, and mapping onto fewer types raises the count. A
+       patch taken as the whole fan-in of the changed registers would rebuild
+       most of the allocator step.
+     - The patch is the logic between nets that the base keeps
+       (``eco/allocator_cuts.v``: candidacies, grants, pops, the reset and
+       register outputs), with keep attributes on the candidacy, grant, pop
+       and reset signals. A trial mapping onto the spare families gives the
+       need per family, the pool holds about twice it, and a family that runs
+       out is mapped around.
+     - ``scripts/eco_trial_map.sh`` (need per family against the pools);
+       ``make eco-spares-case`` (a pool without the families the change needs
+       stops with them named)
+   * - R23
+     - serious
+     - Rebuilding the base changes a signed-off base after its freeze (cells,
+       fence, clock sinks, chains), and the change's frozen check against the
+       rebuilt base then reads 0 added and 0 moved without showing it.
+     - The base is rebuilt only because the trial mapping shows that the
+       release 1.2 pool cannot hold the patch. The rebuilt base is signed off
+       in full at both grades, and its differences from release 1.2 are
+       listed.
+     - full sign-off of the rebuilt base at both grades; its record of
+       changes against run C6
+   * - R24
+     - serious
+     - At 1.0 GHz the all-layer change keeps 11.7 ps of setup only after 35
+       Vt swaps, which a metal-only change cannot make, so the metal-only
+       revision is likely negative at 1.0 GHz.
+     - Loop spares, SLVT and LVT at two drives, in clusters beside each
+       input's state registers and each pick. The all-layer change stays a
+       variant of its own with its own goals, on the same base.
+     - sign-off of the metal-only revision at both grades; sign-off of the
+       all-layer variant on the same base
+   * - R25
+     - medium
+     - Synthesis folds the revision constant, so the bit that changes from 0
+       to 1 has no cell in the base, and the fence's spares lie 70 um or more
+       from the register file.
+     - ``rtl/revision_ties.sv`` holds a TIEHI and a TIELO for every bit,
+       kept through synthesis and placed beside the read data registers. The
+       change moves one connection per changed bit.
+     - ``REVISION`` read in both revisions (ECO bench); equivalence of the
+       metal-only netlist with the patched RTL
+   * - R26
+     - minor
+     - The pool's cell count left out the tie cells and the spine spares.
+     - The pool is counted with its ties and spine spares, and so are the
+       slice's placed cells.
+     - placed cells against the planned 113,000
 
 The following were suspected but not shown, and are watched during design.
 
@@ -218,3 +271,7 @@ The following were suspected but not shown, and are watched during design.
   so one idle slot in about 10,000 on the worst port fails the goal of 57.6.
 * About 544 input-bus wires cross every crossbar column, which may overflow
   the horizontal routing over the register files.
+* The metal-only revision may miss 900 MHz too if the loop's patch cells land
+  tens of um from their loads.
+* A multicast head granted at output 7 in slot s and output 0 in slot s+1
+  might have its buffer entry freed before the second transfer reads it.

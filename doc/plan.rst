@@ -395,6 +395,63 @@ margin. The 5 ps allow for the stage's two corners in one session, where
 sign-off reads one corner a session.
 
 
+Metal-only ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision is also built as a metal-only change (level
+``eider_xbar_metal``): it shares every cell, its place and the M1 layer with
+the base top, and differs from it in V1 and M2 to M7 alone. The change is the
+logic between nets that the base keeps (``eco/allocator_cuts.v``). Per input
+these are the two candidacies at the picks, the grants, the pop, the reset and
+the outputs (QN) of ``hit0``, ``hit0_open``, ``hit1``, ``unicast0``,
+``unicast1`` and ``residual``. With ``partial = won & |residual`` and a
+favored candidacy ``won`` and'ed with the multicast candidacy, each pick's
+request is::
+
+    request = (candidate & ~partial & ~any_favored) | favored
+
+because a favored candidacy implies that its engine has one. Only the
+candidacy arrives late, so the loop gains one complex gate. The flag is a
+spare flop whose D is ``~rst & ~pop & (won | win0 & hit0 | win1 & hit1)``.
+
+Two base changes make those nets exist. The candidacy, grant, pop and reset
+signals carry keep attributes, and the arbiter module keeps its hierarchy
+through synthesis. A keep on a net alone was not enough: synthesis copied
+the candidacy logic into the arbiter, which then read the candidacy
+registers by other paths, and with the roots driven by the patch 711
+register next states still differed from the patched RTL. The revision
+value comes from ``rtl/revision_ties.sv``, a TIEHI and a TIELO for every
+bit, so that the change moves one connection per changed bit. Neither change
+alters a function.
+
+The stages run on the base top's final database.
+
+* ``assign`` (``flow/eider_xbar_metal/assign.tcl``) finds each candidacy's
+  root by function (``scripts/eco_points.py``) and its polarity, maps the
+  change onto the families of the free spares (``scripts/eco_spares.py``),
+  and gives each patch cell the free spare of its family nearest the pins
+  that its nets already have, the cells that drive a request first. A
+  family whose need exceeds its free spares is left out and the change is
+  mapped again, and the stage stops with the missing families named when no
+  mapping fits.
+* ``edit`` (``flow/eider_xbar_metal/edit.tcl``) moves pins between nets only.
+  Spare inputs leave their ties, each root's old driver moves to a new net
+  that feeds the patch, the request drives the root, and the flipped
+  revision bits move to their other tie. The changed nets lose their wires
+  and are routed globally on the guides of the rest, and the changed netlist
+  is compared with the resynthesized patched RTL as in the all-layer change.
+* ``route`` routes the changed nets in detail.
+* ``fix`` (``flow/eider_xbar_metal/fix.tcl``) gives an endpoint under 5 ps of
+  hold at FF the nearest free spare delay cell or buffer, unless it lowers
+  the worst setup slack. No cell is added, moved, resized or given another
+  Vt.
+
+Its sign-off configuration (``signoff/variant/metal.toml``) keeps ports,
+clock tree, placement, base layers, pins, pin order and outline, freezes M1,
+names no exception, and has goals of 0 cells added and 0 moved.
+``make mask-diff`` lists the GDS layers that differ between the base and the
+metal-only revision and fails when one below V1 does.
+
 Memories
 --------
 
@@ -832,6 +889,56 @@ the macros' own power plus ``macro_mw`` (run C1, ``make macro-power``). Every
 drop is therefore taken at more current than the specification assumes, and
 the limits stay as they are.
 
+Spare pool
+~~~~~~~~~~
+
+The allocator fence holds a pool of spare cells, so that the ECO revision can
+be a metal-only change (section ECO implementation). The fence is sized for
+the allocator's cells and the pool's at the same density. Every family is drawn
+in four bins in turn: SLVT and LVT, each at a small and a larger drive. About
+eight spares share one ``TIEHI`` and one ``TIELO`` (RVT, which the placement's
+tie repair leaves alone). A spare gate has every input on its tie and its
+output open. A spare flop is a scan flop of the allocator's type with D tied
+low and its clock on ``clk``, so that it is a sink of the tree and a link of a
+chain. Gates and ties become ``dont_touch`` once the power grid's global
+connection has reached them, because odb refuses to connect a ``dont_touch``
+cell. The flops stay free, because the tree builder stops at a ``dont_touch``
+sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Part
+     - Contents
+     - Place
+   * - input clusters (8)
+     - 7 NAND2, 5 OAI21, 6 INV, 4 NAND4, 4 NOR2, 2 AOI21, 2 AOI22, 2 NOR3
+       and 2 flops
+     - the centroid of the input's state registers (``hit0``, ``hit1``,
+       ``unicast``, ``free``, ``residual``), once global placement has
+       found them
+   * - pick clusters (2)
+     - 12 OAI21, 4 NAND4, 4 NAND2, 4 INV, 2 NOR2, 2 AOI21
+     - the centroid of the engine's arbiter, which keeps its hierarchy
+   * - fence grid
+     - 4 each of INV, NAND2, NOR2, NAND3, OAI21, BUF and HB, 2 each of NOR4,
+       OAI22 and AOI21
+     - clusters spread along the fence, held ``FIRM`` from the floorplan
+   * - spine (2)
+     - 4 INV, 4 NAND2, 4 NOR2, 2 AOI21, 2 OAI21, 4 BUF, 2 HB
+     - a column beside each end of the fence
+   * - revision ties
+     - a ``TIEHI`` and a ``TIELO`` for each bit of ``REVISION``
+       (``rtl/revision_ties.sv``)
+     - beside the read data registers
+
+The families and counts are about twice what a trial mapping of the change
+needs (section ECO implementation). The loop clusters sit beside the cells
+that the flag and the favored candidacies connect to, because those lie
+inside the one-cycle loop (``flow/eider_xbar/floorplan.tcl``,
+``flow/eider_xbar/spares.tcl``).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -878,8 +985,9 @@ given in *eider-xbar integration notes*, section Scan.
 The chains of one clock are cut from one path through all its flops, so their
 lengths differ by at most one flop. A reset synchronizer's first stage is
 stitched just ahead of its second stage, so that in functional mode it feeds
-nothing but that stage, and it never ends a chain. The 16 spare flops in the
-allocator fence have their clock tied off and belong to no chain. At the top
+nothing but that stage, and it never ends a chain. The 16 spare flops of the
+allocator's pool are clocked by ``clk`` and stitched into the chains by
+location like every other flop, with D tied low. At the top
 every clock has one leaf when the chains are stitched, and the top's own chains
 need no lockup latch.
 

@@ -244,8 +244,7 @@ puts [format "allocator fence %.1f x %.1f um for %d cells, %.0f um2 and %.1f um2
 # spare cells
 # A spare gate has every input on its cluster's TIELO and its output open, and
 # a spare flop its D there and its clock on clk, so that it is a sink of the
-# tree and a link of a chain. Gates and ties are dont_touch, flops are not,
-# because the tree builder stops at a dont_touch sink.
+# tree and a link of a chain.
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 set spare_count 0
@@ -263,8 +262,6 @@ proc spare_clusters {region index masters} {
     set low_net [odb::dbNet_create $block ${prefix}_low$number]
     [$high findITerm H] connect $high_net
     [$low findITerm L] connect $low_net
-    $high setDoNotTouch 1
-    $low setDoNotTouch 1
     set cluster [list $high $low]
     foreach master [lrange $masters $first [expr {$first + $::spare_cluster_size - 1}]] {
       set inst [odb::dbInst_create $block $master ${prefix}_$::spare_count]
@@ -278,9 +275,6 @@ proc spare_clusters {region index masters} {
         } else {
           [$inst findITerm [$mterm getName]] connect $low_net
         }
-      }
-      if {$master ne $::spare_flop_master} {
-        $inst setDoNotTouch 1
       }
       lappend cluster $inst
     }

@@ -93,6 +93,16 @@ for {set engine 0} {$engine < 2} {incr engine} {
     [expr {[lindex $anchor 0] * [ord::dbu_to_microns 1]}] [expr {[lindex $anchor 1] * [ord::dbu_to_microns 1]}] [llength $pick]]
 }
 
+# Gates and ties of the pool are dont_touch from here on, once the power
+# grid's global connection has reached them (odb refuses to connect a
+# dont_touch cell). Flops are left free, because the tree builder stops at a
+# dont_touch sink.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # revision ties, dont_touch so that no repair folds them
 set ties [matching "u_axi_lite_slave.u_revision."]
 if {[llength $ties] != 64} {

@@ -51,7 +51,8 @@ set patch_cells {}
 source $level_dir/patch/patch.tcl
 
 # flags
-# Each input takes the free spare flop nearest its state registers.
+# Each input takes the free spare flop nearest its state registers. The edit
+# stage may move a flag to another spare flop where timing gains.
 set used {}
 for {set input 0} {$input < 8} {incr input} {
   set anchor [centre [register $input hit0]]

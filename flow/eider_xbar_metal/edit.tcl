@@ -48,6 +48,20 @@ set_global_routing_layer_adjustment M8 1.0
 source flow/eider_xbar/gcells.tcl
 global_route -start_incremental
 
+# the tie of every free spare, for a spare that the refinement below frees
+set spare_tie {}
+dict for {kind cells} [free_spares] {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        dict set spare_tie $inst [$iterm getNet]
+        break
+      }
+    }
+  }
+}
+set free_kinds [free_spares]
+
 # cells of the change
 foreach {name spare} $assign_cells {
   set inst [find_inst $spare]
@@ -162,6 +176,150 @@ for {set bit 0} {$bit < 32} {incr bit} {
     }
   }
 }
+
+# timing-driven refinement
+# With placement parasitics, a patch cell or flag on the worst setup path
+# through the change moves to another free spare of its family within 20 um
+# where that path's slack at SS rises by more than 0.5 ps. A freed spare goes
+# back to its tie.
+set slow [sta::find_scene slow]
+# A flop keeps its own QN net, which also runs its chain, so a flag moves
+# its D and the loads that are not scan inputs.
+proc move_cell {from to} {
+  if {[string match SDFH* [[$from getMaster] getName]]} {
+    set d [[$from findITerm D] getNet]
+    [$to findITerm D] disconnect
+    [$to findITerm D] connect $d
+    [$from findITerm D] disconnect
+    [$from findITerm D] connect [dict get $::spare_tie $from]
+    set target [[$to findITerm QN] getNet]
+    foreach iterm [[[$from findITerm QN] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        $iterm disconnect
+        $iterm connect $target
+      }
+    }
+    return
+  }
+  foreach iterm [$from getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set other [$to findITerm $pin]
+    if {[$other getNet] ne "NULL"} {
+      $other disconnect
+    }
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      $other connect $net
+    }
+    if {[$iterm isInputSignal]} {
+      $iterm connect [dict get $::spare_tie $from]
+    }
+  }
+}
+
+set active {}
+foreach {name spare} $assign_cells {
+  dict set active [find_inst $spare] [family [[[find_inst $spare] getMaster] getName]]
+}
+for {set input 0} {$input < 8} {incr input} {
+  dict set active [find_inst $assign_flag($input)] FLOP
+}
+foreach inst [dict keys $active] {
+  $inst setDoNotTouch 0
+}
+set dbu [expr {1.0 / [ord::dbu_to_microns 1]}]
+
+# the worst setup path through the change's outputs
+proc patch_path {} {
+  set pins {}
+  foreach inst [dict keys $::active] {
+    lappend pins [get_pins [$inst getName]/[expr {[string match SDFH* [[$inst getMaster] getName]] ? "QN" : "Y"}]]
+  }
+  return [lindex [find_timing_paths -from [get_clocks clk] -through $pins -to [get_clocks clk] \
+    -path_delay max -scenes slow -group_path_count 1] 0]
+}
+proc patch_slack {} {
+  return [get_property [patch_path] slack]
+}
+estimate_parasitics -placement
+set worst [patch_slack]
+puts "refinement: worst setup slack at SS through the change $worst ps with placement parasitics"
+set moves 0
+for {set round 0} {$round < 40} {incr round} {
+  set path [patch_path]
+  set on_path {}
+  foreach point [get_property $path points] {
+    set pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$pin ne "NULL" && [dict exists $active [$pin getInst]] && [$pin getInst] ni $on_path} {
+      lappend on_path [$pin getInst]
+    }
+  }
+  set gained 0
+  if {$round == 0} {
+    puts "refinement: worst path [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]], patch cells on it: [lmap inst $on_path {$inst getName}]"
+  }
+  foreach inst $on_path {
+    set kind [dict get $active $inst]
+    set candidates {}
+    foreach other [dict get $free_kinds $kind] {
+      if {![dict exists $active $other] && [dict exists $spare_tie $other]} {
+        set length [distance [centre $other] [centre $inst]]
+        if {$length <= 20 * $dbu} {
+          lappend candidates [list $length $other]
+        }
+      }
+    }
+    if {$round == 0} {
+      puts "  [$inst getName] ($kind): [llength $candidates] candidates"
+    }
+    foreach entry [lrange [lsort -real -index 0 $candidates] 0 9] {
+      set other [lindex $entry 1]
+      $other setDoNotTouch 0
+      move_cell $inst $other
+      estimate_parasitics -placement
+      set slack [patch_slack]
+      if {$slack > $worst + 0.5} {
+        puts [format "  %s to %s: %.1f to %.1f ps" [$inst getName] [$other getName] $worst $slack]
+        set worst $slack
+        dict unset active $inst
+        dict set active $other $kind
+        foreach {name spare} $assign_cells {
+          if {$spare eq [$inst getName]} {
+            dict set assign_cells $name [$other getName]
+          }
+        }
+        for {set flag 0} {$flag < 8} {incr flag} {
+          if {$assign_flag($flag) eq [$inst getName]} {
+            set assign_flag($flag) [$other getName]
+          }
+        }
+        foreach iterm [concat [$inst getITerms] [$other getITerms]] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"
+              && [[$iterm getMTerm] getName] ni {CLK SE}} {
+            dict set changed [[$iterm getNet] getName] [$iterm getNet]
+          }
+        }
+        incr moves
+        set gained 1
+        break
+      }
+      move_cell $other $inst
+      $other setDoNotTouch 1
+    }
+    if {$gained} {
+      break
+    }
+  }
+  if {!$gained} {
+    break
+  }
+}
+estimate_parasitics -placement
+puts "refinement: $moves moves, worst setup slack at SS through the change [patch_slack] ps"
 
 # changed nets lose their wires and are routed again
 foreach net [dict values $changed] {

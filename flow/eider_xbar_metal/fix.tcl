@@ -123,4 +123,28 @@ if {$touched ne ""} {
 }
 close $report
 
+# spares used and left after every stage, by region and family: a spare is
+# left while it is free (common.tcl), and used otherwise
+set free [free_spares]
+set tally {}
+set totals {used 0 left 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match spare_* [$inst getName]] || [string match TIE* $master]} {
+    continue
+  }
+  set kind [expr {[string match SDFH* $master] ? "FLOP" : [family $master]}]
+  set state [expr {[dict exists $free $kind] && $inst in [dict get $free $kind] ? "left" : "used"}]
+  dict incr tally "[region $inst] $kind $state"
+  dict incr totals $state
+}
+set report [open $level_dir/reports/6_spares.rpt w]
+puts $report "$::env(DESIGN) metal-only change: spares used and left after the hold repair"
+puts $report "total used [dict get $totals used], left [dict get $totals left]"
+foreach key [lsort [dict keys $tally]] {
+  puts $report [format "%-12s %-6s %-5s %4d" {*}$key [dict get $tally $key]]
+}
+close $report
+puts "spares used [dict get $totals used], left [dict get $totals left]"
+
 write_db $level_dir/6_fix.odb
