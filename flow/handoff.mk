@@ -4,8 +4,8 @@
 # These targets read the finished levels and their sign-off runs and never
 # rebuild a stage, so they run after make signoff. A missing input fails them.
 HANDOFF_VIEWS_DIR = build/handoff-views
-HANDOFF_VIEW_LEVELS = eider_xbar eider_xbar_eco
-HANDOFF_SDC_LEVELS = ingress crossbar eider_xbar eider_xbar_eco
+HANDOFF_VIEW_LEVELS = eider_xbar eider_xbar_eco eider_xbar_metal
+HANDOFF_SDC_LEVELS = ingress crossbar eider_xbar eider_xbar_eco eider_xbar_metal
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 # The 900 MHz files keep the names of release 1.0, and the 1.0 GHz files carry
@@ -21,10 +21,14 @@ handoff-views: FORCE
 	  $(MAKE) --no-print-directory LEVEL=$$level handoff-views-level || exit 1; \
 	done
 
-# The two revisions must show the chip the same block.
+# Every revision must show the chip the same block as the base.
 handoff-views-check: FORCE
-	@scripts/compare_views.py eider_xbar $(foreach l,$(HANDOFF_VIEW_LEVELS),$(HANDOFF_VIEWS_DIR)/$(l)) \
-	  $(HANDOFF_CORNERS)
+	@failed=0; \
+	for level in $(filter-out eider_xbar,$(HANDOFF_VIEW_LEVELS)); do \
+	  scripts/compare_views.py eider_xbar $(HANDOFF_VIEWS_DIR)/eider_xbar $(HANDOFF_VIEWS_DIR)/$$level \
+	    $(HANDOFF_CORNERS) || failed=1; \
+	done; \
+	exit $$failed
 
 # The bad ECO views (written by tests/cases/handoff_views_bad/write_views.py)
 # move one pin, drop its clock arc and flip the sense of the reset arc to
@@ -92,7 +96,7 @@ HANDOFF_PARTITION_VIEWS = $(foreach p,$(PARTITIONS),$(foreach c,$(HANDOFF_CORNER
                             $(dir $(LEVEL_DIR))$(p)/abstract/$(p)_$(c).lib))
 HANDOFF_INPUTS = $(LEVEL_DIR)/7_final.odb $(LEVEL_DIR)/7_final.spef $(LEVEL_DIR)/7_final.v \
                  $(HANDOFF_PARTITION_VIEWS)
-SIGNOFF_RUN = $(SIGNOFF_DIR)/$(DESIGN)$(GRADE_SUFFIX)$(if $(filter eider_xbar,$(LEVEL)),-base)$(if $(filter eider_xbar_eco,$(LEVEL)),-eco)
+SIGNOFF_RUN = $(SIGNOFF_DIR)/$(DESIGN)$(GRADE_SUFFIX)$(if $(filter eider_xbar,$(LEVEL)),-base)$(if $(filter eider_xbar_eco,$(LEVEL)),-eco)$(if $(filter eider_xbar_metal,$(LEVEL)),-metal)
 
 handoff-inputs: FORCE
 	@for file in $(HANDOFF_INPUTS); do \

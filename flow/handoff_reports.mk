@@ -6,21 +6,22 @@ ifndef LEVEL
 # eider_xbar-base, revision eco is build/eider_xbar_eco with run eider_xbar-eco.
 # At 1.0 GHz (base-1ghz and eco-1ghz, in folders base_1ghz and eco_1ghz) the
 # runs are eider_xbar_1ghz-base and eider_xbar_1ghz-eco, with the partitions'
-# ingress_1ghz and crossbar_1ghz.
+# ingress_1ghz and crossbar_1ghz. Revision metal (the metal-only ECO) is
+# build/eider_xbar_metal with runs eider_xbar-metal and eider_xbar_1ghz-metal.
 HANDOFF_REPORTS_DIR ?= build/handoff-reports
-HANDOFF_REPORTS = base eco base-1ghz eco-1ghz
+HANDOFF_REPORTS = base eco metal base-1ghz eco-1ghz metal-1ghz
 HANDOFF_PARTITIONS = u_crossbar,u_ingress0,u_ingress1,u_ingress2,u_ingress3
 handoff_revision = $(firstword $(subst -, ,$(1)))
-handoff_level = $(if $(filter eco,$(call handoff_revision,$(1))),eider_xbar_eco,eider_xbar)
+handoff_level = $(if $(filter eco,$(call handoff_revision,$(1))),eider_xbar_eco,$(if $(filter metal,$(call handoff_revision,$(1))),eider_xbar_metal,eider_xbar))
 handoff_grade = $(if $(filter %-1ghz,$(1)),_1ghz)
 
 # pin-order view of both revisions, held to the neighbor's order and to each
 # other
 pin-order: FORCE
-	@for revision in base eco; do \
+	@for revision in base eco metal; do \
 	  mkdir -p $(HANDOFF_REPORTS_DIR)/$$revision; \
 	  rm -f $(HANDOFF_REPORTS_DIR)/$$revision/pins.csv; \
-	  level=$$([ $$revision = eco ] && echo eider_xbar_eco || echo eider_xbar); \
+	  level=$$(case $$revision in base) echo eider_xbar;; *) echo eider_xbar_$$revision;; esac); \
 	  DATABASE=build/$$level/7_final.odb TABLE=$(HANDOFF_REPORTS_DIR)/$$revision/pins.csv \
 	    openroad -exit -no_init -threads 4 scripts/pin_table.tcl > $(HANDOFF_REPORTS_DIR)/$$revision/pins.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF_REPORTS_DIR)/$$revision/pins.log; \
@@ -28,7 +29,12 @@ pin-order: FORCE
 	    echo "no pin table of $$revision"; exit 1; \
 	  fi; \
 	done
-	@tclsh scripts/pin_order_check.tcl $(HANDOFF_REPORTS_DIR)/base/pins.csv $(HANDOFF_REPORTS_DIR)/eco/pins.csv
+	@failed=0; \
+	for revision in eco metal; do \
+	  tclsh scripts/pin_order_check.tcl $(HANDOFF_REPORTS_DIR)/base/pins.csv $(HANDOFF_REPORTS_DIR)/$$revision/pins.csv \
+	    || failed=1; \
+	done; \
+	exit $$failed
 
 # The bad table is the ECO's with rx_valid[3] and tx_valid[4] swapped. It
 # must fail the neighbor's order at exactly those two places, and differ from
@@ -59,17 +65,17 @@ RELEASE_PINS_REFERENCE = signoff/release-1.0
 RELEASE_PINS_DIR = build/release-pins
 
 release-pins: FORCE
-	@for revision in base eco; do \
+	@for revision in base eco metal; do \
 	  mkdir -p $(RELEASE_PINS_DIR)/$$revision; \
 	  rm -f $(RELEASE_PINS_DIR)/$$revision/*.csv; \
-	  level=$$([ $$revision = eco ] && echo eider_xbar_eco || echo eider_xbar); \
+	  level=$$(case $$revision in base) echo eider_xbar;; *) echo eider_xbar_$$revision;; esac); \
 	  scripts/release_pins.py lef $(HANDOFF_VIEWS_DIR)/$$level/eider_xbar.lef \
 	    $(RELEASE_PINS_DIR)/$$revision/lef_pins.csv || exit 1; \
 	  scripts/release_pins.py order $(HANDOFF_REPORTS_DIR)/$$revision/pins.csv \
 	    $(RELEASE_PINS_DIR)/$$revision/pin_order.csv || exit 1; \
 	done
 	@scripts/release_pins.py compare \
-	  $(foreach r,base eco,$(RELEASE_PINS_REFERENCE)/eider_xbar_lef_pins.csv $(RELEASE_PINS_DIR)/$(r)/lef_pins.csv \
+	  $(foreach r,base eco metal,$(RELEASE_PINS_REFERENCE)/eider_xbar_lef_pins.csv $(RELEASE_PINS_DIR)/$(r)/lef_pins.csv \
 	    $(RELEASE_PINS_REFERENCE)/eider_xbar_pin_order.csv $(RELEASE_PINS_DIR)/$(r)/pin_order.csv)
 
 # The bad case holds five signal pins and three shapes of each supply cut

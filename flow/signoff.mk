@@ -94,7 +94,8 @@ signoff: FORCE
 
 # hand-off views
 # GDS, LEF, Liberty at each corner, netlist and parasitics of every level and
-# of the ECO revision, standalone SDC of each at both grades, the slice's own
+# of both ECO revisions (all-layer and metal-only, with the metal-only one's
+# changed masks and spares used and left), standalone SDC of each at both grades, the slice's own
 # views and reports, and the ECO's script and RTL patch, collected in one
 # folder. It reads the levels and sign-off runs that make signoff left, after
 # bringing the levels up to date, which on that build rebuilds nothing.
@@ -102,7 +103,7 @@ signoff: FORCE
 HANDOFF_DIR = build/handoff
 
 handoff: FORCE
-	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar gds-eider_xbar_eco abstract-ingress abstract-crossbar
+	@$(MAKE) --no-print-directory -j 1 gds-eider_xbar gds-eider_xbar_eco gds-eider_xbar_metal abstract-ingress abstract-crossbar
 	@$(MAKE) --no-print-directory handoff-files
 
 # Both grades share one layout, and the Liberty written under either grade's
@@ -120,23 +121,27 @@ HANDOFF_CHAIN_reports = handoff-reports
 handoff-files: FORCE
 	@$(MAKE) --no-print-directory -k -j 3 -O handoff-chain-views handoff-chain-sdc handoff-chain-reports
 	@rm -rf $(HANDOFF_DIR)
-	@for level in ingress crossbar eider_xbar eider_xbar_eco; do \
+	@for level in ingress crossbar eider_xbar eider_xbar_eco eider_xbar_metal; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp build/$$level/final.gds build/$$level/7_final.v build/$$level/7_final*.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  design=$${level%_eco}; design=$${design%_metal}; \
 	  for grade in "" _1ghz; do \
 	    for mode in $(HANDOFF_MODES); do \
 	      for corner in $(HANDOFF_CORNERS); do \
-	        cp $(HANDOFF_VIEWS_DIR)/$$level/$${level%_eco}$${grade}_$${mode}_$$corner.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	        cp $(HANDOFF_VIEWS_DIR)/$$level/$${design}$${grade}_$${mode}_$$corner.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	      done; \
 	    done; \
 	  done; \
 	done
 	@cp eco/allocator_priority.patch flow/eider_xbar_eco/eco.tcl $(HANDOFF_DIR)/eider_xbar_eco/
+	@cp eco/allocator_priority.patch eco/allocator_cuts.v build/eider_xbar_metal/reports/6_assign.rpt \
+	  build/eider_xbar_metal/reports/6_spares.rpt $(HANDOFF_DIR)/eider_xbar_metal/
+	@$(MAKE) --no-print-directory mask-diff MASK_REPORT=$(HANDOFF_DIR)/eider_xbar_metal/changed_masks.rpt
 	@for level in ingress crossbar; do \
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib \
 	    $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
-	@for level in eider_xbar eider_xbar_eco; do \
+	@for level in eider_xbar eider_xbar_eco eider_xbar_metal; do \
 	  cp $(HANDOFF_VIEWS_DIR)/$$level/eider_xbar.lef $(HANDOFF_VIEWS_DIR)/$$level/eider_xbar_*.lib \
 	    $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
@@ -144,6 +149,8 @@ handoff-files: FORCE
 	@cp -r build/handoff-reports/eco $(HANDOFF_DIR)/eider_xbar_eco/reports
 	@cp -r build/handoff-reports/base_1ghz $(HANDOFF_DIR)/eider_xbar/reports_1ghz
 	@cp -r build/handoff-reports/eco_1ghz $(HANDOFF_DIR)/eider_xbar_eco/reports_1ghz
+	@cp -r build/handoff-reports/metal $(HANDOFF_DIR)/eider_xbar_metal/reports
+	@cp -r build/handoff-reports/metal_1ghz $(HANDOFF_DIR)/eider_xbar_metal/reports_1ghz
 	@ls -R $(HANDOFF_DIR)
 
 handoff-chain-views handoff-chain-sdc handoff-chain-reports: handoff-chain-%: FORCE
