@@ -133,7 +133,7 @@ handoff-files: FORCE
 	    done; \
 	  done; \
 	done
-	@cp eco/allocator_priority.patch flow/eider_xbar_eco/eco.tcl $(HANDOFF_DIR)/eider_xbar_eco/
+	@cp eco/allocator_priority.patch flow/eider_xbar_eco/swap.tcl flow/eider_xbar_eco/swaps.tcl $(HANDOFF_DIR)/eider_xbar_eco/
 	@cp eco/allocator_priority.patch eco/allocator_cuts.v build/eider_xbar_metal/reports/6_assign.rpt \
 	  build/eider_xbar_metal/reports/6_spares.rpt $(HANDOFF_DIR)/eider_xbar_metal/
 	@$(MAKE) --no-print-directory mask-diff MASK_REPORT=$(HANDOFF_DIR)/eider_xbar_metal/changed_masks.rpt

@@ -53,8 +53,18 @@ proc pin_net {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
+# A kept net of a module keeps the netlist's escapes in the database
+# (u_allocator.win0\[0\]), while the points name it as the RTL does.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
 proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net eq "NULL"} {
     error "no net $name"
   }
@@ -66,7 +76,7 @@ proc find_net {name} {
 proc roots {key} {
   set names {}
   foreach point $::eco_point($key) {
-    lappend names [lindex $point 0]
+    lappend names [plain [lindex $point 0]]
   }
   set result {}
   foreach point $::eco_point($key) {
@@ -77,7 +87,7 @@ proc roots {key} {
     if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
       foreach iterm [[$driver getInst] getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" \
-              && [[$iterm getNet] getName] in $names} {
+              && [plain [[$iterm getNet] getName]] in $names} {
           set copy 1
         }
       }

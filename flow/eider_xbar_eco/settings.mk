@@ -1,49 +1,41 @@
-# The ECO revision is the top with the patched allocator: every setting is the
-# base top's, and synthesis reads the patched copy of the RTL.
+# The all-layer ECO revision is the top with the patched allocator: every
+# setting is the base top's, and synthesis reads the patched copy of the RTL.
 include flow/eider_xbar/settings.mk
 
 SYNTH_FILES := $(patsubst rtl/%,build/eco/rtl/%,$(SYNTH_FILES))
 
 $(LEVEL_DIR)/1_synth.hash: build/eco/rtl/.patched
 
-# ECO on the routed base top
-# The change starts from the base top's final database and replaces its
-# detailed route, with the nets that it taps found in the base netlist
-# (scripts/eco_points.py). The other stages are the base top's, and the
-# fix on the extracted wires runs again after the change, for setup too.
-BASE_DIR = build/eider_xbar
+# On the release 1.3 base the all-layer revision is the metal-only revision
+# (flow/eider_xbar_metal/), whose spares carry the change, with the cells of
+# its failing allocator paths at the next faster Vt (flow/eider_xbar_eco/
+# swap.tcl). No cell is added or moved and no wire changes, so the metal-only
+# revision's final database and parasitics are its start, and its final
+# stage fills and extracts again. The all-layer script of release 1.2
+# (eco.tcl with place.tcl, hold.tcl and fix.tcl) is kept but not run: it
+# masks the registers that the candidacy reads, which was written for the
+# netlist in which synthesis merged the candidacy into the arbiter, and on
+# the release 1.3 base its own check finds 712 next states differing.
+METAL_DIR = build/eider_xbar_metal
 MACRO_LIBS = build/ingress/abstract/ingress_SS.lib build/crossbar/abstract/crossbar_SS.lib \
              $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-ROUTE_SCRIPT = flow/eider_xbar_eco/eco.tcl
-ROUTE_INPUT = $(BASE_DIR)/7_final.odb $(LEVEL_DIR)/eco_points.tcl $(LEVEL_DIR)/1_synth.v
-ROUTE_FILES = flow/eider_xbar_eco/place.tcl flow/eider_xbar_eco/hold.tcl scripts/eco_points.py flow/eider_xbar/gcells.tcl
-# The ECO stage repairs hold at its global route (flow/eider_xbar_eco/hold.tcl)
-# to 20 ps: the top's margin of 10 ps, and 10 ps more for the difference
-# between the global route's wires and the routed ones that trial H1 read at
-# spine_req_output_q[19] (2.4 ps at global route, -8.6 ps routed in E6).
-ECO_HOLD_MARGIN = 20
-ROUTE_EXTRA_VARIABLES = ECO_HOLD_MARGIN
-export ECO_HOLD_MARGIN
-FIX_SCRIPT = flow/eider_xbar_eco/fix.tcl
-FIX_FILES = flow/fix.tcl flow/hold_cells.tcl flow/eider_xbar/gcells.tcl
 export MACRO_LIBS
+ROUTE_SCRIPT = flow/eider_xbar_eco/swap.tcl
+ROUTE_INPUT = $(METAL_DIR)/7_final.odb $(METAL_DIR)/7_final.spef $(LEVEL_DIR)/1_synth.v
+ROUTE_FILES = flow/eider_xbar_eco/swaps.tcl flow/libraries.tcl $(SDC_FILES)
+ROUTE_EXTRA_VARIABLES = HOLD_MARGIN
+FIX_SCRIPT =
+FINAL_SCRIPT = flow/final.tcl
 
-# The base top is brought up to date first, but only a change of its final
-# database makes the ECO run again.
-$(BASE_DIR)/7_final.odb $(BASE_DIR)/7_final.v: | base-final
+# The metal-only revision is brought up to date first, but only a change of
+# its final database makes this revision run again.
+$(METAL_DIR)/7_final.odb $(METAL_DIR)/7_final.spef: | metal-final
 
-base-final: FORCE
-	@$(MAKE) --no-print-directory LEVEL=eider_xbar final
+metal-final: FORCE
+	@$(MAKE) --no-print-directory LEVEL=eider_xbar_metal final
 
-$(LEVEL_DIR)/eco_points.tcl: $(BASE_DIR)/7_final.v scripts/eco_points.py
-	@mkdir -p $(LEVEL_DIR)/logs
-	python3 scripts/eco_points.py points $< $(PLATFORM_DIR)/lib/NLDM $@ $(MACRO_LIBS) \
-	  > $(LEVEL_DIR)/logs/eco_points.log || { cat $(LEVEL_DIR)/logs/eco_points.log; rm -f $@; exit 1; }
+# the chains are the base's
+SCAN_DB = $(LEVEL_DIR)/7_final.odb
+SCAN_REPORT = build/eider_xbar/reports/4_place_scan.rpt
 
-# The flags join the chains of their inputs' hit0 registers, so the ECO's
-# chains are flushed on its routed database before fill, with the lengths
-# that the ECO stage writes.
-SCAN_DB = $(LEVEL_DIR)/6_fix.odb
-SCAN_REPORT = $(LEVEL_DIR)/reports/eco_scan.rpt
-
-.PHONY: base-final
+.PHONY: metal-final

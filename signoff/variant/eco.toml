@@ -5,13 +5,13 @@ synth = "build/eider_xbar_eco/1_synth.v"
 odb = "build/eider_xbar_eco/7_final.odb"
 gds = "build/eider_xbar_eco/final.gds"
 
-# The ECO starts from the base top's final database. The eight flags are
-# new sinks of the leaves of their inputs' hit0 registers.
+# The all-layer revision starts from the base top's final database: the
+# metal-only revision's wiring of the base's spares, with Vt swaps on the
+# allocator's failing paths (flow/eider_xbar_eco/settings.mk). Its flags are
+# spare flops of the base, so the tree keeps its sinks.
 [frozen]
 start = "build/eider_xbar/7_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_allocator.g_input*.u_input.won*"]
-reason = "the flags join existing clock leaves as new sinks"
 
 [power]
 workload = "test=workload,revision=eco$period_arg"
