@@ -336,7 +336,7 @@ grade-table-case: FORCE
 	@scripts/grade_table.py tests/cases/grade_table_bad > build/cases/grade_table.log 2>&1; \
 	status=$$?; grep '^FAIL' build/cases/grade_table.log | head -n 2; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*ingress/report.json' build/cases/grade_table.log \
-	    || [ $$(grep -c '^FAIL' build/cases/grade_table.log) -ne 8 ]; then \
+	    || [ $$(grep -c '^FAIL' build/cases/grade_table.log) -ne 10 ]; then \
 	  echo "grade_table did not reject the bad case"; exit 1; \
 	fi
 

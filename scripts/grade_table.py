@@ -3,7 +3,7 @@
 
 usage: scripts/grade_table.py SIGNOFF_DIR
 
-Reads SIGNOFF_DIR/RUN/report.json for the eight runs of make signoff and
+Reads SIGNOFF_DIR/RUN/report.json for the ten runs of make signoff and
 prints a Markdown table: one row per level and figure, one column per grade.
 Exits with status 1 when a run or a figure is missing, or a report does not
 parse.
@@ -16,7 +16,8 @@ LEVELS = [
     ('ingress', 'ingress', 'ingress_1ghz'),
     ('crossbar', 'crossbar', 'crossbar_1ghz'),
     ('top, base', 'eider_xbar-base', 'eider_xbar_1ghz-base'),
-    ('top, ECO', 'eider_xbar-eco', 'eider_xbar_1ghz-eco'),
+    ('top, ECO all-layer', 'eider_xbar-eco', 'eider_xbar_1ghz-eco'),
+    ('top, ECO metal-only', 'eider_xbar-metal', 'eider_xbar_1ghz-metal'),
 ]
 
 
