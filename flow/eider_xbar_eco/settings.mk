@@ -34,8 +34,9 @@ $(METAL_DIR)/7_final.odb $(METAL_DIR)/7_final.spef: | metal-final
 metal-final: FORCE
 	@$(MAKE) --no-print-directory LEVEL=eider_xbar_metal final
 
-# the chains are the base's
-SCAN_DB = $(LEVEL_DIR)/7_final.odb
+# the chains are the base's, flushed on the final netlist, since the
+# database holds the base's fill, which the simulation has no model of
+SCAN_DB = $(LEVEL_DIR)/7_final.v
 SCAN_REPORT = build/eider_xbar/reports/4_place_scan.rpt
 
 .PHONY: metal-final

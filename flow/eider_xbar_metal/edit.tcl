@@ -184,7 +184,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # back to its tie.
 set slow [sta::find_scene slow]
 # A flop keeps its own QN net, which also runs its chain, so a flag moves
-# its D and the loads that are not scan inputs.
+# its D and the patch's loads, which are spares. The chain's own loads on
+# that net (the next SI, or a hold cell before it) stay: run C7 moved two
+# scan-link hold cells with a flag and broke chain 21.
 proc move_cell {from to} {
   if {[string match SDFH* [[$from getMaster] getName]]} {
     set d [[$from findITerm D] getNet]
@@ -194,7 +196,8 @@ proc move_cell {from to} {
     [$from findITerm D] connect [dict get $::spare_tie $from]
     set target [[$to findITerm QN] getNet]
     foreach iterm [[[$from findITerm QN] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+          && [string match spare_* [[$iterm getInst] getName]]} {
         $iterm disconnect
         $iterm connect $target
       }

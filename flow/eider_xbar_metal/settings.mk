@@ -55,8 +55,9 @@ FIX_EXTRA_VARIABLES = METAL_HOLD_MARGIN
 export METAL_HOLD_MARGIN
 FINAL_SCRIPT = flow/final.tcl
 
-# the chains are the base's
-SCAN_DB = $(LEVEL_DIR)/7_final.odb
+# the chains are the base's, flushed on the final netlist, since the
+# database holds the base's fill, which the simulation has no model of
+SCAN_DB = $(LEVEL_DIR)/7_final.v
 SCAN_REPORT = $(BASE_DIR)/reports/4_place_scan.rpt
 
 .PHONY: base-final
