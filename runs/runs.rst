@@ -36,7 +36,11 @@ clean runs read as C3; E10 to E12 are the ECO on a base top built again at
 a555392 (C4's flow), read at its fix stage as E7 is. K1 is the trial of
 hold repaired at its causes, from C5's placement, read by sign-off for the
 partitions (900 MHz) and at the fix stage for the top and its ECO
-(1.0 GHz), and C6 the clean run of release 1.2, read as C3 is.
+(1.0 GHz), and C6 the clean run of release 1.2, read as C3 is. S1 and S2
+are trial bases of release 1.3 with the spare pool, A1 to A3 the attempts
+at the metal-only ECO on them (runs/2026-12-23-metal-only-eco.rst), and C7
+the clean run of 3bba876, whose ECO revisions were built and signed off
+again on its build at deb4c44, read as C3 is.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -911,6 +915,66 @@ estimates.
      - 0
      - -
      - 73.4%
+   * - C7
+     - 3bba876
+     - ``ingress``
+     - sign-off at 1.0 GHz (900 MHz: +92.3); SIGNOFF PASS at both, also with ``--release``
+     - 22.3
+     - 0
+     - -
+     - 8.1
+     - 0
+     - 0
+     - 5,810
+     - 59.3%
+   * - C7
+     - 3bba876
+     - ``crossbar``
+     - sign-off at 1.0 GHz (900 MHz: +150.6); SIGNOFF PASS at both, also with ``--release``
+     - 99.0
+     - 0
+     - -
+     - 7.6
+     - 0
+     - 0
+     - 7,771
+     - 52.6%
+   * - C7
+     - 3bba876
+     - ``eider_xbar``
+     - base with the spare pool, sign-off at 1.0 GHz (900 MHz: +221.6); OPEN on the ir tool row at both; 1,539 hold cells
+     - 110.6
+     - 0
+     - -
+     - 6.1
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C7
+     - deb4c44
+     - ``eider_xbar_metal``
+     - metal-only ECO on C7's base, sign-off at 1.0 GHz (900 MHz: +35.2); OPEN on frozen M1 and ir at both, and slack at 1.0 GHz; 0 cells added or moved; 24 of 24 chains flush
+     - -75.8
+     - -7,185
+     - -
+     - 6.0
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C7
+     - deb4c44
+     - ``eider_xbar_eco``
+     - all-layer ECO: the metal-only one with 206 Vt swaps, sign-off at 1.0 GHz (900 MHz: +116.9); OPEN on the ir tool row at both; 0 cells added or moved
+     - 5.9
+     - 0
+     - -
+     - 6.0
+     - 0
+     - 0
+     - -
+     - 73.4%
 
 Releases
 --------
@@ -961,6 +1025,11 @@ history* (`history.rst`_).
        tool row alone (4.34% and 4.65% at the crossbar's node), and
        ``--release`` fails them on that row alone. ECO setup +11.7 ps at SS
        at 1.0 GHz. 7,322 hold cells in the slice (C5: 21,320).
+
+Release 1.3 (the ECO revision as a metal-only change) is not released: its
+metal-only revision misses its frozen M1 layer at both grades and setup at
+1.0 GHz, and no clean run at one commit covers it (C7 at 3bba876, its ECO
+revisions again at deb4c44).
 
 Records
 -------
@@ -1017,6 +1086,9 @@ Records
   release 1.1.
 * `2026-12-23-hold-at-cause.rst`_: the hold cells of C5 by class, their
   causes and fixes, trial K1 and the clean run C6 of release 1.2.
+* `2026-12-23-metal-only-eco.rst`_: the trial mapping of the ECO against
+  both spare pools, the rebuilt base, the metal-only attempts A1 to A3, the
+  changed masks, the all-layer revision on the new base, and run C7.
 * handoff/c1-base.rst and handoff/c1-eco.rst: excerpts of the hand-off
   reports of both revisions of C1 (``make handoff``); handoff/c5.rst and
   handoff/c6.rst the hand-off timing of C5 and C6; handoff/t7-base.rst
@@ -1043,3 +1115,4 @@ Records
 .. _2026-12-22-release-1.1.rst: 2026-12-22-release-1.1.rst
 .. _history.rst: history.rst
 .. _2026-12-23-hold-at-cause.rst: 2026-12-23-hold-at-cause.rst
+.. _2026-12-23-metal-only-eco.rst: 2026-12-23-metal-only-eco.rst
