@@ -452,6 +452,15 @@ names no exception, and has goals of 0 cells added and 0 moved.
 ``make mask-diff`` lists the GDS layers that differ between the base and the
 metal-only revision and fails when one below V1 does.
 
+On the release 1.3 base the all-layer ECO revision (level
+``eider_xbar_eco``) is the metal-only revision with the cells of its failing
+allocator paths at the next faster Vt (``flow/eider_xbar_eco/swap.tcl``).
+A Vt keeps the footprint and pins, so it adds and moves no cell and changes
+no wire, and it is signed off with its own goals (at most 300 cells added,
+none moved). The all-layer script of release 1.2 (``eco.tcl``) is kept but
+not run, since its masks on the candidacy registers fit only the netlist in
+which synthesis merged the candidacy into the arbiter.
+
 Memories
 --------
 
