@@ -247,6 +247,9 @@ differs. M1 differs in 457 polygons, 0.086 um² in all: pieces 0.018 um wide
 and up to 0.022 um tall where a new VIA12's M1 enclosure passes the end of
 a pin, or where a removed one's did. The check fails, as the allowed list
 starts at V1. Sign-off's frozen check counts 380 VIA12 changes under M1.
+On the revision built again at deb4c44 (56 s) the same layers differ, M1 in
+460 polygons (271 only in the revision, 189 only in the base), 0.087 um²,
+and sign-off counts 387 VIA12 changes.
 A metal-only change that keeps M1 needs every spare pin to carry its VIA12
 and an M2 stub in the base, and the change's route to keep them, since the
 detailed router makes its own access to a pin that it routes. Neither is
