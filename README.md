@@ -17,108 +17,105 @@ the south, the crossbar in the north, and the allocator in the spine between.
 
 ## Status
 
-Release 1.2 is commit 27e8e36. The clean `make signoff` run C6 and the
-hand-off H3 were run at that commit from a fresh clone with an empty build
-folder, and `signoff run --release` on C6's build for every level at both
-grades. The records of those runs follow in later commits. Release 1.2
-repairs hold at its causes (runs/2026-12-23-hold-at-cause.rst): the slice
-has 7,322 hold cells in place of C5's 21,320, and no level's area grew. The
-RTL is frozen (*eider-xbar specification*, section RTL freeze) but for the
-AXI4-Lite write readies, which follow registered state since the 1.0 GHz
-work. Both partitions pass sign-off at both grades, also with `--release`.
-The top is not signed off, since both revisions stay open on the ir tool row
-(see Open items). Older releases and runs are in
-[Release history](runs/history.rst) and [Runs](runs/runs.rst).
+Release 1.2 (commit 27e8e36) is the last release; its records are in
+[Release history](runs/history.rst). Release 1.3 takes the ECO revision as a
+metal-only change on a base top rebuilt with a pool of spare cells
+([record](runs/2026-12-23-metal-only-eco.rst)), and is not released: the
+metal-only revision misses its frozen M1 layer at both grades and setup at
+1.0 GHz, and no clean run at one commit has built and signed off every
+level yet. Run C7 is `make signoff` from a fresh clone of 3bba876 with an
+empty build folder. It built and signed off both partitions (SIGNOFF PASS at
+both grades, also with `--release`), the rebuilt base top (open on the ir
+tool row alone, as in release 1.2) and the metal-only revision; the
+all-layer revision failed, since its release 1.2 script does not apply to
+the rebuilt base. On C7's build, at deb4c44, the all-layer revision was
+built again from the metal-only revision with Vt swaps, the metal-only
+revision again with a fix to its scan chains, and both were signed off
+again; those figures name C7 and that commit. The RTL is frozen (*eider-xbar
+specification*, section RTL freeze) but for the base changes that the
+metal-only ECO needs (keep attributes and the revision's tie cells), which
+change no function.
 
 ## Targets and results
 
 Each row is one target and names the run and commit of its figures, and `make
 grade-table` prints the first four columns of the sign-off rows from a new run.
 Slack is at SS / TT / FF, with `clk` at 1.111 and 1.000 ns in functional mode
-and at 10 ns in shift. No slack is negative, so every TNS is 0. Cells and
+and at 10 ns in shift. No slack is negative unless the row says so. Cells and
 utilization are the same at both grades, since the layout is one. Paths through
 the SRAMs rest on typical-only memory models and are estimates, as is the power
-([Release history](runs/history.rst), run C5).
+([Release history](runs/history.rst), run C5). The partitions are unchanged
+since release 1.2, and C7 reads the same figures as C6 for them.
 
 | Level | Figure | 900 MHz | 1.0 GHz | Target | Run |
 |---|---|---|---|---|---|
-| ingress | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS | C6, 27e8e36 |
-| ingress | setup slack func SS / TT / FF (ps) | +92.3 / +166.7 / +192.3 | +22.3 / +66.7 / +92.3 | at least 0 | C6, 27e8e36 |
-| ingress | setup slack shift SS / TT / FF (ps) | +122.3 / +166.7 / +192.3 | +22.3 / +66.7 / +92.3 | at least 0 | C6, 27e8e36 |
-| ingress | hold slack func SS / TT / FF (ps) | +29.3 / +15.3 / +8.1 | +29.3 / +15.3 / +8.1 | at least 0 | C6, 27e8e36 |
-| ingress | static IR drop, worst rail (%) | 0.69 | 0.76 | 1.5, half of the slice's 3 | C6, 27e8e36 |
-| ingress | port skew (ps) | 14.9 | 14.9 | 5% of the period | C6, 27e8e36 |
-| ingress | clock slew, TT (ps) | 24.9 | 24.9 | 60 | C6, 27e8e36 |
-| ingress | placed cells | 20,240 | 20,240 | about 20,000, ceiling 40,000 | C6, 27e8e36 |
-| ingress | standard-cell area (um²) | 2,970.7 | 2,970.7 | at most 3,033 (release 1.0 plus 2%) | C6, 27e8e36 |
-| ingress | hold cells | 968 | 968 | at most half of the slice total of C5 | C6, 27e8e36 |
-| ingress | utilization (%) | 59.3 routed, 56.9 at the floorplan | 59.3 routed, 56.9 at the floorplan | 54 at the floorplan | C6, 27e8e36 |
-| crossbar | verdict | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS | C6, 27e8e36 |
-| crossbar | setup slack func SS / TT / FF (ps) | +150.6 / +233.9 / +283.9 | +99.0 / +189.9 / +239.9 | at least 0 | C6, 27e8e36 |
-| crossbar | setup slack shift SS / TT / FF (ps) | +324.2 / +478.8 / +560.3 | +224.2 / +378.8 / +460.3 | at least 0 | C6, 27e8e36 |
-| crossbar | hold slack func SS / TT / FF (ps) | +31.5 / +15.7 / +7.6 | +31.5 / +15.7 / +7.6 | at least 0 | C6, 27e8e36 |
-| crossbar | static IR drop, worst rail (%) | 1.24 | 1.37 | 1.5, half of the slice's 3 | C6, 27e8e36 |
-| crossbar | port skew (ps) | 48.4 | 48.4 | 5% of the period | C6, 27e8e36 |
-| crossbar | clock slew, TT (ps) | 37.0 | 37.0 | 60 | C6, 27e8e36 |
-| crossbar | placed cells | 22,717 | 22,717 | about 19,000, ceiling 38,000 | C6, 27e8e36 |
-| crossbar | standard-cell area (um²) | 3,206.0 | 3,206.0 | at most C5's 3,355.7 | C6, 27e8e36 |
-| crossbar | hold cells | 2,209 | 2,209 | at most half of the slice total of C5 | C6, 27e8e36 |
-| crossbar | utilization (%) | 52.6 routed, 49.0 at the floorplan | 52.6 routed, 49.0 at the floorplan | 46 at the floorplan | C6, 27e8e36 |
-| top, base | verdict | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF PASS | C6, 27e8e36 |
-| top, base | setup slack func SS / TT / FF (ps) | +224.1 / +334.9 / +387.8 | +113.1 / +223.9 / +276.8 | at least 0 | C6, 27e8e36 |
-| top, base | setup slack shift SS / TT / FF (ps) | +242.3 / +334.9 / +387.8 | +131.3 / +223.9 / +276.8 | at least 0 | C6, 27e8e36 |
-| top, base | hold slack func SS / TT / FF (ps) | +31.1 / +16.1 / +6.8 | +31.1 / +16.1 / +6.8 | at least 0 | C6, 27e8e36 |
-| top, base | flat timing, setup func SS / hold func FF / setup shift SS / hold shift FF (ps) | +167.8 / +6.8 / +206.8 / +6.8 | +56.8 / +6.8 / +95.8 / +6.8 | at least 0 | C6, 27e8e36 |
-| top, base | static IR drop, worst rail (%) | 4.34, tool row at one node | 4.65, tool row at one node | 1.5 | C6, 27e8e36 |
-| top, base | `make ir-split`, top's own cells, VDD / VSS (%) | 0.36 / 0.49 | 0.40 / 0.55 | 1.5 | C6, 27e8e36 |
-| top, base | `make ir-split`, crossbar feed vias with the crossbar's own drop, VDD / VSS (%) | 1.54 / 1.10 | 1.70 / 1.21 | 3 | C6, 27e8e36 |
-| top, base | port skew (ps) | 25.6 | 25.6 | 5% of the period | C6, 27e8e36 |
-| top, base | clock slew, TT (ps) | 44.9 | 44.9 | 60 | C6, 27e8e36 |
-| top, base | placed cells | 17,562 | 17,562 | about 14,000, ceiling 28,000 | C6, 27e8e36 |
-| top, base | standard-cell area (um²) | 2,427.7 | 2,427.7 | at most C5's 2,592.1 | C6, 27e8e36 |
-| top, base | hold cells | 1,241 | 1,241 | at most half of the slice total of C5 | C6, 27e8e36 |
-| top, ECO | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF PASS | C6, 27e8e36 |
-| top, ECO | setup slack func SS / TT / FF (ps) | +122.7 / +328.0 / +379.6 | +11.7 / +217.0 / +268.6 | at least 0 | C6, 27e8e36 |
-| top, ECO | setup slack shift SS / TT / FF (ps) | +239.7 / +328.0 / +379.6 | +128.7 / +217.0 / +268.6 | at least 0 | C6, 27e8e36 |
-| top, ECO | hold slack func SS / TT / FF (ps) | +28.4 / +13.3 / +5.6 | +28.4 / +13.3 / +5.6 | at least 0 | C6, 27e8e36 |
-| top, ECO | flat timing, setup func SS / hold func FF / setup shift SS / hold shift FF (ps) | +122.7 / +5.6 / +204.5 / +5.6 | +11.7 / +5.6 / +93.5 / +5.6 | at least 0 | C6, 27e8e36 |
-| top, ECO | static IR drop, worst rail (%) | 4.34, tool row at one node | 4.65, tool row at one node | 1.5 | C6, 27e8e36 |
-| top, ECO | port skew (ps) | 27.9 | 27.9 | 5% of the period | C6, 27e8e36 |
-| top, ECO | clock slew, TT (ps) | 43.3 | 43.3 | 60 | C6, 27e8e36 |
-| top, ECO | placed cells | 17,843 | 17,843 | ceiling 28,000 | C6, 27e8e36 |
-| top, ECO | standard-cell area (um²) | 2,463.9 | 2,463.9 | at most C5's 2,627.9 | C6, 27e8e36 |
-| top, ECO | cells added or moved | 281 added (6 for hold), 0 moved, 35 Vt swaps | 281 added (6 for hold), 0 moved, 35 Vt swaps | at most 300 | C6, 27e8e36 |
-| slice | hold cells, four ingress copies, crossbar and top | 7,322 | 7,322 | at most 10,660 (half of C5's 21,320) | C6, 27e8e36 |
-| slice | placed cells, four ingress copies, crossbar and top | 121,239 | 121,239 | about 113,000 planned | C6, 27e8e36 |
-| slice | SLVT share of the cells (%) | 1.77, 2.01 with the ECO | 1.77, 2.01 with the ECO | at most 32 | C6, 27e8e36 |
-| slice | scan flush, chains that shift | ingress 4 of 4, crossbar 4 of 4, top 24 of 24, ECO 24 of 24 | ingress 4 of 4, crossbar 4 of 4, top 24 of 24, ECO 24 of 24 | every chain | C6, 27e8e36 |
-| slice | grants against the reference model | every grant matches | every grant matches | every grant matches | C6, 27e8e36 |
-| slice | throughput per port (Gb/s) | 57.606 | 64.0 | at least 57.6 and 64.0 | C6, 27e8e36 |
-| slice | grant to first beat in the output buffer, uncontended (cycles) | 8 | 8 | at most 10 | C6, 27e8e36 |
-| slice | hand-off, standalone SDC against sign-off, every level, mode and corner | within 1 ps | within 1 ps | within 1 ps | H3, 27e8e36 |
-| slice | hand-off, LEF and pin order of both revisions against release 1.0 | equal in all 1,298 pins | equal in all 1,298 pins | equal | H3, 27e8e36 |
+| ingress | verdict | SIGNOFF PASS, 27 passed; 28 with `--release` | SIGNOFF PASS, 27 passed; 28 with `--release` | SIGNOFF PASS | C7, 3bba876 |
+| ingress | setup / hold slack func SS (ps) | +92.3 / +29.3, hold FF +8.1 | +22.3 / +29.3, hold FF +8.1 | at least 0 | C7, 3bba876 |
+| ingress | placed cells, area (um²), hold cells | 20,240, 2,970.7, 968 | 20,240, 2,970.7, 968 | ceiling 40,000; at most 3,033 | C7, 3bba876 |
+| crossbar | verdict | SIGNOFF PASS, 27 passed; 28 with `--release` | SIGNOFF PASS, 27 passed; 28 with `--release` | SIGNOFF PASS | C7, 3bba876 |
+| crossbar | setup / hold slack func SS (ps) | +150.6 / +31.5, hold FF +7.6 | +99.0 / +31.5, hold FF +7.6 | at least 0 | C7, 3bba876 |
+| crossbar | placed cells, area (um²), hold cells | 22,717, 3,206.0, 2,209 | 22,717, 3,206.0, 2,209 | ceiling 38,000; at most 3,355.7 | C7, 3bba876 |
+| top, base | verdict | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF OPEN, 27 passed, open: ir (tool row) | SIGNOFF PASS | C7, 3bba876 |
+| top, base | setup slack func SS / TT / FF (ps) | +221.6 / +316.8 / +370.3 | +110.6 / +205.8 / +259.3 | at least 0, and C6's +224.1 / +113.1 at SS: missed by 2.5 ps | C7, 3bba876 |
+| top, base | setup slack shift SS / TT / FF (ps) | +222.8 / +316.8 / +370.3 | +111.8 / +205.8 / +259.3 | at least 0 | C7, 3bba876 |
+| top, base | hold slack func SS / TT / FF (ps) | +26.0 / +14.3 / +6.1 | +26.0 / +14.3 / +6.1 | at least 0, and C6's +6.8 at FF: missed by 0.7 ps | C7, 3bba876 |
+| top, base | static IR drop, worst rail (%) | 4.34, tool row at one node | 4.65, tool row at one node | 1.5 | C7, 3bba876 |
+| top, base | port skew, clock slew TT (ps) | 25.7, 33.1 | 25.7, 33.1 | 5% of the period, 60 | C7, 3bba876 |
+| top, base | placed cells | 17,698 (588 of them spares and revision ties) | 17,698 | ceiling 28,000 | C7, 3bba876 |
+| top, base | standard-cell area (um²) | 2,449.0; 2,404.9 without the pool | 2,449.0 | at most C6's 2,427.7 plus the pool's 44.1 | C7, 3bba876 |
+| top, base | hold cells | 1,539: MISS | 1,539: MISS | at most C6's 1,241 | C7, 3bba876 |
+| top, base | spare pool | 390 gates, 16 scan flops, 118 ties (41.3 um²), 64 revision ties (2.8 um²) | same | about twice the trial mapping's 147 gates and 8 flops | C7, 3bba876 |
+| top, ECO metal-only | verdict | SIGNOFF OPEN, 27 passed, open: frozen (M1), ir | SIGNOFF OPEN, 26 passed, open: frozen (M1), ir, slack | SIGNOFF PASS | C7, deb4c44 |
+| top, ECO metal-only | setup slack func SS / TT / FF (ps) | +35.2 / +316.5 / +370.1 | **-75.8** / +205.5 / +259.1, 262 endpoints | at least 0 | C7, deb4c44 |
+| top, ECO metal-only | hold slack func SS / TT / FF (ps) | +25.7 / +14.2 / +6.0 | +25.7 / +14.2 / +6.0 | at least 0 | C7, deb4c44 |
+| top, ECO metal-only | cells added, moved | 0, 0 | 0, 0 | 0, 0 | C7, deb4c44 |
+| top, ECO metal-only | frozen M1 layer | 387 VIA12 changes: MISS | 387 VIA12 changes: MISS | unchanged, no exception | C7, deb4c44 |
+| top, ECO metal-only | changed masks (`make mask-diff`) | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7, and M1 (460 polygons, 0.087 um²): FAIL; every layer below M1 the same | same layout | V1 to M7 only | C7, deb4c44 |
+| top, ECO metal-only | spares used and left | 155 used (147 gates, 8 flops; 129 input clusters, 22 pick, 4 fence), 251 left, 0 for hold | same layout | - | C7, deb4c44 |
+| top, ECO all-layer | verdict | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF OPEN, 28 passed, open: ir (tool row) | SIGNOFF PASS | C7, deb4c44 |
+| top, ECO all-layer | setup slack func SS / TT / FF (ps) | +116.9 / +316.5 / +370.1 | +5.9 / +205.5 / +259.1 | at least 0 | C7, deb4c44 |
+| top, ECO all-layer | hold slack func SS / TT / FF (ps) | +25.9 / +14.2 / +6.0 | +25.9 / +14.2 / +6.0 | at least 0 | C7, deb4c44 |
+| top, ECO all-layer | cells added, moved | 0, 0, with 206 Vt swaps | 0, 0, with 206 Vt swaps | at most 300, 0 | C7, deb4c44 |
+| slice | flat timing, setup func SS / hold func FF (ps) | base +167.8 / +3.3, all-layer +116.9 / +3.8, metal-only +35.2 / +3.8 | base +56.8 / +3.3, all-layer +5.9 / +3.8, metal-only **-75.8** (FAIL) / +3.8 | at least 0 | C7, deb4c44 |
+| slice | hold cells, four ingress copies, crossbar and top | 7,620 | 7,620 | at most 10,660 (half of C5's 21,320) | C7, 3bba876 |
+| slice | placed cells, four ingress copies, crossbar and top | 121,375 | 121,375 | about 113,000 planned | C7, 3bba876 |
+| slice | SLVT share of the cells (%) | 1.34, 1.38 with the all-layer ECO | same | at most 32 | C7, deb4c44 |
+| slice | scan flush, chains that shift | base, metal-only and all-layer tops 24 of 24 each (partitions 4 of 4, C7) | same | every chain | C7, deb4c44 |
+| slice | four-state reset check, base and both ECO revisions | RESET KNOWN PASS | same | pass | C7, deb4c44 |
+| slice | hand-off of the three revisions | `make handoff` on C7 at deb4c44 not finished when this table was written | same | every part passes | C7, deb4c44 |
 
 ## Open items
 
-* The top's ir check, in both revisions and at both grades. Sign-off's drop
-  analysis gives each partition's current to one node on one M6 pin, and reads
-  4.34% (900 MHz) and 4.65% (1.0 GHz) at the crossbar's node in C6, under
-  signoff 1.6d as before. These are tool rows in signoff/pending. `make
-  ir-split` stands in and passes at both grades and in both revisions.
-* `signoff run --release` on C6 passes both partitions at both grades and
-  fails both revisions of the top at both grades on the ir row alone, since a
-  release admits no open item (28 and 29 other checks passed).
-* The slice places 121,239 cells, 7.3% over the specification's plan of about
-  113,000. The largest remaining hold classes are the ingress's port inputs
-  (543 cells a copy) and the crossbar's memory and port inputs (983 and 937).
-  The ingress's `eg_*` inputs arrive at least 101 ps after its mean clock on
-  the routed top at FF, so a minimum input budget of about 90 ps would save a
-  cell on each of 234 endpoints a copy. That budget was not changed, since it
-  needs another build of every level with flat hold confirmed again.
-* The ingress comparison for mutant 98 at the partition's outputs is undecided
-  after 28 min (`make formal-ingress98-partition`). The mutant changes no
-  output of `ingress_receive`, as `make formal-mutants` proves.
-* The ECO's setup margin at 1.0 GHz is 11.7 ps at SS, in the allocator step.
+* The metal-only ECO revision changes M1: sign-off's frozen check counts
+  387 VIA12 changes under M1 at both grades, and `make mask-diff` finds the
+  M1 mask itself changed (new via enclosures past the ends of pins). It
+  needs a VIA12 and an M2 stub on every spare pin in the base and a route
+  of the change that keeps them; neither is built. Listed in
+  signoff/pending.
+* The metal-only revision misses setup at 1.0 GHz by 75.8 ps (262
+  endpoints) after three attempts (A1 to A3), limited by four small-drive
+  patch gates in series on the allocator's one-cycle loop. The all-layer
+  revision (the same wiring with 206 Vt swaps, no cell added or moved) is
+  the ECO revision at 1.0 GHz, at +5.9 ps. Listed in signoff/pending.
+* The rebuilt base has 1,539 hold cells against C6's 1,241 (event counters
+  and allocator inputs, whose capture clocks arrive later after the tree
+  was rebuilt over the spare flops; the cause in the tree was not found),
+  and 2.5 ps less setup and 0.7 ps less hold slack than C6.
+* The top's ir check, in every revision and at both grades: sign-off's
+  drop analysis feeds each partition at one node (4.34% and 4.65% at the
+  crossbar's node in C7, signoff 1.6d as before). These are tool rows in
+  signoff/pending. `make ir-split` stands in.
+* No clean run at one commit covers release 1.3: C7 ran from 3bba876, and
+  both ECO revisions were rebuilt and signed off again on its build at
+  deb4c44. `signoff run --release` was run on C7 for the partitions only
+  (both pass at both grades); the top's runs were stopped by the machine's
+  memory and not run again.
+* The ingress comparison for mutant 98 at the partition's outputs is
+  undecided after 28 min (`make formal-ingress98-partition`); `make
+  formal-mutants` proves that the mutant changes no output of
+  `ingress_receive`.
+* The slice places 121,375 cells, 7.4% over the specification's plan of
+  about 113,000 (mostly the partitions' port and memory input hold cells).
 
 ## Build and test
 
@@ -129,12 +126,14 @@ its floorplan, scan flush and SLVT checks, the failing case of each project
 check, a bad allocator that the unicast bench must reject, and `signoff run
 --early` on every level, the bad case of the ECO's check before routing, the
 lock, design and bench checks of the 1.0 GHz configurations, and the ECO's
-proof against the rule as first written with its bad case. At commit 9215e51,
+proof against the rule as first written with its bad case. At commit 6fe3cf5,
 `.ci/run` from a clean clone with an empty HOME passed its 13 steps in
-3 min 45 s.
+4 min 3 s.
 
     make place-ingress            # one level through placement (build/LEVEL)
-    make gds-eider_xbar_eco       # the ECO revision, a script on the base top's final database
+    make gds-eider_xbar_metal     # the metal-only ECO revision, on the base top's spares
+    make gds-eider_xbar_eco       # the all-layer ECO revision: the metal-only one with Vt swaps
+    make mask-diff                # GDS layers that differ between the base and the metal-only revision
     make gds-ingress              # clock tree, routing, fill, extraction and GDS
     make signoff-ingress          # a level to GDS, then the sign-off command
     make signoff                  # every level side by side, sign-off --record, own checks, times in build/signoff/times.log
