@@ -10,10 +10,11 @@ into 16-cell output buffers. Configuration and event counters sit behind
 AXI4-Lite. A second revision (ECO) gives a partly served multicast cell
 priority at its remaining outputs.
 
-![Routed top of the ECO revision, run C6](runs/img/eider_xbar_eco_c6_final.png)
+![Routed top of the metal-only ECO revision, run C7](runs/img/eider_xbar_metal_c7_final.png)
 
-Routed top of the ECO revision in run C6, its own wires only: the ingress row in
-the south, the crossbar in the north, and the allocator in the spine between.
+Routed top of the metal-only ECO revision in run C7 at deb4c44, its own wires
+only: the ingress row in the south, the crossbar in the north, and the
+allocator with its spare pool in the spine between.
 
 ## Status
 
