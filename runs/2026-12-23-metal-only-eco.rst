@@ -330,3 +330,14 @@ signoff/pending. ``signoff run --release`` on C7's build: ingress and
 crossbar SIGNOFF PASS at both grades (28 checks passed). The top's
 ``--release`` runs were among those ended by memory and were not run
 again; with the ir tool rows open they cannot pass.
+
+``make handoff`` (H4) ran on C7's build at deb4c44, 12:29:46 to 13:10:22
+(40 min 36 s), with make rebuilding no stage. The views of the all-layer
+and metal-only revisions equal the base's (LEF and arcs at SS, TT and FF),
+the standalone SDC of the five levels pass their check against sign-off
+at both grades, the pin-order view and LEF of all three revisions equal
+release 1.0's in all 1,298 pins, and the reports of the three revisions at
+both grades were written. The target then failed where it writes the
+metal-only revision's list of changed masks (``changed_masks.rpt``),
+since M1 differs, so the final listing of the hand-off folder was not
+made.

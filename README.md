@@ -83,7 +83,7 @@ since release 1.2, and C7 reads the same figures as C6 for them.
 | slice | SLVT share of the cells (%) | 1.34, 1.38 with the all-layer ECO | same | at most 32 | C7, deb4c44 |
 | slice | scan flush, chains that shift | base, metal-only and all-layer tops 24 of 24 each (partitions 4 of 4, C7) | same | every chain | C7, deb4c44 |
 | slice | four-state reset check, base and both ECO revisions | RESET KNOWN PASS | same | pass | C7, deb4c44 |
-| slice | hand-off of the three revisions | `make handoff` on C7 at deb4c44 not finished when this table was written | same | every part passes | C7, deb4c44 |
+| slice | hand-off of the three revisions | `make handoff` H4 on C7 at deb4c44 (40 min 36 s): views of the three revisions equal, standalone SDC of five levels within 1 ps of sign-off, pin order and LEF equal to release 1.0 in all 1,298 pins, reports written; it then fails on the changed-mask list (M1) | same | every part passes | C7, deb4c44 |
 
 ## Open items
 
