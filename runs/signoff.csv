@@ -28,61 +28,89 @@ crossbar_1ghz,synth_cells,15582
 crossbar_1ghz,timed_endpoints,15765
 crossbar_1ghz,wire_length_um,282755
 eider_xbar-base,bench_port_gbps,57.606
-eider_xbar-base,cell_area_um2,2427.72
+eider_xbar-base,cell_area_um2,2449.02
 eider_xbar-base,core_area_um2,78282.4
 eider_xbar-base,die_area_um2,79868.5
-eider_xbar-base,excepted_endpoints,3996
+eider_xbar-base,excepted_endpoints,4054
 eider_xbar-base,exceptions,5
-eider_xbar-base,hold_slack_ns,0.006799
+eider_xbar-base,hold_slack_ns,0.006072
 eider_xbar-base,max_delays_ns,3.333
 eider_xbar-base,period_ns,1.111
-eider_xbar-base,power_mw,240.003
-eider_xbar-base,setup_slack_ns,0.224058
-eider_xbar-base,synth_cells,14651
-eider_xbar-base,timed_endpoints,15187
-eider_xbar-base,wire_length_um,174279
+eider_xbar-base,power_mw,240.023
+eider_xbar-base,setup_slack_ns,0.22161
+eider_xbar-base,synth_cells,14030
+eider_xbar-base,timed_endpoints,15248
+eider_xbar-base,wire_length_um,169268
 eider_xbar-eco,bench_port_gbps,57.606
-eider_xbar-eco,cell_area_um2,2463.92
+eider_xbar-eco,cell_area_um2,2449.02
 eider_xbar-eco,core_area_um2,78282.4
 eider_xbar-eco,die_area_um2,79868.5
-eider_xbar-eco,excepted_endpoints,4012
+eider_xbar-eco,excepted_endpoints,4070
 eider_xbar-eco,exceptions,5
-eider_xbar-eco,hold_slack_ns,0.005626
+eider_xbar-eco,hold_slack_ns,0.005966
 eider_xbar-eco,max_delays_ns,3.333
 eider_xbar-eco,period_ns,1.111
-eider_xbar-eco,power_mw,240.056
-eider_xbar-eco,setup_slack_ns,0.122696
-eider_xbar-eco,synth_cells,14667
-eider_xbar-eco,timed_endpoints,15219
-eider_xbar-eco,wire_length_um,178085
+eider_xbar-eco,power_mw,240.023
+eider_xbar-eco,setup_slack_ns,0.116892
+eider_xbar-eco,synth_cells,14232
+eider_xbar-eco,timed_endpoints,15264
+eider_xbar-eco,wire_length_um,172102
+eider_xbar-metal,bench_port_gbps,57.606
+eider_xbar-metal,cell_area_um2,2449.02
+eider_xbar-metal,core_area_um2,78282.4
+eider_xbar-metal,die_area_um2,79868.5
+eider_xbar-metal,excepted_endpoints,4070
+eider_xbar-metal,exceptions,5
+eider_xbar-metal,hold_slack_ns,0.005957
+eider_xbar-metal,max_delays_ns,3.333
+eider_xbar-metal,period_ns,1.111
+eider_xbar-metal,power_mw,240.019
+eider_xbar-metal,setup_slack_ns,0.035181
+eider_xbar-metal,synth_cells,14232
+eider_xbar-metal,timed_endpoints,15264
+eider_xbar-metal,wire_length_um,172102
 eider_xbar_1ghz-base,bench_port_gbps,64
-eider_xbar_1ghz-base,cell_area_um2,2427.72
+eider_xbar_1ghz-base,cell_area_um2,2449.02
 eider_xbar_1ghz-base,core_area_um2,78282.4
 eider_xbar_1ghz-base,die_area_um2,79868.5
-eider_xbar_1ghz-base,excepted_endpoints,3996
+eider_xbar_1ghz-base,excepted_endpoints,4054
 eider_xbar_1ghz-base,exceptions,5
-eider_xbar_1ghz-base,hold_slack_ns,0.006799
+eider_xbar_1ghz-base,hold_slack_ns,0.006072
 eider_xbar_1ghz-base,max_delays_ns,3
 eider_xbar_1ghz-base,period_ns,1
-eider_xbar_1ghz-base,power_mw,255.631
-eider_xbar_1ghz-base,setup_slack_ns,0.113058
-eider_xbar_1ghz-base,synth_cells,14651
-eider_xbar_1ghz-base,timed_endpoints,15187
-eider_xbar_1ghz-base,wire_length_um,174279
+eider_xbar_1ghz-base,power_mw,255.654
+eider_xbar_1ghz-base,setup_slack_ns,0.11061
+eider_xbar_1ghz-base,synth_cells,14030
+eider_xbar_1ghz-base,timed_endpoints,15248
+eider_xbar_1ghz-base,wire_length_um,169268
 eider_xbar_1ghz-eco,bench_port_gbps,64
-eider_xbar_1ghz-eco,cell_area_um2,2463.92
+eider_xbar_1ghz-eco,cell_area_um2,2449.02
 eider_xbar_1ghz-eco,core_area_um2,78282.4
 eider_xbar_1ghz-eco,die_area_um2,79868.5
-eider_xbar_1ghz-eco,excepted_endpoints,4012
+eider_xbar_1ghz-eco,excepted_endpoints,4070
 eider_xbar_1ghz-eco,exceptions,5
-eider_xbar_1ghz-eco,hold_slack_ns,0.005626
+eider_xbar_1ghz-eco,hold_slack_ns,0.005966
 eider_xbar_1ghz-eco,max_delays_ns,3
 eider_xbar_1ghz-eco,period_ns,1
-eider_xbar_1ghz-eco,power_mw,255.69
-eider_xbar_1ghz-eco,setup_slack_ns,0.011696
-eider_xbar_1ghz-eco,synth_cells,14667
-eider_xbar_1ghz-eco,timed_endpoints,15219
-eider_xbar_1ghz-eco,wire_length_um,178085
+eider_xbar_1ghz-eco,power_mw,255.654
+eider_xbar_1ghz-eco,setup_slack_ns,0.005892
+eider_xbar_1ghz-eco,synth_cells,14232
+eider_xbar_1ghz-eco,timed_endpoints,15264
+eider_xbar_1ghz-eco,wire_length_um,172102
+eider_xbar_1ghz-metal,bench_port_gbps,64
+eider_xbar_1ghz-metal,cell_area_um2,2449.02
+eider_xbar_1ghz-metal,core_area_um2,78282.4
+eider_xbar_1ghz-metal,die_area_um2,79868.5
+eider_xbar_1ghz-metal,excepted_endpoints,4070
+eider_xbar_1ghz-metal,exceptions,5
+eider_xbar_1ghz-metal,hold_slack_ns,0.005957
+eider_xbar_1ghz-metal,max_delays_ns,3
+eider_xbar_1ghz-metal,period_ns,1
+eider_xbar_1ghz-metal,power_mw,255.65
+eider_xbar_1ghz-metal,setup_slack_ns,-0.075819
+eider_xbar_1ghz-metal,synth_cells,14232
+eider_xbar_1ghz-metal,timed_endpoints,15264
+eider_xbar_1ghz-metal,wire_length_um,172102
 ingress,bench_port_gbps,57.606
 ingress,cell_area_um2,2970.73
 ingress,core_area_um2,9797.88
