@@ -628,17 +628,19 @@ ECO revision
 
 In the ECO revision (``REVISION`` 0x00010001), the head of input i is partial
 in cycle v when it is valid and its residual, as held in cycle v, is neither 0
-nor the original bitmap. Two changes then apply in both engines:
+nor the original bitmap. Two changes then apply:
 
-* At step 2, an input with a partial head offers only its multicast head. Its
-  unicast candidacies are dropped, so it is never withheld from engine 1 because
-  of a unicast candidacy at engine 0.
+* At step 4, in cycles W(s)+1 to W(s)+7, an input whose partial head is a
+  multicast candidate of engine 1 at an output where engine 1 can grant (occ
+  of its plane below 16) is not withheld. Its unicast candidacy at engine 0 in
+  that cycle, if it has one, is dropped instead.
 * At step 5, if any remaining candidate has a multicast candidacy with a partial
   head, only those candidates compete, under the same pointer rule.
 
 A multicast cell that has won some but not all of its outputs thus outranks
 unicast requests, and multicast heads that have won nothing, at its remaining
-outputs in both engines.
+outputs in both engines. Its input keeps its unicast candidacies at every other
+output, and each input still takes at most one cell per slot.
 
 The rule is the retry priority of the queue allocation protocol in
 *Implementation of a B-Link Interface Logic for a SCI Interconnect*, Section

@@ -9,12 +9,12 @@
    input  logic                 win0,
    input  logic                 win1,
  
-@@ -84,22 +86,31 @@
+@@ -84,22 +86,35 @@
    logic                  eligible0;
    logic                  held;
  
 +  logic                  won;
-+  logic                  partial;
++  logic                  yield0;
 +
    logic                  taken;
    logic                  taken_multicast;
@@ -23,28 +23,31 @@
  
    // candidacy
 -  assign unicast_candidate0 = free0 & ~hit0 & request0;
-+  assign unicast_candidate0 = free0 & ~hit0 & request0 & ~partial;
++  assign unicast_candidate0 = free0 & ~hit0 & request0 & ~yield0;
    assign eligible0 = (hit0 & ~unicast0) | unicast_candidate0;
--  assign unicast_candidate1 = free1 & ~hit1 & request1_open;
-+  assign unicast_candidate1 = free1 & ~hit1 & request1_open & ~partial;
+   assign unicast_candidate1 = free1 & ~hit1 & request1_open;
  
    // engine 0 candidacy counts for withholding even when its buffer is full
    assign held = ~slot_start & eligible0 & (unicast_candidate0 | unicast_candidate1);
  
 -  assign candidate0 = (hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open);
-+  assign candidate0 = (hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open & ~partial);
++  assign candidate0 = (hit0_open & ~unicast0) | (free0 & ~hit0 & request0_open & ~yield0);
    assign candidate1 = ((hit1 & ~unicast1) | unicast_candidate1) & ~held;
  
 +  // A flagged head with a multicast candidacy is partial, because a hit
-+  // leaves its residual nonempty, and it offers no unicast candidacy, so
-+  // engine 1 never withholds it. hit0_open implies hit0, which is left out.
++  // leaves its residual nonempty. hit1 is set only where engine 1 can grant,
++  // so while engine 1 can take a partial head, the input yields its unicast
++  // candidacy at engine 0 for that cycle, and engine 1 does not withhold the
++  // head. No input is withheld at slot start, where nothing is yielded.
++  // hit0_open implies hit0, which is left out.
++  assign yield0 = ~slot_start & won & hit1;
 +  assign favored0 = won & hit0_open & ~unicast0;
 +  assign favored1 = won & hit1 & ~unicast1;
 +
    // unicast request counts
    always_comb begin
      for (int k = 0; k < NUM_PORTS; k++) begin
-@@ -199,6 +210,18 @@
+@@ -199,6 +214,16 @@
      end
    end
  
@@ -57,8 +60,6 @@
 +      won <= won | (win0 & hit0) | (win1 & hit1);
 +    end
 +  end
-+
-+  assign partial = won & (|residual);
 +
    // slot state
    assign next_free = free0 & ~win0 & ~(win1 & ~slot_start);
