@@ -231,8 +231,8 @@ Cells
 A cell is 64 bytes, sent as eight 64-bit beats on consecutive cycles with the
 valid bit at 1. The start-of-cell bit is 1 with beat 0 only. Beat 0 is the
 header. A new cell may follow beat 7 of the previous one in the next cycle,
-which is the line rate of one cell per slot (57.6 Gb/s). Data and parity pins
-carry no meaning while the valid bit is 0.
+which is the line rate of one cell per slot (57.6 Gb/s). Data, parity and
+``rx_sop`` pins carry no meaning while the valid bit is 0.
 
 Parity
 ~~~~~~
@@ -330,8 +330,11 @@ one. Credits that a sender sees in cycle c can be spent from cycle c+1. Each
 ingress port owes its sender ``CELL_ENTRIES`` credits after a core reset and
 returns them as one-cycle pulses on ``rx_credit[p]``, at most one per cycle,
 from cycle 16. Each entry freed later (a cell read out for the last time, or
-dropped) adds one owed credit. When the switch has drained, each sender holds
-``CELL_ENTRIES`` credits again.
+dropped) adds one owed credit. From cycle 16 the port sends a pulse in every
+cycle in which it owes a credit. An entry is owed from G+10 after its last
+read in G+9 (section Cell transfer and egress), or from t7+3 when its cell is
+dropped, with beat 7 on the pins in t7. When the switch has
+drained, each sender holds ``CELL_ENTRIES`` credits again.
 
 Transmit side
 ~~~~~~~~~~~~~
@@ -345,8 +348,10 @@ below 127.
 
 If a receiver stops returning credits, cells for its port stay queued. The
 VOQs for that output grow until an input's buffer is full, and only then does
-that input stop returning credits. Other outputs keep their rate meanwhile, and
-no cell is lost.
+that input stop returning credits. Other outputs keep their rate meanwhile,
+except that a multicast cell naming the stopped output stays at the head of its
+input's multicast queue and holds that input's later multicast cells. No cell
+is lost.
 
 
 Resets
@@ -621,7 +626,8 @@ Because the first output advances every slot, each output leads the walk once
 in every 8 slots. An input kept unicast-taken by a backlog at the first output
 of the walk is therefore free at every other output at the start of some slot
 within 8, and a multicast head whose outputs no other input requests wins one
-of them within 8 slots of becoming the head (R18).
+of them within 8 slots of becoming the head (R18). No other wait is bounded.
+It follows from the visit rule and the receivers' credits.
 
 ECO revision
 ~~~~~~~~~~~~
