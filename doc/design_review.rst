@@ -196,11 +196,17 @@ to the architecture get the same review.
        could win a unicast request ahead of another input at an output outside
        the head's residual, become unicast-taken and miss the head's
        remaining output in the same slot.
-     - A partly served head gives priority only where its residual bit is set,
-       and its input offers no unicast candidacy meanwhile (*eider-xbar ports
-       and registers*, section ECO revision).
-     - ``+test=priority`` (ECO revision): a partly served head and a unicast
-       rival at an output outside its residual
+     - A partly served head gives priority only where its residual bit is set.
+       Its input drops a unicast candidacy only where engine 1 would otherwise
+       withhold the head, and keeps the rest, since dropping them all stops
+       the input's unicast cells while the head waits for a stopped output
+       (*eider-xbar ports and registers*, section ECO revision). An input
+       taken by a unicast cell earlier in the walk leaves its head for a
+       later slot, within the bound of R18.
+     - ``+test=priority`` (ECO revision): a partly served head against
+       unicast rivals in both engines. ``+test=stopped_receiver`` (both
+       revisions): unicast cells of an input whose head waits for a stopped
+       output keep their rate
    * - R21
      - serious
      - A multicast head whose last two residual bits are won in the shared

@@ -286,7 +286,11 @@ block's cap of 32% of cells.
 
 The ECO revision adds one flag per input, set while its multicast head has won
 some but not all of its outputs. At each output, in both engines, flagged
-multicast candidates are chosen ahead of all others. This is the retry priority
+multicast candidates are chosen ahead of all others. Where engine 1 would
+withhold a flagged head because its own input is a unicast candidate of engine
+0 in the same cycle, that unicast candidacy is dropped instead, and only
+there. Everywhere else the input keeps its unicast candidacies, so a head that
+waits for a stopped output holds back none of its input's unicast cells. This is the retry priority
 of *Implementation of a B-Link Interface Logic for a SCI Interconnect* (Section
 III.2, item 2, queue allocation protocol), where a packet sent again after a
 retry request is marked so that the receiver takes it ahead of other packets.
@@ -300,99 +304,29 @@ floorplan and clock tree stay frozen.
 ECO implementation
 ~~~~~~~~~~~~~~~~~~
 
-The ECO is a script on the base top's final database
-(``flow/eider_xbar_eco/eco.tcl``), and the RTL change is the patch in
-``eco/``, which the level ``eider_xbar_eco`` synthesizes only as the
-reference for equivalence. In the patch an input is favored in an engine
-when its flag is set and it has a multicast candidacy there with its slot
-free. A hit leaves the residual nonempty, so such a head is partial, and the
-definition needs no test of the residual on the allocator's one-cycle path.
-In engine 0 the candidacy is read from ``hit0_open`` alone, which implies
-``hit0``, so each favored term is one gate of three register outputs.
-``make formal-eco`` proves the allocator's outputs equal, from reset, to
-those of the rule as first written (``formal/allocator_priority_reference.patch``),
-and ``make formal-eco-case`` must find a counterexample to a patch whose
-engine 0 favors a head without its flag.
+The RTL change is the patch in ``eco/``, which the ECO levels synthesize
+only as the reference for equivalence. In the patch an input is favored in
+an engine when its flag is set and it has a multicast candidacy there with
+its slot free. A hit leaves the residual nonempty, so such a head is
+partial, and the definition needs no test of the residual on the
+allocator's one-cycle path. In engine 0 the candidacy is read from
+``hit0_open`` alone, which implies ``hit0``, so each favored term is one
+gate of three register outputs. An input yields its unicast candidacy at
+engine 0 where ``yield0 = ~slot_start & won & hit1``. ``hit1`` is set only
+where engine 1 can grant, so the yield is exactly the case in which engine 1
+would otherwise withhold a favored head, and a favored head in engine 1 is
+never withheld. ``make formal-eco`` proves the allocator's outputs equal,
+from reset, to those of the rule as first written
+(``formal/allocator_priority_reference.patch``), and ``make
+formal-eco-case`` must find a counterexample to a patch whose engine 0
+favors a head without its flag.
 
-Synthesis merged each engine's candidacy into its arbiter, and the arbiter
-into the logic that reads the grants. Some nets of the frozen netlist carry
-one input's candidacy or grant, but that logic also reads the candidacy
-registers by other paths: with the ``candidate0`` or the ``win0`` nets
-driven with the new function, hundreds of register next states still differ
-from the patched RTL, and two inputs have no ``candidate1`` net at all. The
-script therefore changes what the candidacy reads. The registers ``request0``,
-``request0_open``, ``request1_open`` and ``unicast1`` of an input feed only
-its candidacy, and ``unicast0`` feeds it and two other places. The loads of
-each such register are moved to a masked copy of its output.
-
-* A partial input's unicast requests read as absent in both engines.
-* An input that another input's favored candidacy excludes in an engine
-  reads there as already holding a unicast grant and as having no unicast
-  request, so the frozen arbiter passes it over. ``request0`` only decides
-  whether engine 1 withholds an input, which does not matter while an
-  input is favored in engine 1, so it then reads as absent.
-* ``unicast0`` also gives the next state of ``unicast0`` and ``unicast1``.
-  For an excluded input that next state is taken from the frozen
-  ``unicast0`` and engine 1's unicast grant, since the input cannot win in
-  engine 0.
-* Engine 1 withholds an input that engine 0 could take as a unicast while
-  the input's multicast candidacy counts in engine 0. The mask hides that
-  candidacy, so such an input's unicast request is cleared for engine 1.
-
-The masks lie on the allocator's one-cycle step, between the candidacy
-registers and the frozen arbiters, so they are built for depth. The inputs
-stand in two groups, one at each end of the allocator, about 60 um apart.
-Each group ORs its own four favored terms in one OR4 for each pair of
-inputs of either group, placed at the group's centroid, so that the copy
-for the other group drives the long wire and no copy drives more than six
-masks. Each mask takes both groups' copies in one complex gate (AOI221,
-AO221 or OR4), so a register output reaches the frozen logic through three
-gates: its favored term, the OR4 and the mask. Each mask is placed at the
-centroid of the loads that it takes over. A partial input is one AOI21 of
-the flag and two AND4s of the residual.
-
-The flag of each input is a new scan flop on the clock leaf of its input's
-``hit0`` register, stitched just ahead of that register in its chain. It is
-set by a multicast grant in either engine and cleared by the pop, read from
-the nets that carry each input's grants and pop in the frozen netlist. The
-revision word reads 0x00010001 through one more gate on bit 0 of the read
-data. The nets that the script taps are found by ``scripts/eco_points.py``,
-which simulates the netlist on random register states and matches every net
-with the register-level functions of the unpatched design. Before routing,
-the same script compares the changed netlist with the resynthesized patched
-RTL on every register's next state, every output and every macro input, on
-eight sets of random states with sources biased towards 0 or 1 as well, and
-the stage stops on any difference. The change adds 273 cells (8 flags and
-265 SLVT gates) and moves none.
-
-A register's output may reach a scan input as well as logic, directly or
-through buffers, and a load that only reaches scan inputs keeps the frozen
-value, so that every chain shifts as in the base revision. Where one plain
-buffer of the base carries the value both to logic and to such a scan-only
-branch, the buffer stays on the frozen value with its branch, and each of
-its logic loads moves to the masked value instead, past every plain buffer
-that drives exactly one load within 10 um of it: such repeaters served the
-branch's wire, and for the changed value they are delay. The passed
-repeaters keep their places with their outputs open (``load_slew1133`` and
-``load_slew1038`` in run C5, none in run C6). They are not removed, because sign-off's frozen
-placement check fails on a start cell that is gone unless its name is
-listed as an exception, and these names change with every build of the
-base top. On the base of run C4
-this applied once, to ``request1_open`` of input 1 (``wire1134`` and two
-repeaters, 59 ps, runs/2026-12-22-release-1.1.rst). A delay cell (HB) is
-a hold fix of the path after it, so it moves with its logic loads, and its
-scan branch goes back to the frozen value.
-
-The fill is removed, the new cells are legalized among the locked base
-cells, and every signal net is routed again from a new global route. An
-early trial gave the detailed router the routed database with no global route
-of the change, and it routed every net again over the old wires. On the
-extracted wires the stage after routing fixes hold as on the base top, with
-any delay cells counted among the ECO's 300, and then setup by
-giving cells of allocator paths with less than 5 ps of setup slack the next
-faster Vt, which moves no cell, unless a swap takes hold at FF below its
-margin. The 5 ps allow for the stage's two corners in one session, where
-sign-off reads one corner a session.
+Both ECO revisions are built from the release 1.3 base top by wiring its
+spare cells (below). The all-layer script of release 1.2
+(``flow/eider_xbar_eco/eco.tcl``, with its ``place.tcl``, ``hold.tcl`` and
+``fix.tcl``) implemented that release's rule on the release 1.2 base and runs
+at commit 27e8e36 only. It is kept in the tree, and neither the build nor CI
+runs it.
 
 
 Metal-only ECO revision
@@ -403,15 +337,18 @@ The ECO revision is also built as a metal-only change (level
 the base top, and differs from it in V1 and M2 to M7 alone. The change is the
 logic between nets that the base keeps (``eco/allocator_cuts.v``). Per input
 these are the two candidacies at the picks, the grants, the pop, the reset and
-the outputs (QN) of ``hit0``, ``hit0_open``, ``hit1``, ``unicast0``,
-``unicast1`` and ``residual``. With ``partial = won & |residual`` and a
-favored candidacy ``won`` and'ed with the multicast candidacy, each pick's
-request is::
+the outputs (QN) of ``hit0``, ``hit0_open``, ``hit1``, ``unicast0`` and
+``unicast1``, and the allocator's ``slot_start``. With a favored candidacy
+``won`` and'ed with the multicast candidacy, each pick's request is::
 
-    request = (candidate & ~partial & ~any_favored) | favored
+    request0 = (candidate0 & ~yield0 & ~any_favored0) | favored0
+    request1 = (candidate1 & ~any_favored1) | favored1
 
-because a favored candidacy implies that its engine has one. Only the
-candidacy arrives late, so the loop gains one complex gate. The flag is a
+because a favored candidacy implies that its engine has one, a yielding
+input has only a unicast candidacy in engine 0 when no input is favored
+there, and engine 1's patched candidacy differs from the base one only for
+favored inputs. Only the candidacy arrives late, so the loop gains one
+complex gate. The flag is a
 spare flop whose D is ``~rst & ~pop & (won | win0 & hit0 | win1 & hit1)``.
 
 Two base changes make those nets exist. The candidacy, grant, pop and reset
@@ -457,9 +394,7 @@ On the release 1.3 base the all-layer ECO revision (level
 allocator paths at the next faster Vt (``flow/eider_xbar_eco/swap.tcl``).
 A Vt keeps the footprint and pins, so it adds and moves no cell and changes
 no wire, and it is signed off with its own goals (at most 300 cells added,
-none moved). The all-layer script of release 1.2 (``eco.tcl``) is kept but
-not run, since its masks on the candidacy registers fit only the netlist in
-which synthesis merged the candidacy into the arbiter.
+none moved).
 
 Memories
 --------
@@ -942,8 +877,10 @@ sink.
        (``rtl/revision_ties.sv``)
      - beside the read data registers
 
-The families and counts are about twice what a trial mapping of the change
-needs (section ECO implementation). The loop clusters sit beside the cells
+The families and counts were sized at about twice a trial mapping of the
+change as first written, 147 gates and 8 flops. The current change maps onto
+122 gates and the same 8 flops (``scripts/eco_trial_map.sh``), so the pool
+holds it about three times over. The loop clusters sit beside the cells
 that the flag and the favored candidacies connect to, because those lie
 inside the one-cycle loop (``flow/eider_xbar/floorplan.tcl``,
 ``flow/eider_xbar/spares.tcl``).

@@ -12,10 +12,9 @@ $(LEVEL_DIR)/1_synth.hash: build/eco/rtl/.patched
 # swap.tcl). No cell is added or moved and no wire changes, so the metal-only
 # revision's final database and parasitics are its start, and its final
 # stage fills and extracts again. The all-layer script of release 1.2
-# (eco.tcl with place.tcl, hold.tcl and fix.tcl) is kept but not run: it
-# masks the registers that the candidacy reads, which was written for the
-# netlist in which synthesis merged the candidacy into the arbiter, and on
-# the release 1.3 base its own check finds 712 next states differing.
+# (eco.tcl with place.tcl, hold.tcl and fix.tcl) implemented that release's
+# rule on that release's base and runs at commit 27e8e36 only. It is kept,
+# and neither the build nor CI runs it.
 METAL_DIR = build/eider_xbar_metal
 MACRO_LIBS = build/ingress/abstract/ingress_SS.lib build/crossbar/abstract/crossbar_SS.lib \
              $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)

@@ -95,8 +95,8 @@ foreach port $patch_ports {
     lappend points [centre $flag($input)]
   } elseif {[regexp {^(hit0|hit0_open|hit1|unicast0|unicast1)_n\[([0-7])\]$} $name -> register input]} {
     lappend points [centre [register $input $register]]
-  } elseif {[regexp {^residual_n\[([0-9]+)\]$} $name -> bit]} {
-    lappend points [centre [register [expr {$bit / 8}] "residual\[[expr {$bit % 8}]\]"]]
+  } elseif {$name eq "slot_start_n"} {
+    lappend points [centre [allocator_register slot_start]]
   } elseif {[regexp {^(win0|win1|pop)\[([0-7])\]$} $name -> kind input]} {
     set key [expr {$kind eq "pop" ? "pop,$input" : "$kind,$input"}]
     lappend points [centre [[[find_net [lindex [lindex $::eco_point($key) 0] 0]] getFirstOutput] getInst]]

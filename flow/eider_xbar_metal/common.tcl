@@ -36,6 +36,18 @@ proc register {input name} {
   error "no register $name of input $input"
 }
 
+# a register of the allocator's own
+proc allocator_register {name} {
+  set block [ord::get_db_block]
+  foreach suffix {_SDFF_PP0_ _SDFF_PP1_ _DFF_P_ _DFFE_PP_} {
+    set inst [$block findInst "u_allocator.$name\$$suffix"]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no register $name of the allocator"
+}
+
 proc register_qn {input name} {
   set net [[[register $input $name] findITerm QN] getNet]
   if {$net eq "NULL"} {

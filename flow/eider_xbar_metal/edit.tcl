@@ -97,8 +97,8 @@ foreach port $patch_ports {
     set patch_net($net) [$qn getNet]
   } elseif {[regexp {^(hit0|hit0_open|hit1|unicast0|unicast1)_n\[([0-7])\]$} $name -> register input]} {
     set patch_net($net) [register_qn $input $register]
-  } elseif {[regexp {^residual_n\[([0-9]+)\]$} $name -> bit]} {
-    set patch_net($net) [register_qn [expr {$bit / 8}] "residual\[[expr {$bit % 8}]\]"]
+  } elseif {$name eq "slot_start_n"} {
+    set patch_net($net) [[[allocator_register slot_start] findITerm QN] getNet]
   } elseif {[regexp {^(win[01]|pop)\[([0-7])\]$} $name -> kind input]} {
     dict set port_key $net $kind,$input
   } elseif {$name eq "rst"} {
