@@ -60,7 +60,8 @@
       "+test=starvation +revision=eco",
       "+test=partners +revision=eco",
       "+test=shared +revision=eco",
-      "+test=priority +revision=eco"
+      "+test=priority +revision=eco",
+      "+test=stopped_receiver +revision=eco"
     ]
   },
   "spec": "doc/interface.rst",

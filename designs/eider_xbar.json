@@ -59,7 +59,8 @@
       "+test=reset",
       "+test=starvation",
       "+test=partners",
-      "+test=shared"
+      "+test=shared",
+      "+test=stopped_receiver"
     ]
   },
   "spec": "doc/interface.rst",

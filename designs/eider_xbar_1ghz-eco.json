@@ -60,7 +60,8 @@
       "+test=starvation +revision=eco +period_ns=1.0",
       "+test=partners +revision=eco +period_ns=1.0",
       "+test=shared +revision=eco +period_ns=1.0",
-      "+test=priority +revision=eco +period_ns=1.0"
+      "+test=priority +revision=eco +period_ns=1.0",
+      "+test=stopped_receiver +revision=eco +period_ns=1.0"
     ]
   },
   "spec": "doc/interface.rst",

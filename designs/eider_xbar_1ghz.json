@@ -59,7 +59,8 @@
       "+test=reset +period_ns=1.0",
       "+test=starvation +period_ns=1.0",
       "+test=partners +period_ns=1.0",
-      "+test=shared +period_ns=1.0"
+      "+test=shared +period_ns=1.0",
+      "+test=stopped_receiver +period_ns=1.0"
     ]
   },
   "spec": "doc/interface.rst",

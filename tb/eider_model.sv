@@ -33,7 +33,7 @@ class eider_model;
   localparam int COV_R16 = 10;
   localparam int COV_FULL = 11;
   localparam int COV_SHARED_HEAD = 12;
-  localparam int COV_DROPPED_UNICAST = 13;
+  localparam int COV_UNICAST_YIELDED = 13;
   localparam int COV_FULL_REFUSED = 14;
   localparam int COV_POINTS = 15;
 
@@ -137,16 +137,15 @@ class eider_model;
     logic [511:0] data;
   } shared_take_t;
 
-  // a partial head's unicast request dropped while another input wins the output
+  // engine 0's unicast candidacy of an input dropped for its partial head at engine 1
   typedef struct packed {
     int input_port;
-    int rival;
     int slot;
-    int output_port;
-    int engine;
-    int plane;
-    logic [7:0] residual;
-    bit pointer_favours_rival;
+    int dropped_output;
+    int dropped_plane;
+    int head_output;
+    int head_plane;
+    bit won;
   } dropped_t;
 
   shared_take_t shared_log[$];
@@ -167,7 +166,7 @@ class eider_model;
       COV_R16: return "r16_plane_held";
       COV_FULL: return "buffer_full";
       COV_SHARED_HEAD: return "shared_cycle_head";
-      COV_DROPPED_UNICAST: return "partial_head_unicast_dropped";
+      COV_UNICAST_YIELDED: return "unicast_yielded_to_partial_head";
       COV_FULL_REFUSED: return "full_buffer_refused";
       default: return "?";
     endcase
@@ -449,7 +448,7 @@ class eider_model;
             cov[COV_MIXED]++;
           end
         end
-        else if (count_prev[i][k] > 0 && !(eco && flagged(i))) begin
+        else if (count_prev[i][k] > 0) begin
           cand[i] = 1;
         end
       end
@@ -505,28 +504,19 @@ class eider_model;
     return winner;
   endfunction
 
-  // ECO: free inputs whose partial head keeps them from a unicast request at output k
-  function void dropped(int engine, int k, int slot, int plane, logic [7:0] cand, int winner);
-    if (!eco || winner < 0) begin
-      return;
-    end
+  function void dropped(int slot, int k0, int plane_0, int k1, int plane_1, logic [7:0] yielded, int winner);
     for (int i = 0; i < 8; i++) begin
-      if (i != winner && state[slot % 2][i] == FREE && flagged(i) && !mfifo[i][0].residual[k]
-          && count_prev[i][k] > 0) begin
+      if (yielded[i]) begin
         dropped_t event_record;
-        logic [7:0] with_input;
-        with_input = cand;
-        with_input[i] = 1'b1;
         event_record.input_port = i;
-        event_record.rival = winner;
         event_record.slot = slot;
-        event_record.output_port = k;
-        event_record.engine = engine;
-        event_record.plane = plane;
-        event_record.residual = mfifo[i][0].residual;
-        event_record.pointer_favours_rival = first_from(with_input, pointer[engine][k]) == winner;
+        event_record.dropped_output = k0;
+        event_record.dropped_plane = plane_0;
+        event_record.head_output = k1;
+        event_record.head_plane = plane_1;
+        event_record.won = winner == i;
         dropped_log.push_back(event_record);
-        cov[COV_DROPPED_UNICAST]++;
+        cov[COV_UNICAST_YIELDED]++;
       end
     end
   endfunction
@@ -584,6 +574,7 @@ class eider_model;
     logic [7:0] cand1;
     logic [7:0] mcast0;
     logic [7:0] mcast1;
+    logic [7:0] yielded;
     t = cycle;
     s0 = 0;
     s1 = 0;
@@ -596,6 +587,9 @@ class eider_model;
     win1 = -1;
     cand0 = '0;
     mcast0 = '0;
+    cand1 = '0;
+    mcast1 = '0;
+    yielded = '0;
     if (t >= 4) begin
       s0 = (t - 4) / 8;
       j0 = (t - 4) % 8;
@@ -617,11 +611,36 @@ class eider_model;
       end
     end
 
-    // engine 0
+    // candidates of both engines
     if (k0 >= 0) begin
       candidates(k0, s0 % 2, cand0, mcast0);
       plane_0 = (occ_prev[0][k0] <= occ_prev[1][k0]) ? 0 : 1;
       plane0[s0 % 2][k0] = plane_0;
+    end
+    if (k1 >= 0) begin
+      candidates(k1, s1 % 2, cand1, mcast1);
+      plane_1 = 1 - plane0[s1 % 2][k1];
+      if (engine0_winner[k1] >= 0) begin
+        if (engine0_mcast[k1] && cand1 == 8'h00) begin
+          cov[COV_R5_LONE]++;
+        end
+        cand1[engine0_winner[k1]] = 1'b0;
+      end
+    end
+
+    // ECO: where engine 1 can take a partial head, its input gives up its unicast candidacy at engine 0,
+    // so that engine 1 does not withhold the head
+    if (eco && j0 >= 1 && occ_prev[plane_1][k1] < BUFFER_CELLS) begin
+      for (int i = 0; i < 8; i++) begin
+        if (cand1[i] && mcast1[i] && flagged(i) && cand0[i] && !mcast0[i]) begin
+          cand0[i] = 1'b0;
+          yielded[i] = 1'b1;
+        end
+      end
+    end
+
+    // engine 0
+    if (k0 >= 0) begin
       win0 = pick(0, k0, cand0, mcast0, base0);
       if (occ_prev[plane_0][k0] >= BUFFER_CELLS) begin
         if (win0 >= 0) begin
@@ -634,13 +653,6 @@ class eider_model;
 
     // engine 1
     if (k1 >= 0) begin
-      candidates(k1, s1 % 2, cand1, mcast1);
-      if (engine0_winner[k1] >= 0) begin
-        if (engine0_mcast[k1] && cand1 == 8'h00) begin
-          cov[COV_R5_LONE]++;
-        end
-        cand1[engine0_winner[k1]] = 1'b0;
-      end
       if (j0 >= 1) begin
         logic [7:0] first;
         for (int i = 0; i < 8; i++) begin
@@ -657,7 +669,6 @@ class eider_model;
           end
         end
       end
-      plane_1 = 1 - plane0[s1 % 2][k1];
       if (((occ_prev[0][k1] <= occ_prev[1][k1]) ? 0 : 1) != plane_1) begin
         cov[COV_R16]++;
       end
@@ -673,11 +684,8 @@ class eider_model;
 
     // Kept out of the engine blocks. Verilator 5.046 drops later reads of a variable that a block assigns
     // and then passes to a call, as if the block had never assigned it.
-    if (k0 >= 0) begin
-      dropped(0, k0, s0, plane_0, cand0, win0);
-    end
-    if (k1 >= 0) begin
-      dropped(1, k1, s1, plane_1, cand1, win1);
+    if (yielded != 8'h00) begin
+      dropped(s1, k0, plane_0, k1, plane_1, yielded, win1);
     end
 
     // updates, engine 1 first so that a shared take in the boundary cycle goes to the later slot

@@ -1646,55 +1646,147 @@ module eider_xbar_tb;
     check_counters();
   endtask
 
-  // Directed, in a slot s that walks 6, 7, 0, 1: inputs 3 and 5 take output 0 from input 2 in slot s on
-  // both planes, input 2's head for outputs 1 and 6 arrives after output 6 and wins output 1 on engine 1,
-  // and in slot s+1, which walks 7, 0 and ends at 6, input 5 has a second cell for output 0.
+  // first cycle at or after `from` in which engine 0 visits output k
+  function automatic int engine0_visit(int from, int k);
+    for (int v = from; v < from + 16; v++) begin
+      if (v >= 4 && model.walk_output((v - 4) / 8, (v - 4) % 8) == k) begin
+        return v;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A unicast cell sent in cycle c can be granted from c+16, so the cells are sent where engine 0 visits
+  // output 6 in none of cycles c+15 to c+17, and engine 0 sees them first.
+  task automatic set_output6_pointers(int first, int second);
+    while (engine0_visit(core_cycle + 15, 6) < core_cycle + 18) begin
+      @(tick);
+    end
+    links.send(first, links.frame(0, 8'd6));
+    if (second >= 0) begin
+      links.send(second, links.frame(0, 8'd6));
+    end
+    drain(400);
+  endtask
+
+  // Directed, with both planes of output 7 full and a unicast cell of input 2 for output 7 waiting. In a slot
+  // s that walks 6, 7, 0, 1, the heads of inputs 2 and 4 for outputs 1 and 6 arrive after output 6 and both
+  // win output 1. In slot s+1, which ends at 6, input 4 takes output 3 and input 2 output 5 with unicast
+  // cells, so neither head reaches output 6. In slot s+2, which walks 0 to 7, input 3's unicast cell and
+  // input 1's multicast cell for output 6 are waiting and lead at the pointers of both engines, yet engine 0
+  // takes the head of input 4 and engine 1 that of input 2, which would be withheld for its unicast
+  // candidacy at output 7 without the ECO rule.
   task automatic priority_directed();
     int slot;
     int walk_start;
+    int waited;
+    int engine0_copy;
+    int engine1_copy;
+    bit yielded;
+
+    // engine 0 pointer at input 3, engine 1 pointer at input 1
+    set_output6_pointers(1, -1);
+    set_output6_pointers(0, 2);
+    if (model.pointer[0][6] != 3 || model.pointer[1][6] != 1) begin
+      fail($sformatf("output 6 pointers at inputs %0d and %0d, the directed case needs 3 and 1", model.pointer[0][6],
+                     model.pointer[1][6]));
+    end
+
+    note("output 7 held full with a unicast cell of input 2 waiting");
+    links.recv_hold[7] = 1;
+    repeat (42) begin
+      links.send(0, links.frame(0, 8'd7));
+    end
+    waited = 0;
+    while ((model.occ[0][7] != BUFFER_CELLS || model.occ[1][7] != BUFFER_CELLS) && waited < 1000) begin
+      @(tick);
+      waited++;
+    end
+    links.send(2, links.frame(0, 8'd7));
+    cycles(40);
+    if (model.occ[0][7] != BUFFER_CELLS || model.occ[1][7] != BUFFER_CELLS || model.ucell[2][7].size() != 1) begin
+      fail($sformatf("output 7 holds %0d and %0d cells with %0d requests of input 2 waiting, expected 16, 16 and 1",
+                     model.occ[0][7], model.occ[1][7], model.ucell[2][7].size()));
+    end
+
     walk_start = -1;
-    for (slot = (core_cycle + 40) / 8; slot < (core_cycle + 40) / 8 + 16; slot++) begin
-      if (model.walk_output(slot, 0) == 6 && model.walk_output(slot, 2) == 0 && model.walk_output(slot, 3) == 1
-          && model.walk_output(slot + 1, 1) == 0 && model.walk_output(slot + 1, 7) == 6) begin
+    for (slot = (core_cycle + 24) / 8; slot < (core_cycle + 24) / 8 + 8; slot++) begin
+      if (model.walk_output(slot, 0) == 6) begin
         walk_start = 4 + 8 * slot;
         break;
       end
     end
     if (walk_start < 0) begin
-      note("no slot walks outputs 6, 7, 0 and 1 in turn");
+      fail("no slot starts its walk at output 6");
       return;
     end
-    note($sformatf("partial head of input 2 against input 5 in slots %0d and %0d", slot, slot + 1));
+    note($sformatf("partial heads of inputs 4 and 2 at output 6 in slot %0d", slot + 2));
 
-    // beat 0 leaves the sender in the cycle after the cell is queued, and beat 7 seven cycles later
-    while (core_cycle < walk_start - 19) begin
+    // beat 0 leaves the sender in the cycle after the cell is queued, so both heads are seen from W(s)+2
+    while (core_cycle < walk_start - 13) begin
       @(tick);
     end
-    links.send(2, links.frame(0, 8'd0));
     links.send(2, links.frame(1, 8'h42));
-    @(tick);
-    links.send(3, links.frame(0, 8'd0));
-    links.send(5, links.frame(0, 8'd0));
-    links.send(5, links.frame(0, 8'd0));
-    drain(400);
+    links.send(2, links.frame(0, 8'd5));
+    links.send(4, links.frame(1, 8'h42));
+    links.send(4, links.frame(0, 8'd3));
 
-    foreach (model.dropped_log[n]) begin
-      eider_model::dropped_t drop;
-      drop = model.dropped_log[n];
-      if (drop.slot == slot + 1 && drop.input_port == 2 && drop.output_port == 0 && drop.rival == 5
-          && drop.pointer_favours_rival && find_egress(6, 2, 1, slot + 1) >= 0) begin
-        return;
+    // rivals seen from W(s)+19, after slot s+1 has passed output 6
+    while (core_cycle < walk_start + 4) begin
+      @(tick);
+    end
+    links.send(3, links.frame(0, 8'd6));
+    links.send(1, links.frame(1, 8'h40));
+    while (core_cycle < walk_start + 20) begin
+      @(tick);
+    end
+    if (model.pointer[0][6] != 3 || model.pointer[1][6] != 1) begin
+      fail($sformatf("slot %0d: output 6 pointers moved to inputs %0d and %0d before the case", slot + 2,
+                     model.pointer[0][6], model.pointer[1][6]));
+    end
+    cycles(60);
+    links.recv_hold[7] = 0;
+    drain(1000);
+
+    if (find_egress(1, 2, 1, slot) < 0 || find_egress(1, 4, 1, slot) < 0) begin
+      fail($sformatf("slot %0d: the heads of inputs 2 and 4 did not both win output 1", slot));
+    end
+    if (find_egress(3, 4, 0, slot + 1) < 0 || find_egress(5, 2, 0, slot + 1) < 0) begin
+      fail($sformatf("slot %0d: inputs 4 and 2 sent no unicast cells to outputs 3 and 5 while their heads waited",
+                     slot + 1));
+    end
+    engine0_copy = find_egress(6, 4, 1, slot + 2);
+    engine1_copy = find_egress(6, 2, 1, slot + 2);
+    if (engine0_copy < 0 || engine1_copy < 0) begin
+      fail($sformatf("slot %0d: output 6 did not take the partial heads of inputs 4 and 2 ahead of inputs 3 and 1",
+                     slot + 2));
+    end
+    else begin
+      yielded = 0;
+      foreach (model.dropped_log[n]) begin
+        eider_model::dropped_t drop;
+        drop = model.dropped_log[n];
+        if (drop.input_port == 2 && drop.slot == slot + 2 && drop.dropped_output == 7 && drop.head_output == 6
+            && drop.won && drop.head_plane == int'(egress_log[engine1_copy].data[11])) begin
+          yielded = 1;
+        end
+      end
+      if (!yielded) begin
+        fail($sformatf("slot %0d: the head of input 2 left on plane %0d, not on engine 1's for its output 7 request",
+                       slot + 2, egress_log[engine1_copy].data[11]));
       end
     end
-    fail($sformatf("slot %0d: input 5 did not take output 0 at the pointer with input 2 then at output 6", slot + 1));
+    if (find_egress(6, 3, 0, slot + 3) < 0 || find_egress(6, 1, 1, slot + 3) < 0) begin
+      fail($sformatf("slot %0d: inputs 3 and 1 were not waiting for output 6 behind the partial heads", slot + 3));
+    end
   endtask
 
-  // Input 2 sends multicast cells for outputs 1 and 6 between unicast cells for output 0, where inputs 3
-  // and 5 compete. Output 6 drains at half rate, so its buffers fill and heads stay partly served.
+  // Inputs 2 and 4 send multicast cells for outputs 1 and 6, each followed by unicast cells, input 2's for
+  // outputs 0 and 7 and input 4's for output 7. Inputs 3 and 5 compete at output 0. Output 6 drains at half
+  // rate, so its buffers fill and heads stay partly served.
   task automatic run_priority();
-    int cases;
-    int complete;
-    cycle_limit = 10000;
+    int yields;
+    cycle_limit = 14000;
     log_egress = 1;
     if (!eco) begin
       fail("the priority case needs +revision=eco");
@@ -1707,6 +1799,9 @@ module eider_xbar_tb;
       links.send(2, links.frame(1, 8'h42));
       links.send(2, links.frame(0, 8'd0));
       links.send(2, links.frame(0, 8'd0));
+      links.send(2, links.frame(0, 8'd7));
+      links.send(4, links.frame(1, 8'h42));
+      links.send(4, links.frame(0, 8'd7));
       links.send(5, links.frame(0, 8'd0));
       links.send(5, links.frame(0, 8'd0));
       links.send(3, links.frame(0, 8'd0));
@@ -1716,45 +1811,26 @@ module eider_xbar_tb;
     drain(8000);
     links.recv_every[6] = 1;
     links.gap_max = 0;
+    yields = model.dropped_log.size();
+    note($sformatf("%0d unicast candidacies given up for partial heads", yields));
+    if (yields == 0) begin
+      fail("no input gave up a unicast candidacy at engine 0 for its partial head at engine 1");
+    end
 
-    // input 4 alone, then inputs 2 and 4 together, leave the output 0 pointers at input 3 (engine 0) and
-    // input 5 (engine 1)
-    note("pointers at output 0");
-    links.send(4, links.frame(0, 8'd0));
-    drain(400);
-    links.send(2, links.frame(0, 8'd0));
-    links.send(4, links.frame(0, 8'd0));
-    drain(400);
     priority_directed();
 
-    // the rival holds the output, and the input with the partial head takes no unicast in that slot
-    cases = 0;
-    complete = 0;
+    // engine 0 grants no candidacy given up, and a head that won left on engine 1's plane
     foreach (model.dropped_log[n]) begin
       eider_model::dropped_t drop;
       drop = model.dropped_log[n];
-      if (find_stamp(drop.output_port, drop.rival, drop.plane, drop.slot) < 0) begin
-        fail($sformatf("slot %0d output %0d plane %0d: no cell from input %0d, which wins over input %0d", drop.slot,
-                       drop.output_port, drop.plane, drop.rival, drop.input_port));
+      if (find_stamp(drop.dropped_output, drop.input_port, drop.dropped_plane, drop.slot) >= 0) begin
+        fail($sformatf("slot %0d output %0d plane %0d: engine 0 granted input %0d the unicast candidacy it gave up",
+                       drop.slot, drop.dropped_output, drop.dropped_plane, drop.input_port));
       end
-      for (int k = 0; k < 8; k++) begin
-        if (find_egress(k, drop.input_port, 0, drop.slot) >= 0) begin
-          fail($sformatf("slot %0d: input %0d sent a unicast cell to output %0d while its head was partly served",
-                         drop.slot, drop.input_port, k));
-        end
+      if (drop.won && find_stamp(drop.head_output, drop.input_port, drop.head_plane, drop.slot) < 0) begin
+        fail($sformatf("slot %0d output %0d plane %0d: no copy of the partial head of input %0d", drop.slot,
+                       drop.head_output, drop.head_plane, drop.input_port));
       end
-      if (drop.input_port == 2 && drop.output_port == 0 && drop.residual == 8'h40 && drop.rival == 5) begin
-        cases++;
-        if (drop.pointer_favours_rival && find_egress(6, 2, 1, drop.slot) >= 0) begin
-          complete++;
-        end
-      end
-    end
-    note($sformatf("%0d unicast requests dropped for partial heads, %0d of input 2 at output 0 against input 5",
-                   model.dropped_log.size(), cases));
-    note($sformatf("%0d slots with input 5 ahead at the pointer and input 2 then at output 6", complete));
-    if (complete == 0) begin
-      fail("no slot in which input 5 took output 0 at the pointer and input 2 then won output 6");
     end
     check_counters();
   endtask
@@ -1813,6 +1889,68 @@ module eider_xbar_tb;
     check_counters();
   endtask
 
+  // Receiver 6 returns no credit, so input 1 fills both planes of output 6. Input 0 sends a unicast cell for
+  // output 0 in every slot, with one multicast cell for outputs 6 and 7 among them. Its head wins output 7 and
+  // then waits for output 6, while output 0 keeps its rate.
+  task automatic run_stopped_receiver();
+    int waited;
+    int win_slot;
+    int carried;
+    cycle_limit = 6000;
+    log_egress = 1;
+    links.recv_hold[6] = 1;
+    repeat (40) begin
+      links.send(1, links.frame(0, 8'd6));
+    end
+    repeat (75) begin
+      links.send(0, links.frame(0, 8'd0));
+    end
+    links.send(0, links.frame(1, 8'hc0));
+    repeat (80) begin
+      links.send(0, links.frame(0, 8'd0));
+    end
+
+    waited = 0;
+    win_slot = -1;
+    while (win_slot < 0 && waited < 1200) begin
+      @(tick);
+      waited++;
+      if (model.mfifo[0].size() > 0 && model.mfifo[0][0].residual == 8'h40) begin
+        win_slot = model.mfifo[0][0].last_slot;
+      end
+    end
+    if (win_slot < 0) begin
+      fail("the multicast head of input 0 did not win output 7");
+    end
+    else begin
+      note($sformatf("head of input 0 won output 7 in slot %0d and waits for output 6", win_slot));
+      while (core_cycle < 4 + 8 * (win_slot + 51)) begin
+        @(tick);
+      end
+      if (model.mfifo[0].size() == 0 || model.mfifo[0][0].residual != 8'h40 || model.occ[0][6] != BUFFER_CELLS
+          || model.occ[1][6] != BUFFER_CELLS) begin
+        fail($sformatf("slot %0d: the head of input 0 is no longer waiting for a full output 6", win_slot + 50));
+      end
+    end
+    links.recv_hold[6] = 0;
+    drain(4000);
+
+    if (win_slot >= 0) begin
+      carried = 0;
+      for (int s = win_slot + 1; s <= win_slot + 50; s++) begin
+        if (find_egress(0, 0, 0, s) >= 0) begin
+          carried++;
+        end
+      end
+      note($sformatf("output 0 carried %0d cells of input 0 in the 50 slots after the win", carried));
+      if (carried < 50) begin
+        fail($sformatf("output 0 carried %0d cells in the 50 slots after the head of input 0 won output 7, not 50",
+                       carried));
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     @(tick);
     if (test == "partners") begin
@@ -1830,6 +1968,7 @@ module eider_xbar_tb;
       "partners": run_partners();
       "priority": run_priority();
       "shared": run_shared();
+      "stopped_receiver": run_stopped_receiver();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
