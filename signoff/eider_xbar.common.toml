@@ -40,14 +40,27 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset pin, released through a two-stage synchroniser"
 
-# The raw AXI reset also blocks the handshakes as it falls, so that no write
-# lands in the two aclk cycles before the synchronised reset takes the slave.
-# Release is taken by the synchroniser alone.
+# The raw AXI reset also gates the slave's handshakes as it falls, so that no
+# transfer is taken in the two aclk cycles before the synchronised reset
+# reaches the slave. Through write_open and read_ready it enters the next
+# state of these registers, and release is taken by the synchroniser alone.
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
+to = ["u_axi_lite_slave.address_held_q", "u_axi_lite_slave.data_held_q",
+      "u_axi_lite_slave.bvalid_q", "u_axi_lite_slave.bresp_q",
+      "u_axi_lite_slave.rvalid_q", "u_axi_lite_slave.rresp_q",
+      "u_axi_lite_slave.port_enable_q", "u_axi_lite_slave.clear_q",
+      "u_axi_lite_slave.awaddr_q", "u_axi_lite_slave.wdata_q",
+      "u_axi_lite_slave.wstrb_q", "u_axi_lite_slave.rdata_q"]
 modes = ["func"]
-reason = "raw pin gates AXI4-Lite accepts at assertion only; release through a two-stage synchroniser"
+reason = "raw AXI reset pin in the AXI4-Lite slave's handshake and state registers (write_open, read_ready), which block every transfer as the reset falls; release goes through the two-stage synchroniser u_axi_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "asynchronous AXI reset pin, released through the two-stage synchroniser u_axi_reset"
 
 # Chains 0 to 19 are the partitions' own and are wired in the RTL, so only the
 # top's four chains are rewired by the flow.
