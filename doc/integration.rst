@@ -635,7 +635,9 @@ Revisions
 The ECO revision changes one rule of the allocator. A multicast cell that has
 won some but not all of its outputs outranks unicast requests, and multicast
 heads that have won nothing, at its remaining outputs in both engines, as
-*eider-xbar ports and registers*, section ECO revision, specifies. Software
+*eider-xbar ports and registers*, section ECO revision, specifies. Its input
+keeps its unicast requests at every other output, so a head that waits for a
+stopped output holds back none of its input's unicast cells. Software
 tells the revisions apart by the ``REVISION`` register.
 
 .. list-table::
@@ -654,19 +656,18 @@ tells the revisions apart by the ``REVISION`` register.
      - partly served multicast heads first, then round robin
 
 The values are ``BLOCK_REVISION`` in ``rtl/eider_pkg.sv`` and in the patch
-``eco/allocator_priority.patch``. The ECO is a script on the base top's final
-database (``flow/eider_xbar_eco/eco.tcl``), and the patched RTL serves as the
-reference for equivalence. In run C6 (release 1.2) it added 281 cells (275
-from its script, 2 hold cells at its global route and 4 at its fix stage),
-resized 35 by Vt swaps and moved none, and the ECO top has 17,843 placed
-cells against the base's 17,562. Run C5 (release 1.1) added 275 with 21
-swaps. Run E9 added the same 275 as 8
-flags and 267 gates, and run C1 (release 1.0) added 277 (8 flags and 269
-gates) with 27 swaps. The partitions, the floorplan, the pins, the supply grid
-and the clock tree are those of the base revision, and the checks under Pin
-placement and Views hold the two pin tables and the two LEFs equal, so either
-revision can stand at any of the 16 places. Only the tables of the Liberty
-views differ. The ECO's worst setup path lies inside the allocator step, with
-122.7 ps of slack at SS at 900 MHz and 11.7 ps at 1.0 GHz in C6, where the base
-revision has 224.1 and 113.1 ps (C1, at 900 MHz only: 3.6 ps in the ECO's
-allocator step and 39.4 ps on the base's AXI4-Lite path).
+``eco/allocator_priority.patch``. The ECO revision is built on the base top's
+final database in two ways, and the patched RTL serves as the reference for
+equivalence of both. The metal-only revision wires 130 of the base's 406
+spare cells (122 gates and 8 flops) and adds, moves and resizes no cell. It
+shares every layer below V1 with the base except M1, where its new VIA12
+vias change the drawing. The all-layer revision is the metal-only one with 129 cells of
+the allocator's paths at a faster Vt (run C8). The partitions, the floorplan,
+the pins, the supply grid and the clock tree are those of the base revision,
+and the checks under Pin placement and Views hold the pin tables and the
+LEFs of all three equal, so any revision can stand at any of the 16 places.
+Only the tables of the Liberty views differ. The ECO's worst setup path lies
+inside the allocator step. In run C8 it has 30.8 ps of slack at SS at
+900 MHz in the metal-only revision, where the base has 221.6 ps, and at
+1.0 GHz the metal-only revision misses by 80.2 ps while the all-layer
+revision has 5.1 ps (116.1 ps at 900 MHz).

@@ -40,7 +40,10 @@ partitions (900 MHz) and at the fix stage for the top and its ECO
 are trial bases of release 1.3 with the spare pool, A1 to A3 the attempts
 at the metal-only ECO on them (runs/2026-12-23-metal-only-eco.rst), and C7
 the clean run of 3bba876, whose ECO revisions were built and signed off
-again on its build at deb4c44, read as C3 is.
+again on its build at deb4c44, read as C3 is. C8 is the partitions and the
+base top from a fresh clone of 2a8ffc6 with both ECO revisions built at
+e890618 with the revised ECO rule (runs/2026-12-23-eco-yield.rst), read as
+C3 is.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -975,6 +978,66 @@ estimates.
      - 0
      - -
      - 73.4%
+   * - C8
+     - 2a8ffc6
+     - ``ingress``
+     - sign-off at 1.0 GHz (900 MHz: +92.3); SIGNOFF PASS at both
+     - 22.3
+     - 0
+     - -
+     - 8.1
+     - 0
+     - 0
+     - 5,810
+     - 59.3%
+   * - C8
+     - 2a8ffc6
+     - ``crossbar``
+     - sign-off at 1.0 GHz (900 MHz: +150.6); SIGNOFF PASS at both
+     - 99.0
+     - 0
+     - -
+     - 7.6
+     - 0
+     - 0
+     - 7,771
+     - 52.6%
+   * - C8
+     - 2a8ffc6
+     - ``eider_xbar``
+     - base with the spare pool, sign-off at 1.0 GHz (900 MHz: +221.6); OPEN on the ir tool row at both; the same figures as C7
+     - 110.6
+     - 0
+     - -
+     - 6.1
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C8
+     - e890618
+     - ``eider_xbar_metal``
+     - metal-only ECO with the revised rule on C8's base, sign-off at 1.0 GHz (900 MHz: +30.8); OPEN on frozen M1 and ir at both, and slack at 1.0 GHz; 0 cells added or moved, 130 spares used; 24 of 24 chains flush
+     - -80.2
+     - -5,131
+     - -
+     - 6.0
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C8
+     - e890618
+     - ``eider_xbar_eco``
+     - all-layer ECO: the metal-only one with 129 Vt swaps, sign-off at 1.0 GHz (900 MHz: +116.1); OPEN on the ir tool row at both; 0 cells added or moved
+     - 5.1
+     - 0
+     - -
+     - 6.0
+     - 0
+     - 0
+     - -
+     - 73.4%
 
 Releases
 --------
@@ -1028,8 +1091,8 @@ history* (`history.rst`_).
 
 Release 1.3 (the ECO revision as a metal-only change) is not released: its
 metal-only revision misses its frozen M1 layer at both grades and setup at
-1.0 GHz, and no clean run at one commit covers it (C7 at 3bba876, its ECO
-revisions again at deb4c44).
+1.0 GHz, and no clean run at one commit covers it (C8: partitions and base
+at 2a8ffc6, both ECO revisions at e890618).
 
 Records
 -------
@@ -1093,6 +1156,9 @@ Records
   reports of both revisions of C1 (``make handoff``); handoff/c5.rst and
   handoff/c6.rst the hand-off timing of C5 and C6; handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
+* `2026-12-23-eco-yield.rst`_: the ECO rule at a stopped output (engine 0's
+  unicast candidacy yields only where engine 1 would withhold a partial head),
+  its proof and trial mapping, the AXI reset's crossing entries, and run C8.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
@@ -1116,3 +1182,4 @@ Records
 .. _history.rst: history.rst
 .. _2026-12-23-hold-at-cause.rst: 2026-12-23-hold-at-cause.rst
 .. _2026-12-23-metal-only-eco.rst: 2026-12-23-metal-only-eco.rst
+.. _2026-12-23-eco-yield.rst: 2026-12-23-eco-yield.rst
