@@ -134,7 +134,11 @@ candidacies high-true. The eight flags are flops and counted apart.
      - 16
 
 The NAND4s that ORed each input's residual are gone. The pool, sized at
-about twice the first need, is kept, and the base is not rebuilt.
+about twice the first need, is kept, and the base is not rebuilt. On the
+release 1.2 pool's families the change now needs 142 gates (INV 32, NAND2
+34, NOR2 36, OAI21 32, AO22 8) against that pool's 104 (16, 24, 24, 16 and
+16), and its flags still need clocked spare flops in a chain, so the reason
+for the release 1.3 base (review entry R23) stands.
 
 Bench
 -----
