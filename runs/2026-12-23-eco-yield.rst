@@ -245,4 +245,11 @@ their netlists, and read flat timing of +116.1 / +3.3 ps (all-layer) and
 ``ir-split-eco`` pass. The SLVT share of the slice is 1.34% with the
 metal-only revision and 1.37% with the all-layer one.
 
+``make handoff`` (H5) ran on C8's build at e890618, 00:18:10 to 00:56:51
+(38 min 41 s), rebuilding no stage. The views of the all-layer and
+metal-only revisions equal the base's, the standalone SDC of the five
+levels pass at both grades, and the pin-order view and LEF of all three
+revisions equal release 1.0's in all 1,298 pins. As in H4 it then fails
+where it writes the metal-only revision's changed-mask list, on M1.
+
 Not run in C8: ``signoff run --release``.

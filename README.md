@@ -86,7 +86,7 @@ base top of C8 reads every figure of C7's.
 | slice | SLVT share of the cells (%) | 1.34 base and metal-only, 1.37 with the all-layer ECO | same | at most 32 | C8, e890618 |
 | slice | scan flush, chains that shift | base, metal-only and all-layer tops 24 of 24 each, partitions 4 of 4 | same | every chain | C8, e890618 |
 | slice | four-state reset check, base and both ECO revisions | RESET KNOWN PASS | same | pass | C8, e890618 |
-| slice | hand-off of the three revisions | `make handoff` H4 on C7 at deb4c44 (40 min 36 s): views of the three revisions equal, standalone SDC of five levels within 1 ps of sign-off, pin order and LEF equal to release 1.0 in all 1,298 pins, reports written; it then fails on the changed-mask list (M1) | same | every part passes | C7, deb4c44 |
+| slice | hand-off of the three revisions | `make handoff` H5 on C8 at e890618 (38 min 41 s): views of the three revisions equal, standalone SDC of five levels pass against sign-off at both grades, pin order and LEF equal to release 1.0 in all 1,298 pins, reports written; it then fails on the changed-mask list (M1) | same | every part passes | C8, e890618 |
 
 ## Open items
 
@@ -116,6 +116,11 @@ base top of C8 reads every figure of C7's.
   build. `signoff run --release` was run on C7 for the partitions only
   (both pass at both grades), and not on C8; with the ir tool rows open the
   tops cannot pass it.
+* The revised ECO rule's yield at engine 0 occurs only 3 times in the
+  random part of `+test=priority`; the directed cases of that test and of
+  `+test=stopped_receiver`, which rest on exact cycle timing, carry its
+  check. R20 in doc/design_review.rst was rewritten with the rule, and no
+  separate review of the revised rule was held.
 * The ingress comparison for mutant 98 at the partition's outputs is
   undecided after 28 min (`make formal-ingress98-partition`); `make
   formal-mutants` proves that the mutant changes no output of
