@@ -197,8 +197,8 @@ to the architecture get the same review.
        the head's residual, become unicast-taken and miss the head's
        remaining output in the same slot.
      - A partly served head gives priority only where its residual bit is set.
-       Its input drops a unicast candidacy only where engine 1 would otherwise
-       withhold the head, and keeps the rest, since dropping them all stops
+       Its input drops a unicast candidacy only where engine 1 can grant the
+       head and would otherwise withhold it, and keeps the rest, since dropping them all stops
        the input's unicast cells while the head waits for a stopped output
        (*eider-xbar ports and registers*, section ECO revision). An input
        taken by a unicast cell earlier in the walk leaves its head for a

@@ -636,7 +636,7 @@ The ECO revision changes one rule of the allocator. A multicast cell that has
 won some but not all of its outputs outranks unicast requests, and multicast
 heads that have won nothing, at its remaining outputs in both engines, as
 *eider-xbar ports and registers*, section ECO revision, specifies. Its input
-keeps its unicast requests at every other output, so a head that waits for a
+keeps every other unicast request, so a head that waits for a
 stopped output holds back none of its input's unicast cells. Software
 tells the revisions apart by the ``REVISION`` register.
 

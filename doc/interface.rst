@@ -645,8 +645,8 @@ nor the original bitmap. Two changes then apply:
 
 A multicast cell that has won some but not all of its outputs thus outranks
 unicast requests, and multicast heads that have won nothing, at its remaining
-outputs in both engines. Its input keeps its unicast candidacies at every other
-output, and each input still takes at most one cell per slot.
+outputs in both engines. Its input keeps every other unicast candidacy, and
+each input still takes at most one cell per slot.
 
 The rule is the retry priority of the queue allocation protocol in
 *Implementation of a B-Link Interface Logic for a SCI Interconnect*, Section

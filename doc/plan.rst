@@ -286,10 +286,10 @@ block's cap of 32% of cells.
 
 The ECO revision adds one flag per input, set while its multicast head has won
 some but not all of its outputs. At each output, in both engines, flagged
-multicast candidates are chosen ahead of all others. Where engine 1 would
-withhold a flagged head because its own input is a unicast candidate of engine
-0 in the same cycle, that unicast candidacy is dropped instead, and only
-there. Everywhere else the input keeps its unicast candidacies, so a head that
+multicast candidates are chosen ahead of all others. Where engine 1 can grant
+a flagged head but would withhold it because its own input is a unicast
+candidate of engine 0 in the same cycle, that unicast candidacy is dropped
+instead, and only there. Everywhere else the input keeps its unicast candidacies, so a head that
 waits for a stopped output holds back none of its input's unicast cells. This is the retry priority
 of *Implementation of a B-Link Interface Logic for a SCI Interconnect* (Section
 III.2, item 2, queue allocation protocol), where a packet sent again after a

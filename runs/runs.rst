@@ -1157,7 +1157,8 @@ Records
   handoff/c6.rst the hand-off timing of C5 and C6; handoff/t7-base.rst
   and handoff/e3-eco.rst are those of T7 and E3.
 * `2026-12-23-eco-yield.rst`_: the ECO rule at a stopped output (engine 0's
-  unicast candidacy yields only where engine 1 would withhold a partial head),
+  unicast candidacy yields only where engine 1 can grant a partial head and
+  would withhold it),
   its proof and trial mapping, the AXI reset's crossing entries, and run C8.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst

@@ -26,7 +26,7 @@ metal-only revision misses its frozen M1 layer at both grades and setup at
 1.0 GHz, and no clean run at one commit has built, signed off and handed off
 every level. The ECO rule now keeps an input's unicast candidacies while its
 multicast head waits for a stopped output, and drops only the one that
-would make engine 1 withhold the head
+would make engine 1 withhold the head where engine 1 can grant it
 ([record](runs/2026-12-23-eco-yield.rst)). Run C8 built the partitions and
 the base top from a fresh clone of 2a8ffc6 with an empty build folder (the
 same layout as C7 in every figure), then both ECO revisions at e890618 with
