@@ -374,7 +374,14 @@ The stages run on the base top's final database.
 * ``edit`` (``flow/eider_xbar_metal/edit.tcl``) moves pins between nets only.
   Spare inputs leave their ties, each root's old driver moves to a new net
   that feeds the patch, the request drives the root, and the flipped
-  revision bits move to their other tie. The changed nets lose their wires
+  revision bits move to their other tie. A timing-driven refinement then
+  moves a patch cell or flag on a failing path to another free spare of its
+  family within 40 um, or trades the spares of two patch cells of one
+  family, where the worst setup slack at SS under the build's 1.0 GHz
+  constraints rises, or stays and the sum of negative slacks rises. It
+  times the base's nets on their extracted wires and estimates only the
+  changed nets, with the signal wire resistance and capacitance scaled by
+  1.5 and 1.3 to match routed changed nets. The changed nets lose their wires
   and are routed globally on the guides of the rest, and the changed netlist
   is compared with the resynthesized patched RTL as in the all-layer change.
 * ``route`` routes the changed nets in detail.

@@ -178,10 +178,20 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 
 # timing-driven refinement
-# With placement parasitics, a patch cell or flag on the worst setup path
-# through the change moves to another free spare of its family within 20 um
-# where that path's slack at SS rises by more than 0.5 ps. A freed spare goes
-# back to its tie.
+# Timing is judged on the base's extracted wires (its 7_final.spef), with
+# only the changed nets estimated from placement, at 1.5 times the signal
+# wire resistance and 1.3 times the capacitance of setRC.tcl. On run C8's
+# routed metal-only revision those factors put the slack through each of
+# the 16 requests within 9 ps of the extracted figure, where the plain
+# estimate read up to 77 ps high, and placement parasitics on every net
+# put the clock's latency up to 80 ps off.
+# The score is the worst setup slack at SS and the sum of negative slacks
+# over all endpoints, under the build's constraints (1.0 GHz). A patch cell
+# or flag on the path to one of the 60 worst failing endpoints, worst
+# first, moves to a free spare of its family within 40 um, or trades places
+# with another patch cell of its family within 40 um, where the worst slack
+# rises by more than 0.5 ps, or stays and the sum rises by more than 1 ps.
+# A freed spare goes back to its tie.
 set slow [sta::find_scene slow]
 # A flop keeps its own QN net, which also runs its chain, so a flag moves
 # its D and the patch's loads, which are spares. The chain's own loads on
@@ -224,6 +234,29 @@ proc move_cell {from to} {
   }
 }
 
+# Two patch cells of one family trade their nets pin by pin.
+proc swap_cells {a b} {
+  set nets {}
+  foreach inst [list $a $b] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        dict set nets [$inst getName],[[$iterm getMTerm] getName] [$iterm getNet]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+    }
+  }
+  foreach {inst other} [list $a $b $b $a] {
+    foreach iterm [$inst getITerms] {
+      set key [$other getName],[[$iterm getMTerm] getName]
+      if {[$iterm getSigType] eq "SIGNAL" && [dict exists $nets $key] && [dict get $nets $key] ne "NULL"} {
+        $iterm connect [dict get $nets $key]
+      }
+    }
+  }
+}
+
 set active {}
 foreach {name spare} $assign_cells {
   dict set active [find_inst $spare] [family [[[find_inst $spare] getMaster] getName]]
@@ -236,69 +269,156 @@ foreach inst [dict keys $active] {
 }
 set dbu [expr {1.0 / [ord::dbu_to_microns 1]}]
 
-# the worst setup path through the change's outputs
-proc patch_path {} {
-  set pins {}
-  foreach inst [dict keys $::active] {
-    lappend pins [get_pins [$inst getName]/[expr {[string match SDFH* [[$inst getMaster] getName]] ? "QN" : "Y"}]]
+# Only paths through the change miss at 1.0 GHz, since the base top keeps
+# over 100 ps at every endpoint there.
+# The sum is taken over the failing endpoints' paths, since the tool's
+# running total of negative slack drifted from a full update by over
+# 500 ps in a trial of this refinement, while the worst slack held.
+proc score {} {
+  set slow [sta::find_scene slow]
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set sum [expr {$sum + [get_property $path slack]}]
   }
-  return [lindex [find_timing_paths -from [get_clocks clk] -through $pins -to [get_clocks clk] \
-    -path_delay max -scenes slow -group_path_count 1] 0]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $slow max]] $sum]
 }
-proc patch_slack {} {
-  return [get_property [patch_path] slack]
-}
-estimate_parasitics -placement
-set worst [patch_slack]
-puts "refinement: worst setup slack at SS through the change $worst ps with placement parasitics"
-set moves 0
-for {set round 0} {$round < 40} {incr round} {
-  set path [patch_path]
-  set on_path {}
-  foreach point [get_property $path points] {
-    set pin [sta::sta_to_db_pin [get_property $point pin]]
-    if {$pin ne "NULL" && [dict exists $active [$pin getInst]] && [$pin getInst] ni $on_path} {
-      lappend on_path [$pin getInst]
+# the patch cells and flags on the paths to the worst 60 endpoints under 0,
+# worst first, or on the worst path when none misses
+proc failing_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 60 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] >= 0.0 && $cells ne ""} {
+      break
+    }
+    foreach point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin ne "NULL" && [dict exists $::active [$pin getInst]] && [$pin getInst] ni $cells} {
+        lappend cells [$pin getInst]
+      }
     }
   }
-  set gained 0
-  if {$round == 0} {
-    puts "refinement: worst path [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]], patch cells on it: [lmap inst $on_path {$inst getName}]"
+  return $cells
+}
+proc better {new old} {
+  lassign $new low sum
+  lassign $old old_low old_sum
+  return [expr {$low > $old_low + 0.5 || ($low >= $old_low && $sum > $old_sum + 1.0)}]
+}
+
+# the hybrid parasitics
+proc sta_net {net} {
+  set found [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+  if {$found eq ""} {
+    set found [get_nets -quiet [$net getName]]
   }
+  if {$found eq ""} {
+    error "no timing net for [$net getName]"
+  }
+  return $found
+}
+proc estimate_nets {insts} {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        est::estimate_parasitic_net [sta_net [$iterm getNet]]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+read_spef -corner slow $base_dir/7_final.spef
+set in [open $platform/setRC.tcl]
+set rc [read $in]
+close $in
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc -> wire_r wire_c]} {
+  error "no signal wire RC in $platform/setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {1.5 * $wire_r}] -capacitance [expr {1.3 * $wire_c}]
+foreach net [dict values $changed] {
+  est::estimate_parasitic_net [sta_net $net]
+}
+sta::delays_invalid
+set current [score]
+puts [format "refinement: lowest %.1f ps, sum %.1f ps on the base's wires with the changed nets estimated" {*}$current]
+
+set moves 0
+set swaps 0
+set tries 0
+set start [clock seconds]
+for {set round 0} {$round < 80} {incr round} {
+  set on_path [failing_cells]
+  set gained 0
   foreach inst $on_path {
     set kind [dict get $active $inst]
     set candidates {}
     foreach other [dict get $free_kinds $kind] {
       if {![dict exists $active $other] && [dict exists $spare_tie $other]} {
         set length [distance [centre $other] [centre $inst]]
-        if {$length <= 20 * $dbu} {
-          lappend candidates [list $length $other]
+        if {$length <= 40 * $dbu} {
+          lappend candidates [list $length move $other]
         }
       }
     }
-    if {$round == 0} {
-      puts "  [$inst getName] ($kind): [llength $candidates] candidates"
-    }
-    foreach entry [lrange [lsort -real -index 0 $candidates] 0 9] {
-      set other [lindex $entry 1]
-      $other setDoNotTouch 0
-      move_cell $inst $other
-      estimate_parasitics -placement
-      set slack [patch_slack]
-      if {$slack > $worst + 0.5} {
-        puts [format "  %s to %s: %.1f to %.1f ps" [$inst getName] [$other getName] $worst $slack]
-        set worst $slack
-        dict unset active $inst
-        dict set active $other $kind
-        foreach {name spare} $assign_cells {
-          if {$spare eq [$inst getName]} {
-            dict set assign_cells $name [$other getName]
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 15]
+    if {$kind ne "FLOP"} {
+      set partners {}
+      dict for {other other_kind} $active {
+        if {$other ne $inst && $other_kind eq $kind} {
+          set length [distance [centre $other] [centre $inst]]
+          if {$length <= 40 * $dbu} {
+            lappend partners [list $length swap $other]
           }
         }
-        for {set flag 0} {$flag < 8} {incr flag} {
-          if {$assign_flag($flag) eq [$inst getName]} {
-            set assign_flag($flag) [$other getName]
+      }
+      set candidates [concat $candidates [lrange [lsort -real -index 0 $partners] 0 7]]
+    }
+    foreach entry $candidates {
+      lassign $entry length how other
+      incr tries
+      if {$how eq "move"} {
+        $other setDoNotTouch 0
+        move_cell $inst $other
+      } else {
+        swap_cells $inst $other
+      }
+      estimate_nets [list $inst $other]
+      set trial [score]
+      if {$tries % 25 == 0} {
+        puts [format "  %d trials in %d s" $tries [expr {[clock seconds] - $start}]]
+      }
+      if {[better $trial $current]} {
+        puts [format "  %s %s %s: %.1f / %.1f to %.1f / %.1f ps" $how [$inst getName] [$other getName] \
+          {*}$current {*}$trial]
+        set current $trial
+        if {$how eq "move"} {
+          dict unset active $inst
+          dict set active $other $kind
+          foreach {name spare} $assign_cells {
+            if {$spare eq [$inst getName]} {
+              dict set assign_cells $name [$other getName]
+            }
           }
+          for {set flag 0} {$flag < 8} {incr flag} {
+            if {$assign_flag($flag) eq [$inst getName]} {
+              set assign_flag($flag) [$other getName]
+            }
+          }
+          incr moves
+        } else {
+          set renamed {}
+          foreach {name spare} $assign_cells {
+            if {$spare eq [$inst getName]} {
+              lappend renamed $name [$other getName]
+            } elseif {$spare eq [$other getName]} {
+              lappend renamed $name [$inst getName]
+            } else {
+              lappend renamed $name $spare
+            }
+          }
+          set assign_cells $renamed
+          incr swaps
         }
         foreach iterm [concat [$inst getITerms] [$other getITerms]] {
           if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"
@@ -306,12 +426,16 @@ for {set round 0} {$round < 40} {incr round} {
             dict set changed [[$iterm getNet] getName] [$iterm getNet]
           }
         }
-        incr moves
         set gained 1
         break
       }
-      move_cell $other $inst
-      $other setDoNotTouch 1
+      if {$how eq "move"} {
+        move_cell $other $inst
+        $other setDoNotTouch 1
+      } else {
+        swap_cells $inst $other
+      }
+      estimate_nets [list $inst $other]
     }
     if {$gained} {
       break
@@ -321,8 +445,12 @@ for {set round 0} {$round < 40} {incr round} {
     break
   }
 }
-estimate_parasitics -placement
-puts "refinement: $moves moves, worst setup slack at SS through the change [patch_slack] ps"
+set incremental $current
+sta::delays_invalid
+set current [score]
+puts [format "refinement: %d moves, %d trades in %d trials and %d s; lowest %.1f ps, sum %.1f ps (%.1f / %.1f incrementally)" \
+  $moves $swaps $tries [expr {[clock seconds] - $start}] {*}$current {*}$incremental]
+source $platform/setRC.tcl
 
 # changed nets lose their wires and are routed again
 foreach net [dict values $changed] {
