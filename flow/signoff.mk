@@ -9,6 +9,12 @@
 SIGNOFF_RUNS = ingress crossbar eider_xbar eider_xbar_eco eider_xbar_metal \
                ingress_1ghz crossbar_1ghz eider_xbar_1ghz eider_xbar_1ghz_eco eider_xbar_1ghz_metal
 SIGNOFF_FLAGS ?= --record
+# A top-level run takes up to 11 GB: four at once ended one of them by the
+# machine's memory (48 GB) in run C10, so the ECO revisions' four runs go
+# two at a time, after the partitions, the base top and both revisions are
+# built.
+SIGNOFF_RUNS_FIRST = ingress crossbar eider_xbar ingress_1ghz crossbar_1ghz eider_xbar_1ghz
+SIGNOFF_RUNS_ECO = eider_xbar_metal eider_xbar_1ghz_metal eider_xbar_eco eider_xbar_1ghz_eco
 SIGNOFF_CORES_ingress ?= 3
 SIGNOFF_CORES_crossbar ?= 4
 SIGNOFF_CORES_eider_xbar ?= 5
@@ -80,7 +86,8 @@ signoff: FORCE
 	@rm -f $(SIGNOFF_LOG)
 	$(call stamp_time,signoff start)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j 5 $(addprefix signoff-,$(SIGNOFF_RUNS)) || failed=1; \
+	$(MAKE) --no-print-directory -k -j 5 $(addprefix signoff-,$(SIGNOFF_RUNS_FIRST)) build-eider_xbar_eco || failed=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(SIGNOFF_RUNS_ECO)) || failed=1; \
 	for check in own-checks ir-nodes "utilization" partition-sources \
 	    check-floorplan-ingress check-floorplan-crossbar check-floorplan-eider_xbar \
 	    scan-flush-ingress scan-flush-crossbar scan-flush-eider_xbar scan-flush-eider_xbar_eco \
