@@ -661,13 +661,13 @@ final database in two ways, and the patched RTL serves as the reference for
 equivalence of both. The metal-only revision wires 130 of the base's 406
 spare cells (122 gates and 8 flops) and adds, moves and resizes no cell. It
 shares every layer below V1 with the base except M1, where its new VIA12
-vias change the drawing. The all-layer revision is the metal-only one with 129 cells of
-the allocator's paths at a faster Vt (run C8). The partitions, the floorplan,
+vias change the drawing. The all-layer revision is the metal-only one with 12 cells of
+the allocator's paths at a faster Vt (run C10). The partitions, the floorplan,
 the pins, the supply grid and the clock tree are those of the base revision,
 and the checks under Pin placement and Views hold the pin tables and the
 LEFs of all three equal, so any revision can stand at any of the 16 places.
 Only the tables of the Liberty views differ. The ECO's worst setup path lies
-inside the allocator step. In run C8 it has 30.8 ps of slack at SS at
+inside the allocator step. In run C10 it has 89.5 ps of slack at SS at
 900 MHz in the metal-only revision, where the base has 221.6 ps, and at
-1.0 GHz the metal-only revision misses by 80.2 ps while the all-layer
-revision has 5.1 ps (116.1 ps at 900 MHz).
+1.0 GHz the metal-only revision misses by 21.5 ps while the all-layer
+revision has 1.7 ps (112.7 ps at 900 MHz).

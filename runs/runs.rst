@@ -43,7 +43,12 @@ the clean run of 3bba876, whose ECO revisions were built and signed off
 again on its build at deb4c44, read as C3 is. C8 is the partitions and the
 base top from a fresh clone of 2a8ffc6 with both ECO revisions built at
 e890618 with the revised ECO rule (runs/2026-12-23-eco-yield.rst), read as
-C3 is.
+C3 is. A4 and A5 are trials of the metal-only edit stage's refinement timed
+on the base's extracted wires, on C8's base, read as C3 is with the
+project's path script, C9 C8's partitions and base with both ECO
+revisions built at 6230248 with that refinement, and C10 one clean ``make
+signoff`` and ``make handoff`` of every level at 6230248
+(runs/2026-12-24-metal-refinement.rst), each read as C3 is.
 Figures that rest on
 the partitions' timing views or on the typical-only memory models are
 estimates.
@@ -1038,6 +1043,114 @@ estimates.
      - 0
      - -
      - 73.4%
+   * - A4
+     - uncommitted, 6230248's stage at 25 um and the tool's running total
+     - ``eider_xbar_metal``
+     - refinement on extracted base wires, moves and trades within 25 um, on C8's base; routed and extracted, 1.0 GHz
+     - -23.8
+     - -307.6
+     - -
+     - 5.9
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - A5
+     - uncommitted, 6230248's stage with the tool's running total
+     - ``eider_xbar_metal``
+     - the same within 40 um, its sum read from the tool's running total; routed and extracted, 1.0 GHz
+     - -21.5
+     - -171.0
+     - -
+     - 5.9
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C9
+     - 6230248
+     - ``eider_xbar_metal``
+     - metal-only ECO on C8's base, refinement on extracted base wires, sign-off at 1.0 GHz (900 MHz: +89.5); OPEN on frozen M1 and ir at both, and slack at 1.0 GHz; 0 cells added or moved, 130 spares used; 24 of 24 chains flush
+     - -21.5
+     - -171
+     - -
+     - 5.9
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C9
+     - 6230248
+     - ``eider_xbar_eco``
+     - all-layer ECO: the metal-only one with 12 Vt swaps, sign-off at 1.0 GHz (its 900 MHz run was cut off); OPEN on the ir tool row; 0 cells added or moved
+     - 1.7
+     - 0
+     - -
+     - 5.9
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C10
+     - 6230248
+     - ``ingress``
+     - clean ``make signoff`` from an empty folder, sign-off at 1.0 GHz (900 MHz: +92.3); PASS at both, and with ``--release``
+     - 22.3
+     - 0
+     - -
+     - 8.1
+     - 0
+     - 0
+     - 2,970.7
+     - 59.3%
+   * - C10
+     - 6230248
+     - ``crossbar``
+     - the same, sign-off at 1.0 GHz (900 MHz: +150.6); PASS at both, and with ``--release``
+     - 99.0
+     - 0
+     - -
+     - 7.6
+     - 0
+     - 0
+     - 3,206.0
+     - 52.6%
+   * - C10
+     - 6230248
+     - ``eider_xbar``
+     - the base top, sign-off at 1.0 GHz (900 MHz: +221.6); OPEN on the ir tool row at both
+     - 110.6
+     - 0
+     - -
+     - 6.1
+     - 0
+     - 0
+     - 2,449.0
+     - 73.4%
+   * - C10
+     - 6230248
+     - ``eider_xbar_metal``
+     - metal-only ECO, sign-off at 1.0 GHz (900 MHz: +89.5); OPEN on frozen M1 and ir at both, and slack at 1.0 GHz; 24 of 24 chains flush
+     - -21.5
+     - -171
+     - -
+     - 5.9
+     - 0
+     - 0
+     - -
+     - 73.4%
+   * - C10
+     - 6230248
+     - ``eider_xbar_eco``
+     - all-layer ECO, 12 Vt swaps, sign-off at 1.0 GHz (900 MHz: +112.7); OPEN on the ir tool row at both
+     - 1.7
+     - 0
+     - -
+     - 5.9
+     - 0
+     - 0
+     - -
+     - 73.4%
 
 Releases
 --------
@@ -1091,8 +1204,8 @@ history* (`history.rst`_).
 
 Release 1.3 (the ECO revision as a metal-only change) is not released: its
 metal-only revision misses its frozen M1 layer at both grades and setup at
-1.0 GHz, and no clean run at one commit covers it (C8: partitions and base
-at 2a8ffc6, both ECO revisions at e890618).
+1.0 GHz. C10 built, signed off and handed off every level at 6230248 from
+an empty build folder.
 
 Records
 -------
@@ -1160,6 +1273,9 @@ Records
   unicast candidacy yields only where engine 1 can grant a partial head and
   would withhold it),
   its proof and trial mapping, the AXI reset's crossing entries, and run C8.
+* `2026-12-24-metal-refinement.rst`_: the metal-only edit stage's refinement
+  timed on the base's extracted wires, its calibration on C8, trials A4 and
+  A5, run C9 and the clean run C10.
 
 .. _2026-12-20-trial-placement.rst: 2026-12-20-trial-placement.rst
 .. _2026-12-20-route-partitions.rst: 2026-12-20-route-partitions.rst
@@ -1184,3 +1300,4 @@ Records
 .. _2026-12-23-hold-at-cause.rst: 2026-12-23-hold-at-cause.rst
 .. _2026-12-23-metal-only-eco.rst: 2026-12-23-metal-only-eco.rst
 .. _2026-12-23-eco-yield.rst: 2026-12-23-eco-yield.rst
+.. _2026-12-24-metal-refinement.rst: 2026-12-24-metal-refinement.rst

@@ -47,28 +47,28 @@ eider_xbar-eco,core_area_um2,78282.4
 eider_xbar-eco,die_area_um2,79868.5
 eider_xbar-eco,excepted_endpoints,4070
 eider_xbar-eco,exceptions,5
-eider_xbar-eco,hold_slack_ns,0.006033
+eider_xbar-eco,hold_slack_ns,0.005889
 eider_xbar-eco,max_delays_ns,3.333
 eider_xbar-eco,period_ns,1.111
-eider_xbar-eco,power_mw,240.008
-eider_xbar-eco,setup_slack_ns,0.116085
+eider_xbar-eco,power_mw,240.007
+eider_xbar-eco,setup_slack_ns,0.112713
 eider_xbar-eco,synth_cells,14292
 eider_xbar-eco,timed_endpoints,15264
-eider_xbar-eco,wire_length_um,171595
+eider_xbar-eco,wire_length_um,171733
 eider_xbar-metal,bench_port_gbps,57.606
 eider_xbar-metal,cell_area_um2,2449.02
 eider_xbar-metal,core_area_um2,78282.4
 eider_xbar-metal,die_area_um2,79868.5
 eider_xbar-metal,excepted_endpoints,4070
 eider_xbar-metal,exceptions,5
-eider_xbar-metal,hold_slack_ns,0.006033
+eider_xbar-metal,hold_slack_ns,0.005889
 eider_xbar-metal,max_delays_ns,3.333
 eider_xbar-metal,period_ns,1.111
 eider_xbar-metal,power_mw,240.006
-eider_xbar-metal,setup_slack_ns,0.030834
+eider_xbar-metal,setup_slack_ns,0.089504
 eider_xbar-metal,synth_cells,14292
 eider_xbar-metal,timed_endpoints,15264
-eider_xbar-metal,wire_length_um,171595
+eider_xbar-metal,wire_length_um,171733
 eider_xbar_1ghz-base,bench_port_gbps,64
 eider_xbar_1ghz-base,cell_area_um2,2449.02
 eider_xbar_1ghz-base,core_area_um2,78282.4
@@ -89,28 +89,28 @@ eider_xbar_1ghz-eco,core_area_um2,78282.4
 eider_xbar_1ghz-eco,die_area_um2,79868.5
 eider_xbar_1ghz-eco,excepted_endpoints,4070
 eider_xbar_1ghz-eco,exceptions,5
-eider_xbar_1ghz-eco,hold_slack_ns,0.006033
+eider_xbar_1ghz-eco,hold_slack_ns,0.005889
 eider_xbar_1ghz-eco,max_delays_ns,3
 eider_xbar_1ghz-eco,period_ns,1
-eider_xbar_1ghz-eco,power_mw,255.638
-eider_xbar_1ghz-eco,setup_slack_ns,0.005085
+eider_xbar_1ghz-eco,power_mw,255.636
+eider_xbar_1ghz-eco,setup_slack_ns,0.001713
 eider_xbar_1ghz-eco,synth_cells,14292
 eider_xbar_1ghz-eco,timed_endpoints,15264
-eider_xbar_1ghz-eco,wire_length_um,171595
+eider_xbar_1ghz-eco,wire_length_um,171733
 eider_xbar_1ghz-metal,bench_port_gbps,64
 eider_xbar_1ghz-metal,cell_area_um2,2449.02
 eider_xbar_1ghz-metal,core_area_um2,78282.4
 eider_xbar_1ghz-metal,die_area_um2,79868.5
 eider_xbar_1ghz-metal,excepted_endpoints,4070
 eider_xbar_1ghz-metal,exceptions,5
-eider_xbar_1ghz-metal,hold_slack_ns,0.006033
+eider_xbar_1ghz-metal,hold_slack_ns,0.005889
 eider_xbar_1ghz-metal,max_delays_ns,3
 eider_xbar_1ghz-metal,period_ns,1
 eider_xbar_1ghz-metal,power_mw,255.636
-eider_xbar_1ghz-metal,setup_slack_ns,-0.080166
+eider_xbar_1ghz-metal,setup_slack_ns,-0.021496
 eider_xbar_1ghz-metal,synth_cells,14292
 eider_xbar_1ghz-metal,timed_endpoints,15264
-eider_xbar_1ghz-metal,wire_length_um,171595
+eider_xbar_1ghz-metal,wire_length_um,171733
 ingress,bench_port_gbps,57.606
 ingress,cell_area_um2,2970.73
 ingress,core_area_um2,9797.88
