@@ -141,9 +141,9 @@ its floorplan, scan flush and SLVT checks, the failing case of each project
 check, a bad allocator that the unicast bench must reject, and `signoff run
 --early` on every level, the bad case of the ECO's check before routing, the
 lock, design and bench checks of the 1.0 GHz configurations, and the ECO's
-proof against the rule as written with its bad case. At commit 3288780,
+proof against the rule as written with its bad case. At commit d456db7,
 `.ci/run` from a clean clone with an empty HOME passed its 13 steps in
-2 min 39 s.
+3 min 39 s.
 
     make place-ingress            # one level through placement (build/LEVEL)
     make gds-eider_xbar_metal     # the metal-only ECO revision, on the base top's spares
